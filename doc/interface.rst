@@ -152,11 +152,12 @@ An access is a four-phase handshake on ``cfg_clk``. You raise ``cfg_req`` with
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and hold them. The core performs the
 access in its own clock domain and raises ``cfg_ack``, with ``cfg_rdata`` valid
 for a read. You then lower ``cfg_req``, and the core lowers ``cfg_ack``. The
-next access may start once ``cfg_ack`` is low. An access takes about 12
-``cfg_clk`` cycles.
+next access may start once ``cfg_ack`` is low. From ``cfg_req`` to
+``cfg_ack`` an access takes five to six ``cfg_clk`` cycles.
 
 While the core is in reset, an access waits and is answered after the reset
-ends. While the register port is in reset, ``cfg_ack`` is low and ``cfg_req``
+ends. An access that the core had already performed when its reset began is
+answered with its data. While the register port is in reset, ``cfg_ack`` is low and ``cfg_req``
 is ignored. An access abandoned by a register-port reset may or may not have
 been performed.
 

@@ -1,0 +1,75 @@
+// Bundle store macro, 256 x 64
+
+module jp_bstore_narrow (
+  input  logic         clk,
+  input  logic         gate_open,
+  input  logic         test_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata,
+  input  logic         bist_sel,
+  input  logic         bist_write,
+  input  logic         bist_read,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_inject,
+  output logic         bist_error
+);
+
+  localparam int WIDTH = 64;
+
+  logic             bist_access;
+  logic             leaf_enable;
+  logic             macro_clk;
+  logic             macro_ce;
+  logic             macro_we;
+  logic [7:0]       macro_addr;
+  logic [WIDTH-1:0] macro_wdata;
+  logic [WIDTH-1:0] bist_pattern;
+  logic             compare_pending;
+  logic             compare_data;
+
+  // Select the BIST access
+  assign bist_access = bist_sel & (bist_write | bist_read);
+  assign bist_pattern = {{(WIDTH-1){bist_data}}, bist_data ^ bist_inject};
+  assign macro_ce = bist_sel ? bist_access : ce;
+  assign macro_we = bist_sel ? bist_write : we;
+  assign macro_addr = bist_sel ? bist_addr : addr;
+  assign macro_wdata = bist_sel ? bist_pattern : wdata;
+
+  // Hold the leaf open while a compare is in flight, because flops behind a
+  // closed gate keep their value.
+  assign leaf_enable = ce | bist_access | compare_pending | bist_error | gate_open;
+
+  // Gate the macro clock
+  jp_clock_gate u_leaf_gate (
+    .clk     (clk),
+    .enable  (leaf_enable),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
+
+  // Connect the macro
+  fakeram_256x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (macro_clk),
+    .ce_in   (macro_ce)
+  );
+
+  // Register the BIST read
+  always_ff @(posedge macro_clk) begin
+    compare_pending <= bist_sel & bist_read;
+    compare_data <= bist_data;
+  end
+
+  // Compare the read word with the background
+  always_ff @(posedge macro_clk) begin
+    bist_error <= compare_pending & (rdata != {WIDTH{compare_data}});
+  end
+
+endmodule

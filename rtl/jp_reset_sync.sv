@@ -1,0 +1,22 @@
+// Reset synchroniser
+
+module jp_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage;
+  logic held;
+
+  // Take the reset into the domain through two flops
+  always_ff @(posedge clk) begin
+    stage <= ~rst_n_async;
+    held <= stage;
+  end
+
+  // Follow the input directly in scan test
+  assign rst = test_mode ? ~rst_n_async : held;
+
+endmodule
