@@ -104,7 +104,8 @@ Egress
 Every packet leaves as a descriptor word, with ``egr_first``, followed for PASS,
 TX and REDIRECT by the packet's bytes from its window. The descriptor alone
 carries ``egr_last`` for ABORTED and DROP. ``egr_bytes`` is 0 on every word but
-the last packet word.
+the last packet word. Bytes of the last word past the packet's length carry
+whatever the window holds there, and you must not compare them.
 
 =========== ======================================================
 Bits        Descriptor field

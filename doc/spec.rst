@@ -136,7 +136,8 @@ MUL, DIV, MOD and CALL are long operations. A bundle is illegal when:
 - it holds a long operation beside EXIT or LOOP;
 - another slot writes the destination of its long operation (R0 for CALL);
 - an instruction is illegal, or sits in a slot that does not take it;
-- an instruction writes R10.
+- an instruction writes R10, or names a register above R10 in a field that
+  it uses.
 
 An illegal bundle ends the program with the aborted verdict, and no slot of it
 takes effect.
