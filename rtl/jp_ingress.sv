@@ -1,0 +1,184 @@
+// Packet ingress
+
+module jp_ingress #(
+  parameter int THREADS = 4
+) (
+  input  logic                      clk_core,
+  input  logic                      clk_twin,
+  input  logic                      rst,
+  input  logic                      gate_open,
+  input  logic                      test_en,
+  input  logic                      core_enable,
+  input  logic                      core_clock_en,
+
+  // packet input
+  input  logic                      pkt_valid,
+  output logic                      pkt_ready,
+  input  logic                      pkt_first,
+  input  logic                      pkt_last,
+  input  logic [2:0]                pkt_bytes,
+  input  logic [7:0]                pkt_id,
+
+  // threads
+  input  logic [THREADS-1:0][2:0]   thread_state,
+  input  logic [THREADS-1:0]        thread_en,
+  output logic [THREADS-1:0]        load_begin,
+  output logic [THREADS-1:0]        program_start,
+  output logic [THREADS-1:0][9:0]   length,
+  output logic [THREADS-1:0][7:0]   packet_id,
+
+  // window writes
+  input  logic                      window_busy,
+  output logic                      window_we,
+  output logic [2:0]                window_thread,
+  output logic [5:0]                window_word,
+
+  output logic                      busy
+);
+
+  // Watch pkt_valid on the twin clock
+  logic valid_seen;
+  logic clk_watch;
+
+  jp_clock_gate u_gate_watch (.clk(clk_twin), .enable((pkt_valid ^ valid_seen) | gate_open), .test_en(test_en),
+                              .gclk(clk_watch));
+
+  always_ff @(posedge clk_watch) begin
+    if (rst) begin
+      valid_seen <= 1'b0;
+    end else begin
+      valid_seen <= pkt_valid;
+    end
+  end
+
+  // Find the lowest idle enabled thread
+  logic [THREADS-1:0] free;
+  logic               free_any;
+  logic [2:0]         free_thread;
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_free
+    assign free[t] = (thread_state[t] == 3'd0) & thread_en[t];
+  end
+
+  always_comb begin
+    free_thread = 3'd0;
+    for (int t = THREADS - 1; t >= 0; t--) begin
+      if (free[t]) begin
+        free_thread = 3'(t);
+      end
+    end
+  end
+
+  assign free_any = |free;
+
+  // Take a word
+  logic       loading;
+  logic [2:0] current;
+  logic [6:0] count;
+  logic       take;
+  logic       begin_packet;
+  logic       continue_packet;
+  logic       cut_packet;
+  logic       end_packet;
+  logic [3:0] last_bytes;
+  logic [9:0] cut_length;
+  logic [9:0] end_length;
+
+  assign pkt_ready = core_clock_en & core_enable & ~rst & ~window_busy & (~pkt_first | free_any);
+  assign take = pkt_valid & pkt_ready;
+  assign begin_packet = take & pkt_first;
+  assign continue_packet = take & ~pkt_first & loading;
+  assign cut_packet = begin_packet & loading;
+  assign end_packet = (begin_packet | continue_packet) & pkt_last;
+
+  // Measure the packet
+  assign last_bytes = (pkt_bytes == 3'd0) ? 4'd8 : {1'b0, pkt_bytes};
+  assign cut_length = {count[6:0], 3'b0};
+
+  always_comb begin
+    if (begin_packet) begin
+      end_length = {6'b0, last_bytes};
+    end else if (count[6]) begin
+      end_length = 10'd512;
+    end else begin
+      end_length = {count[5:0], 3'b0} + {6'b0, last_bytes};
+    end
+  end
+
+  // Write the word into the window
+  assign window_we = begin_packet | (continue_packet & ~count[6]);
+  assign window_thread = begin_packet ? free_thread : current;
+  assign window_word = begin_packet ? 6'd0 : count[5:0];
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_begin
+    assign load_begin[t] = begin_packet & (free_thread == 3'(t));
+  end
+
+  // Follow the packet
+  logic clk_state;
+
+  jp_clock_gate u_gate_state (.clk(clk_core), .enable(take | (|program_start) | gate_open), .test_en(test_en),
+                              .gclk(clk_state));
+
+  always_ff @(posedge clk_state) begin
+    if (rst) begin
+      loading <= 1'b0;
+      count <= 7'd0;
+      program_start <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        program_start[t] <= (cut_packet & (current == 3'(t))) |
+                            (end_packet & (window_thread == 3'(t)));
+      end
+      if (begin_packet) begin
+        loading <= ~pkt_last;
+        count <= 7'd1;
+      end else if (continue_packet) begin
+        loading <= ~pkt_last;
+        if (!count[6]) begin
+          count <= count + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_state) begin
+    if (begin_packet) begin
+      current <= free_thread;
+    end
+  end
+
+  // Keep each thread's length and identifier
+  for (genvar t = 0; t < THREADS; t++) begin : g_packet
+    logic cut_here;
+    logic end_here;
+    logic begin_here;
+    logic clk_packet;
+    logic [9:0] bytes;
+    logic [7:0] identifier;
+
+    assign cut_here = cut_packet & (current == 3'(t));
+    assign end_here = end_packet & (window_thread == 3'(t));
+    assign begin_here = load_begin[t];
+
+    jp_clock_gate u_gate (.clk(clk_core), .enable(cut_here | end_here | begin_here | gate_open),
+                          .test_en(test_en), .gclk(clk_packet));
+
+    always_ff @(posedge clk_packet) begin
+      if (end_here) begin
+        bytes <= end_length;
+      end else if (cut_here) begin
+        bytes <= cut_length;
+      end
+      if (begin_here) begin
+        identifier <= pkt_id;
+      end
+    end
+
+    assign length[t] = bytes;
+    assign packet_id[t] = identifier;
+  end
+
+  assign busy = (valid_seen & core_enable & (free_any | loading)) | (|program_start);
+
+endmodule

@@ -1,0 +1,176 @@
+// Map interface
+
+module jp_map_if #(
+  parameter int THREADS = 4
+) (
+  input  logic                 clk_core,
+  input  logic                 clk_twin,
+  input  logic                 rst,
+  input  logic                 gate_open,
+  input  logic                 test_en,
+  input  logic                 core_enable,
+  input  logic                 core_clock_en,
+  input  logic                 epoch_clear,
+
+  // CALL in E
+  input  logic                 call,
+  input  logic [2:0]           call_thread,
+  input  logic [63:0]          call_key,
+  input  logic [31:0]          call_map,
+  input  logic [7:0]           call_function,
+
+  // map port
+  output logic                 map_req_valid,
+  input  logic                 map_req_ready,
+  output logic [127:0]         map_req_data,
+  input  logic                 map_rsp_valid,
+  output logic                 map_rsp_ready,
+  input  logic [63:0]          map_rsp_data,
+  input  logic [4:0]           map_rsp_tag,
+
+  // response write
+  input  logic [THREADS-1:0]   parked_map,
+  input  logic                 grant,
+  output logic                 write,
+  output logic [2:0]           write_thread,
+  output logic [63:0]          write_data,
+  output logic [THREADS-1:0]   wake,
+
+  output logic [1:0]           epoch,
+  output logic [31:0]          dropped,
+  output logic                 busy
+);
+
+  localparam int DEPTH = THREADS;
+  localparam int PW = $clog2(DEPTH);
+
+  // Advance the epoch at each release of the core reset
+  logic reset_seen;
+  logic clk_epoch;
+
+  jp_clock_gate u_gate_epoch (.clk(clk_core), .enable(gate_open | epoch_clear), .test_en(test_en),
+                              .gclk(clk_epoch));
+
+  always_ff @(posedge clk_epoch) begin
+    reset_seen <= rst;
+    if (epoch_clear) begin
+      epoch <= 2'd0;
+    end else if (reset_seen && !rst) begin
+      epoch <= epoch + 2'd1;
+    end
+  end
+
+  // Queue the requests in CALL order
+  logic [DEPTH-1:0][108:0] queue;
+  logic [PW-1:0]           head;
+  logic [PW-1:0]           tail;
+  logic [PW:0]             fill;
+  logic                    hold;
+  logic                    pop;
+  logic                    clk_queue;
+  logic                    clk_control;
+
+  assign map_req_valid = (fill != '0) & (core_enable | hold);
+  assign pop = map_req_valid & map_req_ready;
+  assign map_req_data = {19'b0, queue[head]};
+
+  jp_clock_gate u_gate_queue (.clk(clk_core), .enable(call | gate_open), .test_en(test_en), .gclk(clk_queue));
+
+  always_ff @(posedge clk_queue) begin
+    if (call) begin
+      queue[tail] <= {epoch, call_thread, call_function, call_map, call_key};
+    end
+  end
+
+  // Capture a response
+  logic        response;
+  logic [4:0]  response_tag;
+  logic [2:0]  response_thread;
+  logic        match;
+  logic        leave;
+  logic        drop;
+  logic        clk_response;
+
+  assign response_thread = response_tag[2:0];
+
+  always_comb begin
+    match = 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      if (response_thread == 3'(t) && parked_map[t]) begin
+        match = response_tag[4:3] == epoch;
+      end
+    end
+  end
+
+  assign write = response & match & grant;
+  assign drop = response & ~match;
+  assign leave = write | drop;
+  assign map_rsp_ready = core_clock_en & core_enable & ~rst & (~response | leave);
+  assign write_thread = response_thread;
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_wake
+    assign wake[t] = write & (response_thread == 3'(t));
+  end
+
+  jp_clock_gate u_gate_response (.clk(clk_core), .enable(map_rsp_ready | response | gate_open), .test_en(test_en),
+                                 .gclk(clk_response));
+
+  always_ff @(posedge clk_response) begin
+    if (rst) begin
+      response <= 1'b0;
+    end else begin
+      response <= (response & ~leave) | (map_rsp_valid & map_rsp_ready);
+    end
+  end
+
+  always_ff @(posedge clk_response) begin
+    if (map_rsp_valid && map_rsp_ready) begin
+      response_tag <= map_rsp_tag;
+      write_data <= map_rsp_data;
+    end
+  end
+
+  // Advance the queue and count drops
+  jp_clock_gate u_gate_control (.clk(clk_core), .enable(call | pop | drop | (fill != '0) | gate_open),
+                                .test_en(test_en), .gclk(clk_control));
+
+  always_ff @(posedge clk_control) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      fill <= '0;
+      hold <= 1'b0;
+      dropped <= 32'd0;
+    end else begin
+      if (call) begin
+        tail <= (tail == PW'(DEPTH - 1)) ? '0 : tail + 1'b1;
+      end
+      if (pop) begin
+        head <= (head == PW'(DEPTH - 1)) ? '0 : head + 1'b1;
+      end
+      fill <= fill + (PW+1)'(call) - (PW+1)'(pop);
+      hold <= map_req_valid & ~map_req_ready;
+      if (drop && dropped != 32'hffff_ffff) begin
+        dropped <= dropped + 32'd1;
+      end
+    end
+  end
+
+  // Watch map_rsp_valid on the twin clock
+  logic valid_seen;
+  logic clk_watch;
+
+  jp_clock_gate u_gate_watch (.clk(clk_twin), .enable((map_rsp_valid ^ valid_seen) | gate_open),
+                              .test_en(test_en), .gclk(clk_watch));
+
+  always_ff @(posedge clk_watch) begin
+    if (rst) begin
+      valid_seen <= 1'b0;
+    end else begin
+      valid_seen <= map_rsp_valid;
+    end
+  end
+
+  assign busy = map_req_valid | response | (valid_seen & core_enable);
+
+endmodule
