@@ -94,9 +94,10 @@ and dropped, and the length stops at 512. Words that arrive before any
 ``pkt_first`` after a core reset are taken and dropped. A ``pkt_first`` in the
 middle of a packet ends the old packet there and starts a new one.
 
-``pkt_ready`` is low while no thread is idle and enabled, in a cycle in which a
-load or store uses the packet windows, while the core gate is closed, and while
-the core is in reset.
+``pkt_ready`` is low for a word with ``pkt_first`` while no thread is idle and
+enabled, so it follows ``pkt_first`` within the cycle. It is also low in a
+cycle in which a load or store uses the packet windows, while the core gate is
+closed, while ``CORE_CTRL.ENABLE`` is 0, and while the core is in reset.
 
 Egress
 ------

@@ -265,9 +265,10 @@ W         Loaded data is aligned and extended; the three write ports are
 
 The bypass loop is one cycle. Each E result register feeds all six operand
 muxes, slot 2's included, so the thread's next bundle can use the result as an
-ALU operand, a branch operand, an address, store data or a map argument. The W
-write data is forwarded into D, matched on thread and register, so a bundle
-three or more behind its producer reads no stale register.
+ALU operand, a branch operand, an address, store data or a map argument. The
+lane results in M and the W write data are forwarded into D, matched on thread
+and register, so a bundle two or more behind its producer reads no stale
+register.
 
 Hazards:
 
