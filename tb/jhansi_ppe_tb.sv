@@ -1,0 +1,1526 @@
+// Jhansi-PPE top-level testbench
+
+`timescale 1ns/1ps
+
+module jhansi_ppe_tb;
+
+  localparam int THREADS = 4;
+  localparam int MAX_WORDS = 16384;
+  localparam int MAX_PACKETS = 4096;
+  localparam int WINDOW_CYCLES = 10240;
+  localparam int LONE_WINDOW_CYCLES = 6000;
+  localparam int QUIET_CYCLES = 3000;
+  localparam int RESET_ACTED = 6;
+  localparam int CFG_TIMEOUT = 400;
+  localparam int MAX_REPORTED = 40;
+  localparam longint RUN_CYCLES = 49500;
+
+  // Register map
+  localparam logic [31:0] ADDR_ID = 32'h000;
+  localparam logic [31:0] ADDR_CORE_CTRL = 32'h004;
+  localparam logic [31:0] ADDR_ENTRY_PC = 32'h008;
+  localparam logic [31:0] ADDR_THREAD_EN = 32'h00C;
+  localparam logic [31:0] ADDR_THREAD_STATE = 32'h010;
+  localparam logic [31:0] ADDR_EPOCH = 32'h014;
+  localparam logic [31:0] ADDR_PERF_CTRL = 32'h020;
+  localparam logic [31:0] ADDR_PERF_CYCLES = 32'h024;
+  localparam logic [31:0] ADDR_PERF_BUNDLES = 32'h028;
+  localparam logic [31:0] ADDR_PERF_INSTRS = 32'h02C;
+  localparam logic [31:0] ADDR_PERF_SQUASHES = 32'h030;
+  localparam logic [31:0] ADDR_MAP_DROPPED = 32'h034;
+  localparam logic [31:0] ADDR_LOOP_BOUND = 32'h040;
+  localparam logic [31:0] ADDR_BUNDLE_DATA = 32'h100;
+  localparam logic [31:0] ADDR_BUNDLE_WRITE = 32'h118;
+  localparam logic [31:0] ADDR_UNLISTED = 32'h200;
+
+  localparam logic [31:0] ID_VALUE = 32'h4A50_0001 | (32'(THREADS) << 8);
+  localparam logic [31:0] IDCODE_VALUE = 32'h04A5_0001;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Thread states
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_READY = 3'd2;
+  localparam logic [2:0] STATE_PARKED = 3'd3;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         pkt_valid;
+  logic         pkt_ready;
+  logic [63:0]  pkt_data;
+  logic         pkt_first;
+  logic         pkt_last;
+  logic [2:0]   pkt_bytes;
+  logic [7:0]   pkt_id;
+  logic         egr_valid;
+  logic         egr_ready;
+  logic [63:0]  egr_data;
+  logic         egr_first;
+  logic         egr_last;
+  logic [2:0]   egr_bytes;
+  logic         map_req_valid;
+  logic         map_req_ready;
+  logic [127:0] map_req_data;
+  logic         map_rsp_valid;
+  logic         map_rsp_ready;
+  logic [63:0]  map_rsp_data;
+  logic [4:0]   map_rsp_tag;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         cfg_req;
+  logic         cfg_ack;
+  logic         cfg_we;
+  logic [31:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [31:0]  cfg_rdata;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         tap_tck;
+  logic         tap_trst_n;
+  logic         tap_tms;
+  logic         tap_tdi;
+  logic         tap_tdo;
+
+  jhansi_ppe dut (.*);
+
+  // Run settings
+  string test_name;
+  string case_root;
+  string case_name;
+  int unsigned seed;
+  int stall_percent;
+  int errors;
+
+  // Clock state
+  longint cycle;
+  realtime edge_time;
+  int clk_period_ps;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  // Case data
+  logic [191:0] program_image [512];
+  logic [15:0]  loop_bounds [16];
+  logic [31:0]  case_config [8];
+  logic [79:0]  packet_words [MAX_WORDS];
+  logic [71:0]  expect_words [MAX_WORDS];
+  int word_count;
+  int packet_count;
+  int expect_count;
+  int group_count;
+  int packet_start [MAX_PACKETS];
+  int packet_end [MAX_PACKETS];
+  int packet_id [MAX_PACKETS];
+  int group_start [MAX_PACKETS];
+  int group_end [MAX_PACKETS];
+  int group_id [MAX_PACKETS];
+  bit group_done [MAX_PACKETS];
+  int delivered [256];
+  int matched_groups;
+  bit check_thread_field;
+  bit lookups_unanswered;
+
+  // Register shadows
+  logic [191:0] store_shadow [512];
+  bit store_known [512];
+  logic [31:0] staged [6];
+  logic [15:0] bound_shadow [16];
+  logic [1:0] epoch;
+  bit bench_enabled;
+  int cfg_accesses;
+
+  // Reset and checker state
+  int core_reset_cycles;
+  int cfg_reset_cycles;
+  bit core_checks;
+  bit cfg_checks;
+  bit tap_checks;
+  realtime tck_fall_time;
+  realtime tap_release_time;
+
+  // Ingress driver
+  typedef struct {
+    int first;
+    int last;
+  } span_t;
+  span_t ingress_queue [$];
+  int ingress_word;
+  int ingress_last;
+  int ingress_pause_word;
+  bit ingress_pause_armed;
+  bit ingress_paused;
+  bit ingress_hold;
+  bit ingress_release_on_close;
+  bit ingress_took;
+  longint ingress_taken;
+  longint ingress_first_take;
+
+  // Egress collector
+  logic [71:0] egress_packet [$];
+  bit egress_open;
+  int egress_expected;
+  bit egress_pause_armed;
+  bit egress_paused;
+  longint egress_packets;
+  logic [71:0] egress_held_word;
+  bit egress_held;
+
+  // Map engine
+  typedef struct {
+    logic [63:0] data;
+    logic [4:0]  tag;
+    longint      due;
+  } response_t;
+  response_t map_pending [$];
+  bit map_answer_enable;
+  bit map_hold_next;
+  bit map_holding;
+  bit map_release_on_close;
+  bit map_rsp_took;
+  int unsigned map_delay_min;
+  int unsigned map_delay_max;
+  longint map_requests;
+  longint map_responses;
+  longint map_old_taken;
+  longint map_first_take;
+  logic [127:0] map_held_request;
+  bit map_held;
+
+  // Gate watch
+  bit gate_watch;
+  bit gate_seen_open;
+  longint gate_close_cycle;
+
+  // Reporting
+  function automatic void note(string text);
+    $display("[%6d] %s", cycle, text);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= MAX_REPORTED) $display("[%6d] ERROR %s", cycle, text);
+  endfunction
+
+  function automatic void fatal(string text);
+    fail(text);
+    $display("[%6d] run stopped after %0d errors", cycle, errors);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Drive the core clock
+  initial begin
+    real period_ns;
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period_ps = int'(period_ns * 1000.0);
+    clk_high_ns = (clk_period_ps / 2) / 1000.0;
+    clk_low_ns = (clk_period_ps - clk_period_ps / 2) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // Drive the register-port and TAP clocks, out of phase with clk
+  initial begin
+    cfg_clk = 1'b0;
+    #1.37;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    tap_tck = 1'b0;
+    #3.71;
+    forever #5.0 tap_tck = ~tap_tck;
+  end
+
+  // Core-side monitor
+  always @(posedge clk) begin
+    logic [71:0] egress_word;
+    bit in_reset;
+
+    cycle++;
+    edge_time = $realtime;
+    if (cycle > RUN_CYCLES) fatal("watchdog: the run passed its cycle limit");
+
+    // Track the core reset
+    if (rst_n) core_reset_cycles = 0;
+    else core_reset_cycles++;
+    if (core_reset_cycles == RESET_ACTED) core_reset_acted();
+    in_reset = core_reset_cycles >= RESET_ACTED;
+
+    egress_word = {egr_first, egr_last, egr_bytes, egr_data};
+    if (core_checks) begin
+
+      // Check for unknown outputs
+      if ($isunknown({pkt_ready, egr_valid, map_req_valid, map_rsp_ready}))
+        fail("a valid or ready output is unknown");
+      if (egr_valid && $isunknown(egress_word)) fail("egress word is unknown while egr_valid is high");
+      if (map_req_valid && $isunknown(map_req_data)) fail("map request is unknown while map_req_valid is high");
+
+      // Check that no port moves while the core is in reset
+      if (in_reset && (pkt_ready || map_rsp_ready || egr_valid || map_req_valid))
+        fail("a port offers or takes a transfer while the core is in reset");
+
+      // Check that valid and data are held until ready
+      if (rst_n && egress_held && !(egr_valid && egress_word == egress_held_word))
+        fail("egress word withdrawn or changed before egr_ready");
+      if (rst_n && map_held && !(map_req_valid && map_req_data == map_held_request))
+        fail("map request withdrawn or changed before map_req_ready");
+
+      // Check that nothing moves while CORE_CTRL.ENABLE is 0
+      if (!bench_enabled && ((pkt_valid && pkt_ready) || (egr_valid && egr_ready) ||
+                             (map_req_valid && map_req_ready) || (map_rsp_valid && map_rsp_ready)))
+        fail("a port transfers while CORE_CTRL.ENABLE is 0");
+    end
+    egress_held = rst_n && egr_valid && !egr_ready;
+    egress_held_word = egress_word;
+    map_held = rst_n && map_req_valid && !map_req_ready;
+    map_held_request = map_req_data;
+
+    // Take an ingress word
+    if (core_checks && pkt_valid && pkt_ready) begin
+      ingress_took = 1'b1;
+      ingress_taken++;
+      if (ingress_first_take == 0) ingress_first_take = cycle;
+      ingress_word++;
+    end
+
+    // Take an egress word
+    if (core_checks && egr_valid && egr_ready) take_egress_word(egress_word);
+
+    // Take a map request
+    if (core_checks && map_req_valid && map_req_ready) take_map_request(map_req_data);
+
+    // Take a map response
+    if (core_checks && map_rsp_valid && map_rsp_ready) begin
+      map_rsp_took = 1'b1;
+      map_responses++;
+      if (map_first_take == 0) map_first_take = cycle;
+      if (map_rsp_tag[4:3] != epoch) map_old_taken++;
+    end
+  end
+
+  // Core-side drivers, half a cycle after each edge
+  always @(negedge clk) begin
+    bit gate_closed;
+    int due [$];
+
+    // Watch for the core gate closing, seen as pkt_ready falling
+    gate_closed = 1'b0;
+    if (gate_watch) begin
+      if (pkt_ready) gate_seen_open = 1'b1;
+      else if (gate_seen_open) begin
+        gate_closed = 1'b1;
+        gate_watch = 1'b0;
+        gate_close_cycle = cycle;
+      end
+    end
+
+    // Offer ingress words
+    if (!pkt_valid || ingress_took) begin
+      ingress_took = 1'b0;
+      pkt_valid = 1'b0;
+      if (gate_closed && ingress_release_on_close) begin
+        ingress_hold = 1'b0;
+        ingress_release_on_close = 1'b0;
+      end
+      if (ingress_word > ingress_last && ingress_queue.size() > 0 && !ingress_hold) begin
+        span_t span;
+        span = ingress_queue.pop_front();
+        ingress_word = span.first;
+        ingress_last = span.last;
+        if (ingress_pause_armed && span.last > span.first) begin
+          ingress_pause_word = span.first + (span.last - span.first + 1) / 2;
+          ingress_pause_armed = 1'b0;
+        end
+      end
+      ingress_paused = ingress_word == ingress_pause_word && ingress_word <= ingress_last;
+      if (ingress_word <= ingress_last && !ingress_paused && !ingress_hold &&
+          (stall_percent == 0 || $urandom_range(99) >= stall_percent)) begin
+        pkt_valid = 1'b1;
+        {pkt_first, pkt_last, pkt_bytes, pkt_id, pkt_data} = packet_words[ingress_word][76:0];
+      end
+    end
+
+    // Offer map responses
+    if (map_rsp_took) begin
+      map_rsp_valid = 1'b0;
+      map_rsp_took = 1'b0;
+    end
+    if (!map_rsp_valid && map_pending.size() > 0) begin
+      int pick;
+      pick = -1;
+      if (gate_closed && map_release_on_close) begin
+        pick = 0;
+        map_release_on_close = 1'b0;
+      end else if (map_answer_enable) begin
+        due = {};
+        foreach (map_pending[i]) if (map_pending[i].due <= cycle) due.push_back(i);
+        if (due.size() > 0) pick = due[$urandom_range(due.size() - 1)];
+      end
+      if (pick >= 0) begin
+        map_rsp_valid = 1'b1;
+        map_rsp_data = map_pending[pick].data;
+        map_rsp_tag = map_pending[pick].tag;
+        map_pending.delete(pick);
+      end
+    end
+    map_req_ready = stall_percent == 0 || $urandom_range(99) >= stall_percent;
+
+    // Accept egress words
+    if (egress_pause_armed && egress_open && egress_packet.size() >= 2 && egress_expected >= 3) begin
+      egress_paused = 1'b1;
+      egress_pause_armed = 1'b0;
+    end
+    egr_ready = !egress_paused && (stall_percent == 0 || $urandom_range(99) >= stall_percent);
+  end
+
+  // Register-port monitor
+  logic cfg_ack_before;
+  logic cfg_req_before;
+  logic [31:0] cfg_rdata_before;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n) cfg_reset_cycles = 0;
+    else cfg_reset_cycles++;
+    if (cfg_checks) begin
+      if ($isunknown(cfg_ack) || (cfg_ack && $isunknown(cfg_rdata))) fail("register-port output is unknown");
+      if (cfg_reset_cycles > 3 && cfg_ack) fail("cfg_ack is high while the register port is in reset");
+      if (cfg_rst_n) begin
+        if (cfg_ack && !cfg_ack_before && !cfg_req_before) fail("cfg_ack rose with no access requested");
+        if (!cfg_ack && cfg_ack_before && cfg_req_before) fail("cfg_ack fell before cfg_req was lowered");
+        if (cfg_ack && cfg_ack_before && cfg_rdata != cfg_rdata_before) fail("cfg_rdata changed while cfg_ack was high");
+      end
+    end
+    cfg_ack_before = cfg_ack;
+    cfg_req_before = cfg_req;
+    cfg_rdata_before = cfg_rdata;
+  end
+
+  // TAP monitor
+  always @(negedge tap_tck) tck_fall_time = $realtime;
+
+  always @(tap_tdo) begin
+    if (tap_checks && tap_trst_n && $realtime - tap_release_time > 40.0 && $realtime != tck_fall_time)
+      fail("tap_tdo changed away from a falling edge of tap_tck");
+  end
+
+  always @(posedge tap_tck) begin
+    if (tap_checks && tap_trst_n && $isunknown(tap_tdo)) fail("tap_tdo is unknown");
+  end
+
+  // Clear the bench's view of the core when its reset takes effect
+  function automatic void core_reset_acted();
+    if (egress_open) begin
+      note($sformatf("egress packet cut by the core reset after %0d words", egress_packet.size()));
+    end
+    egress_open = 1'b0;
+    egress_packet = {};
+    egress_paused = 1'b0;
+    egress_pause_armed = 1'b0;
+    foreach (staged[w]) staged[w] = '0;
+    foreach (bound_shadow[n]) bound_shadow[n] = '0;
+    bench_enabled = 1'b0;
+  endfunction
+
+  // Collect egress words into packets
+  function automatic void take_egress_word(logic [71:0] word);
+    if (word[68]) begin
+      if (egress_open) fail($sformatf("egress descriptor after an unfinished packet of %0d words", egress_packet.size()));
+      egress_open = 1'b1;
+      egress_packet = {};
+      egress_expected = (word[7:0] >= 2 && word[7:0] <= 4) ? 1 + (int'(word[25:16]) + 7) / 8 : 1;
+    end else if (!egress_open) begin
+      fail($sformatf("egress word 0x%016h without a descriptor", word[63:0]));
+      return;
+    end
+    egress_packet.push_back(word);
+    if (word[67]) begin
+      egress_open = 1'b0;
+      finish_egress_packet();
+    end
+  endfunction
+
+  // Check an egress packet's form and match it to the model
+  function automatic void finish_egress_packet();
+    logic [63:0] descriptor;
+    int verdict;
+    int id;
+    int length;
+    int cause;
+    int words;
+    int wanted;
+    int candidate;
+    int exact;
+
+    descriptor = egress_packet[0][63:0];
+    verdict = int'(descriptor[7:0]);
+    id = int'(descriptor[15:8]);
+    length = int'(descriptor[25:16]);
+    cause = int'(descriptor[43:40]);
+    words = egress_packet.size();
+    egress_packets++;
+
+    // Check the descriptor
+    if (verdict > 4) fail($sformatf("packet 0x%02h: verdict %0d", id, verdict));
+    if (descriptor[31:26] != 0 || descriptor[39:35] != 0 || descriptor[63:44] != 0)
+      fail($sformatf("packet 0x%02h: reserved descriptor bits set in 0x%016h", id, descriptor));
+    if (int'(descriptor[34:32]) >= THREADS) fail($sformatf("packet 0x%02h: thread %0d", id, descriptor[34:32]));
+    if (cause > 5 || (cause != 0 && verdict != 0))
+      fail($sformatf("packet 0x%02h: abort cause %0d with verdict %0d", id, cause, verdict));
+    if (length == 0 || length > 512) fail($sformatf("packet 0x%02h: length %0d", id, length));
+    if (egress_packet[0][66:64] != 0) fail($sformatf("packet 0x%02h: egr_bytes %0d on the descriptor", id, egress_packet[0][66:64]));
+
+    // Check the packet words
+    wanted = (verdict >= 2 && verdict <= 4) ? 1 + (length + 7) / 8 : 1;
+    if (words != wanted) fail($sformatf("packet 0x%02h: %0d egress words for verdict %0d and length %0d", id, words, verdict, length));
+    for (int k = 1; k < words; k++) begin
+      logic [2:0] bytes_wanted;
+      bytes_wanted = k == words - 1 ? 3'(length % 8) : 3'd0;
+      if (egress_packet[k][66:64] != bytes_wanted)
+        fail($sformatf("packet 0x%02h word %0d: egr_bytes %0d, not %0d", id, k, egress_packet[k][66:64], bytes_wanted));
+    end
+
+    // Match on the packet identifier
+    candidate = -1;
+    exact = -1;
+    for (int g = 0; g < group_count; g++) begin
+      if (!group_done[g] && group_id[g] == id) begin
+        if (candidate < 0) candidate = g;
+        if (exact < 0 && same_packet(g)) exact = g;
+      end
+    end
+    if (exact >= 0) begin
+      group_done[exact] = 1'b1;
+      matched_groups++;
+      delivered[id]++;
+    end else if (candidate >= 0) begin
+      report_difference(candidate);
+      group_done[candidate] = 1'b1;
+      matched_groups++;
+      delivered[id]++;
+    end else begin
+      fail($sformatf("egress packet 0x%02h (verdict %0d, %0d words) matches no expected packet", id, verdict, words));
+    end
+  endfunction
+
+  function automatic logic [71:0] compare_mask(int k);
+    logic [71:0] mask;
+    mask = '1;
+    if (k == 0 && !check_thread_field) mask[34:32] = 3'b000;
+    return mask;
+  endfunction
+
+  function automatic bit same_packet(int g);
+    if (group_end[g] - group_start[g] + 1 != egress_packet.size()) return 1'b0;
+    for (int k = 0; k < egress_packet.size(); k++)
+      if (((egress_packet[k] ^ expect_words[group_start[g] + k]) & compare_mask(k)) != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void report_difference(int g);
+    int expected_words;
+    expected_words = group_end[g] - group_start[g] + 1;
+    if (expected_words != egress_packet.size()) begin
+      fail($sformatf("packet 0x%02h: %0d egress words, the model gives %0d", group_id[g], egress_packet.size(), expected_words));
+      return;
+    end
+    for (int k = 0; k < expected_words; k++) begin
+      if (((egress_packet[k] ^ expect_words[group_start[g] + k]) & compare_mask(k)) != 0) begin
+        fail($sformatf("packet 0x%02h word %0d: got %018h, model %018h", group_id[g], k,
+                       egress_packet[k], expect_words[group_start[g] + k]));
+        return;
+      end
+    end
+  endfunction
+
+  // Record a map request and schedule its response
+  function automatic void take_map_request(logic [127:0] request);
+    logic [4:0] tag;
+    logic [63:0] key;
+    logic [63:0] answer;
+    response_t response;
+
+    tag = request[108:104];
+    key = request[63:0] ^ {32'h0, request[95:64]};
+    answer = key * 64'h9E37_79B9_7F4A_7C15 + {56'h0, request[103:96]};
+    map_requests++;
+
+    // Check the request fields
+    if (request[127:109] != 0) fail($sformatf("map request with reserved bits set: 0x%032h", request));
+    if (int'(tag[2:0]) >= THREADS) fail($sformatf("map request from thread %0d", tag[2:0]));
+    if (tag[4:3] != epoch) fail($sformatf("map request tag 0x%02h carries epoch %0d, not %0d", tag, tag[4:3], epoch));
+    foreach (map_pending[i])
+      if (map_pending[i].tag == tag) fail($sformatf("second map request with tag 0x%02h before its response", tag));
+    if (map_rsp_valid && map_rsp_tag == tag && !map_rsp_took)
+      fail($sformatf("second map request with tag 0x%02h before its response", tag));
+
+    response.data = answer;
+    response.tag = tag;
+    response.due = cycle + longint'($urandom_range(map_delay_max, map_delay_min));
+    if (map_hold_next) begin
+      response.due = RUN_CYCLES;
+      map_hold_next = 1'b0;
+      map_holding = 1'b1;
+    end
+    map_pending.push_back(response);
+  endfunction
+
+  // Register-port access, four-phase, driven on the falling edge of cfg_clk
+  task automatic cfg_access(input bit write, input logic [31:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+
+    @(negedge cfg_clk);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+
+    // Wait for the acknowledge
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < CFG_TIMEOUT);
+    if (waited >= CFG_TIMEOUT) fatal($sformatf("register access at 0x%03h got no cfg_ack", address));
+    rdata = cfg_rdata;
+    cfg_req = 1'b0;
+
+    // Wait for the acknowledge to fall
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < CFG_TIMEOUT);
+    if (waited >= CFG_TIMEOUT) fatal($sformatf("register access at 0x%03h: cfg_ack stayed high", address));
+    cfg_accesses++;
+  endtask
+
+  task automatic cfg_write(input logic [31:0] address, input logic [31:0] wdata);
+    logic [31:0] unused;
+    cfg_access(1'b1, address, wdata, unused);
+  endtask
+
+  task automatic cfg_read(input logic [31:0] address, output logic [31:0] rdata);
+    cfg_access(1'b0, address, 32'h0, rdata);
+  endtask
+
+  task automatic cfg_expect(input logic [31:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    cfg_read(address, value);
+    if (value !== expected) fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value, expected));
+  endtask
+
+  task automatic set_enable(input bit enable);
+    if (enable) bench_enabled = 1'b1;
+    cfg_write(ADDR_CORE_CTRL, {31'h0, enable});
+    if (!enable) bench_enabled = 1'b0;
+  endtask
+
+  // TAP step: TMS and TDI change on the falling edge, TDO is taken on the rising edge
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_move(input bit tms);
+    bit unused;
+    tap_step(tms, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit tdo;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_ir(instruction, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %4b, not 0001", captured));
+  endtask
+
+  task automatic expect_idcode(input string when);
+    logic [31:0] value;
+    tap_dr(32, 32'h0, value);
+    if (value !== IDCODE_VALUE) fail($sformatf("IDCODE %s reads 0x%08h", when, value));
+    else note($sformatf("IDCODE %s reads 0x%08h", when, value));
+  endtask
+
+  // Wait helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit traffic_done();
+    return matched_groups == group_count && ingress_queue.size() == 0 && ingress_word > ingress_last;
+  endfunction
+
+  task automatic wait_traffic(input int limit, input string what);
+    longint start;
+    longint report;
+    start = cycle;
+    report = cycle + 4096;
+    while (!traffic_done()) begin
+      @(posedge clk);
+      if (cycle >= report) begin
+        note($sformatf("%s: %0d of %0d packets out, %0d ingress words taken, %0d map requests",
+                       what, matched_groups, group_count, ingress_taken, map_requests));
+        report += 4096;
+      end
+      if (cycle - start > limit) begin
+        report_missing();
+        fatal($sformatf("%s did not finish within %0d cycles", what, limit));
+      end
+    end
+    note($sformatf("%s done: %0d packets matched the model", what, matched_groups));
+  endtask
+
+  function automatic void report_missing();
+    int shown;
+    shown = 0;
+    for (int g = 0; g < group_count && shown < 8; g++) begin
+      if (!group_done[g]) begin
+        note($sformatf("packet 0x%02h never left", group_id[g]));
+        shown++;
+      end
+    end
+    note($sformatf("ingress at word %0d of %0d, %0d spans queued, %0d map responses pending",
+                   ingress_word, word_count, ingress_queue.size(), map_pending.size()));
+  endfunction
+
+  // Check that a case file exists
+  task automatic need_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) fatal($sformatf("cannot read %s", path));
+    $fclose(handle);
+  endtask
+
+  // Load a case and index its packets and expected egress
+  task automatic load_case(input string name);
+    string dir;
+    dir = {case_root, "/", name, "/"};
+    case_name = name;
+    need_file({dir, "program.hex"});
+    need_file({dir, "loops.hex"});
+    need_file({dir, "config.hex"});
+    need_file({dir, "packets.hex"});
+    need_file({dir, "expect.hex"});
+    $readmemh({dir, "config.hex"}, case_config);
+    $readmemh({dir, "program.hex"}, program_image);
+    $readmemh({dir, "loops.hex"}, loop_bounds);
+    word_count = int'(case_config[2]);
+    expect_count = int'(case_config[4]);
+    if (word_count > MAX_WORDS || expect_count > MAX_WORDS) fatal($sformatf("case %s is larger than the bench holds", name));
+    if (word_count > 0) $readmemh({dir, "packets.hex"}, packet_words, 0, word_count - 1);
+    if (expect_count > 0) $readmemh({dir, "expect.hex"}, expect_words, 0, expect_count - 1);
+    map_delay_min = case_config[5];
+    map_delay_max = case_config[6];
+    check_thread_field = case_config[7][0];
+    lookups_unanswered = case_config[7][1];
+
+    // Index packets by their first word
+    packet_count = 0;
+    for (int w = 0; w < word_count; w++) begin
+      if (packet_words[w][76] || w == 0) begin
+        if (packet_count == MAX_PACKETS) fatal("too many packets");
+        packet_start[packet_count] = w;
+        packet_id[packet_count] = packet_words[w][76] ? int'(packet_words[w][71:64]) : -1;
+        packet_count++;
+      end
+      packet_end[packet_count - 1] = w;
+    end
+    if (packet_count > 0 && packet_id[0] < 0) begin
+      if (packet_count - 1 != int'(case_config[3])) fail($sformatf("case %s: %0d packets, config says %0d", name, packet_count - 1, case_config[3]));
+    end else if (packet_count != int'(case_config[3])) begin
+      fail($sformatf("case %s: %0d packets, config says %0d", name, packet_count, case_config[3]));
+    end
+
+    // Group expected words by descriptor
+    group_count = 0;
+    for (int w = 0; w < expect_count; w++) begin
+      if (expect_words[w][68] || w == 0) begin
+        if (!expect_words[w][68]) fail($sformatf("case %s: expect.hex does not start with a descriptor", name));
+        group_start[group_count] = w;
+        group_id[group_count] = int'(expect_words[w][15:8]);
+        group_done[group_count] = 1'b0;
+        group_count++;
+      end
+      group_end[group_count - 1] = w;
+    end
+    foreach (delivered[i]) delivered[i] = 0;
+    matched_groups = 0;
+    note($sformatf("case %s: %0d ingress words in %0d packets, %0d expected egress packets, map delay %0d to %0d",
+                   name, word_count, packet_count, group_count, map_delay_min, map_delay_max));
+  endtask
+
+  // Write the program, the loop bounds and the thread registers
+  function automatic int staging_cost(int index);
+    int cost;
+    cost = 0;
+    for (int w = 0; w < 6; w++) if (program_image[index][32 * w +: 32] != staged[w]) cost++;
+    return cost;
+  endfunction
+
+  task automatic load_program();
+    bit pending [512];
+    int remaining;
+    int best;
+    int best_cost;
+    longint start;
+    int bundles;
+
+    start = cycle;
+    remaining = 0;
+    for (int i = 0; i < 512; i++) begin
+      pending[i] = program_image[i] != '0 && !(store_known[i] && store_shadow[i] == program_image[i]);
+      if (pending[i]) remaining++;
+    end
+    bundles = remaining;
+
+    // Write next the bundle that shares the most words with the staged one
+    while (remaining > 0) begin
+      best = -1;
+      best_cost = 7;
+      for (int i = 0; i < 512; i++) begin
+        if (pending[i] && staging_cost(i) < best_cost) begin
+          best = i;
+          best_cost = staging_cost(i);
+        end
+      end
+      for (int w = 0; w < 6; w++) begin
+        if (program_image[best][32 * w +: 32] != staged[w]) begin
+          cfg_write(ADDR_BUNDLE_DATA + 32'(4 * w), program_image[best][32 * w +: 32]);
+          staged[w] = program_image[best][32 * w +: 32];
+        end
+      end
+      cfg_write(ADDR_BUNDLE_WRITE, 32'(best));
+      store_shadow[best] = program_image[best];
+      store_known[best] = 1'b1;
+      pending[best] = 1'b0;
+      remaining--;
+    end
+    load_registers();
+    note($sformatf("wrote %0d bundles and the thread registers in %0d cycles", bundles, cycle - start));
+  endtask
+
+  task automatic load_registers();
+    for (int n = 0; n < 16; n++) begin
+      if (loop_bounds[n] != bound_shadow[n]) begin
+        cfg_write(ADDR_LOOP_BOUND + 32'(4 * n), {16'h0, loop_bounds[n]});
+        bound_shadow[n] = loop_bounds[n];
+      end
+    end
+    cfg_write(ADDR_ENTRY_PC, case_config[0]);
+    cfg_write(ADDR_THREAD_EN, case_config[1]);
+    cfg_expect(ADDR_ENTRY_PC, case_config[0] & 32'h1FF, "ENTRY_PC");
+    cfg_expect(ADDR_THREAD_EN, case_config[1] & ((32'h1 << THREADS) - 1), "THREAD_EN");
+  endtask
+
+  // Queue every packet of the case
+  task automatic queue_packets(input int first_packet, input int last_packet);
+    for (int p = first_packet; p <= last_packet; p++) ingress_queue.push_back('{packet_start[p], packet_end[p]});
+  endtask
+
+  // Read the thread states and the counters
+  task automatic read_states(output logic [31:0] states);
+    cfg_read(ADDR_THREAD_STATE, states);
+  endtask
+
+  function automatic int count_states(logic [31:0] states, logic [2:0] state);
+    int count;
+    count = 0;
+    for (int t = 0; t < THREADS; t++) if (states[3 * t +: 3] == state) count++;
+    return count;
+  endfunction
+
+  function automatic string state_text(logic [31:0] states);
+    string text;
+    text = "";
+    for (int t = THREADS - 1; t >= 0; t--) text = {text, $sformatf("%0d", states[3 * t +: 3])};
+    return text;
+  endfunction
+
+  typedef struct {
+    logic [31:0] cycles;
+    logic [31:0] bundles;
+    logic [31:0] instrs;
+    logic [31:0] squashes;
+    longint      bench_cycle;
+    realtime     bench_time;
+  } perf_t;
+
+  task automatic snapshot(output perf_t perf);
+    cfg_write(ADDR_PERF_CTRL, 32'h1);
+    perf.bench_cycle = cycle;
+    perf.bench_time = edge_time;
+    cfg_read(ADDR_PERF_CYCLES, perf.cycles);
+    cfg_read(ADDR_PERF_BUNDLES, perf.bundles);
+    cfg_read(ADDR_PERF_INSTRS, perf.instrs);
+    cfg_read(ADDR_PERF_SQUASHES, perf.squashes);
+  endtask
+
+  // Wait until every enabled thread runs a program
+  task automatic wait_threads_running(input int limit);
+    logic [31:0] states;
+    longint start;
+    int wanted;
+    wanted = $countones(case_config[1] & ((32'h1 << THREADS) - 1));
+    start = cycle;
+    do begin
+      read_states(states);
+      if (cycle - start > limit) fatal($sformatf("threads never all ran, states %s", state_text(states)));
+    end while (count_states(states, STATE_READY) + count_states(states, STATE_PARKED) < wanted);
+    note($sformatf("%0d threads running, states %s", wanted, state_text(states)));
+  endtask
+
+  // Power-up reset of all three domains
+  task automatic power_up();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    pkt_valid = 1'b0;
+    pkt_data = '0;
+    pkt_first = 1'b0;
+    pkt_last = 1'b0;
+    pkt_bytes = '0;
+    pkt_id = '0;
+    egr_ready = 1'b1;
+    map_req_ready = 1'b1;
+    map_rsp_valid = 1'b0;
+    map_rsp_data = '0;
+    map_rsp_tag = '0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    wait_cycles(40);
+
+    // Release the resets at unrelated phases
+    #0.29 tap_trst_n = 1'b1;
+    tap_release_time = $realtime;
+    @(posedge cfg_clk);
+    #1.13 cfg_rst_n = 1'b1;
+    @(posedge clk);
+    #0.21 rst_n = 1'b1;
+    wait_cycles(16);
+    core_checks = 1'b1;
+    cfg_checks = 1'b1;
+    tap_checks = 1'b1;
+    note("out of reset");
+  endtask
+
+  // Check the register port's fixed answers and read the epoch
+  task automatic check_registers();
+    logic [31:0] value;
+    cfg_expect(ADDR_ID, ID_VALUE, "ID");
+    cfg_expect(ADDR_CORE_CTRL, 32'h0, "CORE_CTRL after reset");
+    cfg_write(ADDR_UNLISTED, 32'hFFFF_FFFF);
+    cfg_expect(ADDR_UNLISTED, 32'h0, "an unlisted address");
+    cfg_read(ADDR_EPOCH, value);
+    epoch = value[1:0];
+    note($sformatf("register port answers, epoch %0d", epoch));
+  endtask
+
+  // Start a case's traffic with every packet queued
+  task automatic run_case(input string name, input int limit);
+    load_case(name);
+    load_program();
+    map_answer_enable = 1'b1;
+    queue_packets(0, packet_count - 1);
+    set_enable(1'b1);
+    wait_traffic(limit, name);
+  endtask
+
+  // Final checks common to every run
+  task automatic finish_run();
+    wait_cycles(8);
+    if (egress_open) fail("an egress packet is still open at the end");
+    if (!lookups_unanswered && (map_pending.size() > 0 || map_rsp_valid)) fail($sformatf("%0d map responses were never taken", map_pending.size() + int'(map_rsp_valid)));
+    note($sformatf("%0d register accesses, %0d egress packets, %0d map requests, %0d map responses",
+                   cfg_accesses, egress_packets, map_requests, map_responses));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Full load: four threads issue a full bundle every cycle
+  task automatic test_full_load();
+    perf_t opening;
+    perf_t closing;
+    logic [31:0] states;
+    longint cycles;
+    longint bundles;
+    longint instrs;
+    longint bench_cycles;
+    real period;
+    real rate;
+
+    load_case("full_load");
+    load_program();
+    map_answer_enable = 1'b1;
+    queue_packets(0, packet_count - 1);
+    set_enable(1'b1);
+    wait_threads_running(8000);
+
+    // Measure the steady window
+    snapshot(opening);
+    $display("FIGURE window_start_ns %0.3f", opening.bench_time);
+    note($sformatf("window opened, counting %0d cycles", WINDOW_CYCLES));
+    while (cycle - opening.bench_cycle < WINDOW_CYCLES) wait_cycles(256);
+    snapshot(closing);
+    $display("FIGURE window_end_ns %0.3f", closing.bench_time);
+    read_states(states);
+    if (count_states(states, STATE_READY) + count_states(states, STATE_PARKED) != THREADS)
+      fail($sformatf("not every thread ran through the window, states %s", state_text(states)));
+
+    cycles = longint'(closing.cycles - opening.cycles);
+    bundles = longint'(closing.bundles - opening.bundles);
+    instrs = longint'(closing.instrs - opening.instrs);
+    bench_cycles = closing.bench_cycle - opening.bench_cycle;
+    period = (closing.bench_time - opening.bench_time) / real'(bench_cycles);
+    rate = real'(instrs) / (real'(cycles) * period);
+    note($sformatf("window: %0d cycles (bench %0d), %0d bundles, %0d instructions, %0d squashes",
+                   cycles, bench_cycles, bundles, instrs, longint'(closing.squashes - opening.squashes)));
+    $display("measured clock period %0.4f ns", period);
+    $display("FIGURE instructions_per_ns %0.5f", rate);
+    $display("FIGURE lost_issue_cycles %0d", cycles - bundles);
+    if (cycles < 10000) fail($sformatf("window of %0d cycles is shorter than 10,000", cycles));
+    if (cycles - bench_cycles > 8 || bench_cycles - cycles > 8)
+      fail($sformatf("PERF_CYCLES counted %0d cycles against %0d clock cycles", cycles, bench_cycles));
+    if (cycles != bundles) fail($sformatf("%0d issue cycles lost in the window", cycles - bundles));
+    if (instrs > 3 * bundles) fail("more instructions than three a bundle");
+    if (rate < 2.7) fail($sformatf("%0.5f instructions per ns is below 2.7", rate));
+
+    wait_traffic(30000, "full load");
+  endtask
+
+  // One thread of four
+  task automatic test_one_thread();
+    perf_t opening;
+    perf_t closing;
+    longint bundles;
+    longint bench_cycles;
+    real fraction;
+
+    load_case("one_thread");
+    load_program();
+    map_answer_enable = 1'b1;
+    queue_packets(0, packet_count - 1);
+    set_enable(1'b1);
+    wait_threads_running(8000);
+
+    snapshot(opening);
+    $display("FIGURE window_start_ns %0.3f", opening.bench_time);
+    while (cycle - opening.bench_cycle < LONE_WINDOW_CYCLES) wait_cycles(256);
+    snapshot(closing);
+    $display("FIGURE window_end_ns %0.3f", closing.bench_time);
+
+    bundles = longint'(closing.bundles - opening.bundles);
+    bench_cycles = closing.bench_cycle - opening.bench_cycle;
+    fraction = real'(bundles) / real'(bench_cycles);
+    note($sformatf("window: %0d bundles in %0d cycles, %0d gate-open cycles, %0d squashes", bundles, bench_cycles,
+                   longint'(closing.cycles - opening.cycles), longint'(closing.squashes - opening.squashes)));
+    $display("FIGURE issue_fraction %0.4f", fraction);
+    if (fraction < 0.2 || fraction > 0.3) fail($sformatf("one thread issued on %0.3f of cycles, not about a quarter", fraction));
+
+    wait_traffic(30000, "one thread");
+  endtask
+
+  // Idle: every thread parked on an unanswered lookup
+  function automatic logic [255:0] idle_outputs();
+    return {pkt_ready, egr_valid, egr_data, egr_first, egr_last, egr_bytes, map_req_valid, map_req_data,
+            map_rsp_ready, cfg_ack, cfg_rdata, tap_tdo};
+  endfunction
+
+  task automatic test_idle();
+    perf_t opening;
+    perf_t closing;
+    logic [31:0] states;
+    logic [255:0] outputs;
+    longint start;
+    longint opened;
+
+    load_case("idle");
+    load_program();
+    map_answer_enable = 1'b0;
+    queue_packets(0, packet_count - 1);
+    set_enable(1'b1);
+
+    // Wait for every thread to park
+    start = cycle;
+    do begin
+      wait_cycles(64);
+      if (cycle - start > 10000) fatal($sformatf("only %0d lookups arrived", map_pending.size()));
+    end while (map_pending.size() < $countones(case_config[1] & ((32'h1 << THREADS) - 1)) || ingress_queue.size() > 0);
+    read_states(states);
+    if (count_states(states, STATE_PARKED) != $countones(case_config[1] & ((32'h1 << THREADS) - 1)))
+      fail($sformatf("threads not all parked, states %s", state_text(states)));
+    note($sformatf("%0d lookups unanswered, states %s", map_pending.size(), state_text(states)));
+
+    // Hold the quiet window with no register access inside it
+    snapshot(opening);
+    wait_cycles(16);
+    $display("FIGURE window_start_ns %0.3f", edge_time);
+    outputs = idle_outputs();
+    if (pkt_ready || map_rsp_ready || egr_valid || map_req_valid) fail("a port is active at idle");
+    for (int i = 0; i < QUIET_CYCLES; i++) begin
+      @(posedge clk);
+      if (idle_outputs() != outputs) begin
+        fail("an output changed while the core was idle");
+        break;
+      end
+    end
+    $display("FIGURE window_end_ns %0.3f", edge_time);
+    snapshot(closing);
+    opened = longint'(closing.cycles - opening.cycles);
+    note($sformatf("idle window: %0d gate-open cycles in %0d, %0d bundles", opened, closing.bench_cycle - opening.bench_cycle,
+                   longint'(closing.bundles - opening.bundles)));
+    $display("FIGURE idle_open_cycles %0d", opened);
+    if (closing.bundles != opening.bundles || closing.instrs != opening.instrs || closing.squashes != opening.squashes)
+      fail("counters advanced while idle");
+    if (opened > 64) fail($sformatf("core gate open for %0d cycles while idle", opened));
+    if (!lookups_unanswered) fail("the idle case expects its lookups answered");
+  endtask
+
+  // Directed and random cases compared with the model
+  task automatic test_compare(input string name);
+    run_case(name, 40000);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [1:0] epoch_before;
+    realtime release_time;
+    realtime answer_time;
+    int old_responses;
+    longint start;
+    bit answered;
+
+    load_case("traffic");
+    load_program();
+    map_answer_enable = 1'b1;
+    queue_packets(0, packet_count - 1);
+    set_enable(1'b1);
+    start = cycle;
+    while (matched_groups < 2) begin
+      wait_cycles(16);
+      if (cycle - start > 10000) fatal("no traffic before the reset");
+    end
+
+    // Hold an egress packet half sent, an ingress packet half received and a lookup
+    note("waiting for a packet half sent, one half received and a lookup outstanding");
+    egress_pause_armed = 1'b1;
+    ingress_pause_armed = 1'b1;
+    map_hold_next = 1'b1;
+    start = cycle;
+    while (!(egress_paused && ingress_paused && map_holding) && cycle - start < 8000) wait_cycles(4);
+    if (!egress_paused) fail("no egress packet could be held half sent");
+    if (!ingress_paused) fail("no ingress packet could be held half received");
+    if (!map_holding) fail("no lookup outstanding at the reset");
+    map_answer_enable = 1'b0;
+    note($sformatf("egress held after %0d words, ingress held at word %0d, %0d lookups outstanding",
+                   egress_packet.size(), ingress_word, map_pending.size()));
+    epoch_before = epoch;
+
+    // Assert the core reset and offer the packet's tail across it
+    #0.37 rst_n = 1'b0;
+    note("core reset asserted");
+    ingress_pause_word = -1;
+    wait_cycles(RESET_ACTED);
+    egress_paused = 1'b0;
+    old_responses = map_pending.size() + int'(map_rsp_valid);
+
+    // Start an access that the reset holds pending
+    answered = 1'b0;
+    fork
+      begin
+        cfg_read(ADDR_THREAD_EN, value);
+        answer_time = $realtime;
+        answered = 1'b1;
+      end
+    join_none
+    wait_cycles(24);
+    if (answered) fail("a register access was answered while the core was in reset");
+    #0.43 rst_n = 1'b1;
+    release_time = $realtime;
+    note("core reset released");
+    wait (answered);
+    if (answer_time <= release_time) fail("pending register access answered before the reset ended");
+    if (value !== 32'h0) fail($sformatf("THREAD_EN read across the reset gives 0x%08h, not its reset value", value));
+    note($sformatf("pending register access answered %0.1f ns after the reset", answer_time - release_time));
+
+    // Check the epoch and resend what the reset lost
+    cfg_read(ADDR_EPOCH, value);
+    epoch = value[1:0];
+    if (epoch != 2'(epoch_before + 2'd1)) fail($sformatf("epoch %0d after the reset, was %0d", epoch, epoch_before));
+    cfg_expect(ADDR_CORE_CTRL, 32'h0, "CORE_CTRL after the core reset");
+    ingress_queue = {};
+    for (int p = 0; p < packet_count; p++)
+      if (packet_id[p] >= 0 && delivered[packet_id[p]] == 0) ingress_queue.push_back('{packet_start[p], packet_end[p]});
+    note($sformatf("%0d packets to resend, %0d old lookups to answer, tail words from %0d dropped by ingress",
+                   ingress_queue.size(), old_responses, ingress_word));
+    foreach (map_pending[i]) map_pending[i].due = cycle;
+    map_holding = 1'b0;
+    map_old_taken = 0;
+    map_answer_enable = 1'b1;
+    load_registers();
+    set_enable(1'b1);
+    wait_traffic(25000, "traffic after the core reset");
+    if (map_old_taken != old_responses) fail($sformatf("%0d of %0d old map responses taken", map_old_taken, old_responses));
+    cfg_expect(ADDR_MAP_DROPPED, 32'(old_responses), "MAP_DROPPED");
+
+    // Reset again and access the port in the first cycle after
+    epoch_before = epoch;
+    #0.51 rst_n = 1'b0;
+    wait_cycles(16);
+    @(posedge cfg_clk);
+    #2.2 rst_n = 1'b1;
+    cfg_write(ADDR_ENTRY_PC, 32'h0000_0123);
+    cfg_expect(ADDR_ENTRY_PC, 32'h0000_0123, "ENTRY_PC written in the first cycle after a core reset");
+    cfg_read(ADDR_EPOCH, value);
+    epoch = value[1:0];
+    if (epoch != 2'(epoch_before + 2'd1)) fail($sformatf("epoch %0d after the second reset, was %0d", epoch, epoch_before));
+    note("register access in the first cycle after a core reset answered");
+  endtask
+
+  // Register-port reset alone while a thread is parked on a lookup
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    logic [31:0] states;
+    logic [1:0] epoch_before;
+    longint start;
+
+    load_case("traffic");
+    load_program();
+    map_answer_enable = 1'b1;
+    queue_packets(0, packet_count - 1);
+    set_enable(1'b1);
+    start = cycle;
+    while (matched_groups < 2) begin
+      wait_cycles(16);
+      if (cycle - start > 10000) fatal("no traffic before the reset");
+    end
+
+    // Park a thread on a lookup
+    map_answer_enable = 1'b0;
+    start = cycle;
+    while (map_pending.size() == 0) begin
+      wait_cycles(4);
+      if (cycle - start > 8000) fatal("no lookup to hold across the register-port reset");
+    end
+    read_states(states);
+    if (count_states(states, STATE_PARKED) == 0) fail($sformatf("no thread parked with a lookup held, states %s", state_text(states)));
+    epoch_before = epoch;
+    note($sformatf("%0d lookups held, states %s", map_pending.size(), state_text(states)));
+
+    // Abandon an access with the register-port reset
+    @(negedge cfg_clk);
+    cfg_we = 1'b0;
+    cfg_addr = ADDR_EPOCH;
+    cfg_req = 1'b1;
+    repeat (2) @(negedge cfg_clk);
+    #0.8 cfg_rst_n = 1'b0;
+    note("register-port reset asserted");
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    repeat (8) @(posedge cfg_clk);
+
+    // Release it and access the port in the first cycle after
+    #2.2 cfg_rst_n = 1'b1;
+    note("register-port reset released");
+    cfg_read(ADDR_EPOCH, value);
+    if (value[1:0] != epoch_before) fail($sformatf("epoch %0d after the register-port reset, was %0d", value[1:0], epoch_before));
+    cfg_expect(ADDR_ENTRY_PC, case_config[0] & 32'h1FF, "ENTRY_PC after the register-port reset");
+
+    // Let the held lookups complete
+    map_answer_enable = 1'b1;
+    wait_traffic(25000, "traffic after the register-port reset");
+    cfg_expect(ADDR_MAP_DROPPED, 32'h0, "MAP_DROPPED");
+  endtask
+
+  // TAP, memory BIST with and without a fault, and a TAP reset mid-run
+  task automatic mbist_run(input bit inject, output logic [31:0] status);
+    longint start;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(4, {30'h0, inject, 1'b1}, status);
+    start = cycle;
+    tap_instruction(IR_MBIST_STAT);
+    do begin
+      tap_dr(16, 32'h0, status);
+      if (cycle - start > 12000) fatal($sformatf("memory BIST never finished, status 0x%04h", status[15:0]));
+    end while (!status[0]);
+    note($sformatf("memory BIST done in about %0d cycles, status 0x%04h", cycle - start, status[15:0]));
+  endtask
+
+  task automatic test_tap_mbist();
+    logic [31:0] value;
+    logic [31:0] bypassed;
+
+    // Read IDCODE from Test-Logic-Reset
+    tap_move(1'b1);
+    tap_move(1'b0);
+    expect_idcode("after the TAP reset");
+    tap_instruction(IR_IDCODE);
+    expect_idcode("as an instruction");
+
+    // Check the bypass register
+    tap_instruction(IR_BYPASS);
+    tap_dr(9, 32'h0000_01B5, bypassed);
+    if (bypassed[0] !== 1'b0 || bypassed[8:1] !== 8'hB5) fail($sformatf("bypass returned 0x%03h", bypassed[8:0]));
+
+    // Run the memory BIST clean and with the fault
+    mbist_run(1'b0, value);
+    if (value[1]) fail($sformatf("memory BIST failed without a fault, macro %0d", value[5:2]));
+    if (value[15:6] != 0) fail("MBIST_STAT reserved bits set");
+    mbist_run(1'b1, value);
+    if (!value[1]) fail("memory BIST missed the injected fault");
+    else if (value[5:2] != 0) fail($sformatf("injected fault reported in macro %0d, not 0", value[5:2]));
+    else note("injected fault reported in macro 0");
+
+    // Reset the TAP in the middle of a run
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(4, 32'h1, value);
+    wait_cycles(1000);
+    @(posedge tap_tck);
+    #2.1 tap_trst_n = 1'b0;
+    note("TAP reset asserted during a BIST run");
+    repeat (3) @(posedge tap_tck);
+    #2.3 tap_trst_n = 1'b1;
+    tap_release_time = $realtime;
+
+    // Hold TMS high over the first edges, because the synchronised reset may still hold the TAP for two of them
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    expect_idcode("in the first cycles after the TAP reset");
+    tap_instruction(IR_MBIST_STAT);
+    tap_dr(16, 32'h0, value);
+    note($sformatf("MBIST_STAT after the stopped run: 0x%04h", value[15:0]));
+
+    // Check that the macros are back with the core
+    wait_cycles(64);
+    foreach (store_known[i]) store_known[i] = 1'b0;
+    run_case("divide_alone", 8000);
+  endtask
+
+  // Core gate: lone divide, wake-up in the first closed cycle, enable off and on
+  task automatic test_gating();
+    logic [31:0] states;
+    longint start;
+    longint closed_at;
+    int enabled;
+    int next;
+
+    run_case("divide_alone", 8000);
+
+    // Feed packets one at a time until every enabled thread but one is parked on a lookup
+    load_case("traffic");
+    load_program();
+    enabled = $countones(case_config[1] & ((32'h1 << THREADS) - 1));
+    map_answer_enable = 1'b0;
+    set_enable(1'b1);
+    next = 0;
+    do begin
+      if (next >= packet_count - 1) fatal("traffic ran out of packets before the threads parked");
+      queue_packets(next, next);
+      next++;
+      start = cycle;
+      do begin
+        wait_cycles(16);
+        read_states(states);
+        if (cycle - start > 4000) fatal($sformatf("threads never settled, states %s", state_text(states)));
+      end while (ingress_word <= ingress_last || count_states(states, STATE_IDLE) + count_states(states, STATE_PARKED) != THREADS ||
+                 count_states(states, STATE_PARKED) != map_pending.size());
+    end while (map_pending.size() < enabled - 1);
+    note($sformatf("%0d threads parked on lookups after %0d packets, states %s", map_pending.size(), next, state_text(states)));
+
+    // Hold the next packet and one response for the first cycle after the gate closes
+    ingress_hold = 1'b1;
+    queue_packets(next, next);
+    next++;
+    start = cycle;
+    while (pkt_ready) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) fatal("core gate never closed with the busy threads parked");
+    end
+    wait_cycles(32);
+
+    // Open the gate with a register access and catch it closing again
+    gate_seen_open = 1'b0;
+    gate_watch = 1'b1;
+    ingress_release_on_close = 1'b1;
+    map_release_on_close = 1'b1;
+    map_first_take = 0;
+    ingress_first_take = 0;
+    read_states(states);
+    start = cycle;
+    while (gate_watch) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) fatal("pkt_ready never rose and fell around a register access");
+    end
+    closed_at = gate_close_cycle;
+    wait_cycles(16);
+    if (ingress_first_take == 0 || ingress_first_take - closed_at > 8)
+      fail("packet offered in the first closed cycle was not taken within 8 cycles");
+    if (map_first_take == 0 || map_first_take - closed_at > 8)
+      fail("map response offered in the first closed cycle was not taken within 8 cycles");
+    note($sformatf("gate closed at cycle %0d: packet taken after %0d, response after %0d cycles",
+                   closed_at, ingress_first_take - closed_at, map_first_take - closed_at));
+
+    // Let the rest of the traffic run
+    ingress_hold = 1'b0;
+    map_answer_enable = 1'b1;
+    queue_packets(next, packet_count - 1);
+    start = cycle;
+    while (matched_groups < next + 2) begin
+      wait_cycles(16);
+      if (cycle - start > 10000) fatal("traffic did not resume after the gate opened");
+    end
+
+    // Stop the core with CORE_CTRL.ENABLE and start it again
+    set_enable(1'b0);
+    note("CORE_CTRL.ENABLE cleared and acknowledged");
+    wait_cycles(300);
+    read_states(states);
+    note($sformatf("states %s while stopped", state_text(states)));
+    set_enable(1'b1);
+    note("CORE_CTRL.ENABLE set again");
+    wait_traffic(25000, "traffic after CORE_CTRL.ENABLE");
+  endtask
+
+  // Run selection
+  initial begin
+    errors = 0;
+    cycle = 0;
+    edge_time = 0.0;
+    core_checks = 1'b0;
+    cfg_checks = 1'b0;
+    tap_checks = 1'b0;
+    core_reset_cycles = 0;
+    cfg_reset_cycles = 0;
+    tap_release_time = 0.0;
+    tck_fall_time = 0.0;
+    epoch = 2'd0;
+    bench_enabled = 1'b0;
+    cfg_accesses = 0;
+    foreach (store_known[i]) store_known[i] = 1'b0;
+    foreach (staged[w]) staged[w] = '0;
+    foreach (bound_shadow[n]) bound_shadow[n] = '0;
+    ingress_queue = {};
+    ingress_word = 0;
+    ingress_last = -1;
+    ingress_pause_word = -1;
+    ingress_pause_armed = 1'b0;
+    ingress_paused = 1'b0;
+    ingress_hold = 1'b0;
+    ingress_release_on_close = 1'b0;
+    ingress_took = 1'b0;
+    ingress_taken = 0;
+    ingress_first_take = 0;
+    egress_packet = {};
+    egress_open = 1'b0;
+    egress_expected = 0;
+    egress_pause_armed = 1'b0;
+    egress_paused = 1'b0;
+    egress_packets = 0;
+    egress_held = 1'b0;
+    egress_held_word = '0;
+    map_pending = {};
+    map_answer_enable = 1'b0;
+    map_hold_next = 1'b0;
+    map_holding = 1'b0;
+    map_release_on_close = 1'b0;
+    map_rsp_took = 1'b0;
+    map_delay_min = 1;
+    map_delay_max = 1;
+    map_requests = 0;
+    map_responses = 0;
+    map_old_taken = 0;
+    map_first_take = 0;
+    map_held = 1'b0;
+    map_held_request = '0;
+    gate_watch = 1'b0;
+    gate_seen_open = 1'b0;
+    gate_close_cycle = 0;
+    group_count = 0;
+    matched_groups = 0;
+    packet_count = 0;
+    lookups_unanswered = 1'b0;
+
+    test_name = "full_load";
+    case_root = "tests/cases";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    stall_percent = test_name == "random" ? 20 : 0;
+    $display("[%6d] run %s, seed %0d, clock %0d ps (%0.3f + %0.3f ns)", 0, test_name, seed, clk_period_ps,
+             clk_high_ns, clk_low_ns);
+
+    power_up();
+    check_registers();
+    case (test_name)
+      "full_load": test_full_load();
+      "one_thread": test_one_thread();
+      "idle": test_idle();
+      "hazards": test_compare("hazards");
+      "illegal": test_compare("illegal");
+      "loops": test_compare("loops");
+      "random": test_compare($sformatf("random%0d", seed));
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "tap_mbist": test_tap_mbist();
+      "gating": test_gating();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
