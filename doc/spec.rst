@@ -27,6 +27,23 @@ Name        Value   Meaning
 macro count is 4 + ``THREADS`` + 2 x ceil(``THREADS``/4), ten at four threads.
 Peak issue does not depend on it.
 
+The first full synthesis at the slow corner, with registers kept, gave these
+counts:
+
+=========== ======== ========= =========== ======
+``THREADS`` Cells    Registers Area (um2)  Macros
+=========== ======== ========= =========== ======
+3           34,542   5,661     10,123      9
+4           39,168   6,535     11,042      10
+5           43,159   7,421     12,416      13
+=========== ======== ========= =========== ======
+
+Five threads would come nearest the planned 51,000 cells, but they give 13
+macros against the ten of the requirements, and the power targets are stated
+for one thread of four. ``THREADS`` is therefore 4. Scan, the clock tree, taps
+and repair add to the synthesized count, and the placed count is given with
+each layout run.
+
 Instructions
 ------------
 
