@@ -196,7 +196,9 @@ bank for one cycle. The bundle store can only be written, never read, through
 the register port.
 
 The counters count while the core gate is open, wrap at 2^32, and are cleared
-by a core reset. ``PERF_CYCLES``, ``PERF_BUNDLES``, ``PERF_INSTRS`` and
+by a core reset. A bundle that ends its program, by EXIT or by an abort,
+counts as issued, and ``PERF_INSTRS`` counts the instructions of every issued
+bundle that are not no-ops. ``PERF_CYCLES``, ``PERF_BUNDLES``, ``PERF_INSTRS`` and
 ``PERF_SQUASHES`` read the values held at the last snapshot, all taken in the
 same cycle. ``MAP_DROPPED`` reads the live count.
 
@@ -223,7 +225,8 @@ BYPASS      0b1111       1       bypass, and every unlisted code
 
 Update-DR of MBIST_CTRL with bit 0 set starts a run; the start crosses into the
 core clock domain, and the run ends in about 3,000 ``clk`` cycles. Capture-DR
-of MBIST_STAT reads the result. The macros are numbered 0 to 9: bundle-store
+of MBIST_STAT reads the result. A start during a run begins a new run, and
+done reads 0 until the newest run ends; the fail bit is undefined until then. The macros are numbered 0 to 9: bundle-store
 bank 0 wide and narrow, bank 1 wide and narrow, stacks 0 to 3, window even and
 odd.
 

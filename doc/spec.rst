@@ -208,7 +208,8 @@ Code  Verdict       Egress
 ===== ============= ========================================
 
 A program also ends with the aborted verdict for these causes, which the
-descriptor reports:
+descriptor reports. A bundle that ends its program so takes no effect in any
+slot, as an illegal bundle does.
 
 ===== ============================================================
 Cause Meaning

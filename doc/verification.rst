@@ -74,7 +74,7 @@ File             Lines
 ================ =============================================================
 ``program.hex``  512 bundles of 48 hex digits, bits 191:0, slot 2 in 191:128
 ``loops.hex``    16 loop bounds of 4 hex digits
-``config.hex``   8 words of 8 hex digits, listed below
+``config.hex``   10 words of 8 hex digits, listed below
 ``packets.hex``  one ingress word each, 20 hex digits: bit 76 first, bit 75
                  last, bits 74:72 bytes, bits 71:64 identifier, bits 63:0 data
 ``expect.hex``   one egress word each, 18 hex digits: bit 68 first, bit 67
@@ -92,7 +92,10 @@ Word  Meaning
 5     shortest map response delay, cycles
 6     longest map response delay, cycles
 7     flags: bit 0 compare the descriptor's thread field, bit 1 never
-      answer a map request
+      answer a map request, bit 2 steer the packets, bit 3 the
+      counter totals are exact
+8     ``PERF_BUNDLES`` total of the case
+9     ``PERF_INSTRS`` total of the case
 ===== ==========================================================
 
 You load only the non-zero bundles through the register port. The expected
@@ -100,6 +103,23 @@ words are grouped by packet. Match each egress packet to the expected packet
 with the same identifier (descriptor bits 15:8), because packets may leave in
 any order. Unless flag bit 0 is set, mask descriptor bits 34:32 before you
 compare, since the thread that takes a packet depends on timing.
+
+A steered case sends its packets to the enabled threads in turn, starting with
+the lowest. Before each packet you write ``THREAD_EN`` with that thread's bit
+alone, and you offer the next packet only when this one has been taken, so the
+thread takes it as soon as it is idle. The model assigns packets the same way,
+and the generator checks that every enabled thread of a steered case takes a
+one-word packet and sees each identifier bit at 0 and at 1.
+
+The counter totals are the bundles and the non-no-op instructions of every
+program that the model runs. They are exact only when every program that ends
+does so at an EXIT, because the specification does not say whether a bundle
+that aborts counts as issued. After each case whose totals are exact, the
+testbench adds them to the totals expected since the last core reset and
+compares ``PERF_BUNDLES`` and ``PERF_INSTRS`` at the end of the run. In every
+run it also checks that ``PERF_BUNDLES`` plus ``PERF_SQUASHES`` does not exceed
+``PERF_CYCLES``, since at most one bundle issues in a cycle, and that
+``PERF_INSTRS`` is at most three times ``PERF_BUNDLES``.
 
 Every ingress word carries the packet's identifier, and ``pkt_bytes`` is 0 on
 every word but the last. The bytes of a last ingress word past the packet's
@@ -130,9 +150,9 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
 ``full_load``    0xF    18      4       44      48      14,000    --
 ``one_thread``   0x1    17      1       12      13      8,000     --
 ``idle``         0xF    4       4       32      0       --        never
-``hazards``      0x7    329     6       318     324     4,300     1 to 60
-``illegal``      0xF    173     43      128     45      1,100     1 to 8
-``loops``        0x1    49      9       108     81      2,000     1 to 4
+``hazards``      0x7    344     6       322     328     4,400     1 to 60
+``illegal``      0xF    181     43      85      44      1,400     1 to 8
+``loops``        0xF    171     48      151     131     3,100     1 to 4
 ``random1``      0xF    144     20      231     140     3,300     1 to 40
 ``random2``      0xB    127     24      364     198     4,600     1 to 60
 ``traffic``      0xF    41      24      510     403     1,700     2 to 30
@@ -159,36 +179,45 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
    leaves (DR-8).
 
 ``hazards``
-   Directed producer and consumer pairs at distances 1 to 4 for lane 0, lane
-   1, every load width and sign, map responses, multiply, divide and modulo.
-   The consumers rotate over both lanes and both operands (DR-1). Then an ALU
-   result from each lane is used by the next bundle as a branch operand, a
-   load address, a store address, store data, a map key and map number, and
-   exit's R0 (DR-2). Loads at packet offsets 22, 26, 30, 38 and 46 and a 2-byte
-   store at 31 cross window words on IPv4 and IPv6 packets (DR-4). Legal long
-   operations sit beside loads, stores, branches and ALU operations, with map
-   delays from 1 to 60 cycles (DR-3). Results are folded into two registers
-   and stored after each pair, so a wrong operand changes the egress packet.
-   Three threads are enabled, so the number of ready threads falls from three
-   to one as programs end.
+   Directed producer and consumer pairs at distances 1 to 4 for lane 0, lane 1,
+   every load width and sign, map responses, multiply, divide and modulo. The
+   consumers rotate over both lanes and both operands (DR-1). Then an ALU
+   result from each lane is used by the next bundle as a branch operand, a load
+   address, a store address, store data, a map key and map number, and exit's
+   R0 (DR-2). Arithmetic right shifts of negative values run on both lanes, in
+   ALU64 and ALU32, by immediate and by register amounts past the width. Loads
+   at packet offsets 22, 26, 30, 38 and 46 and a 2-byte store at 31 cross
+   window words on IPv4 and IPv6 packets (DR-4). Legal long operations sit
+   beside loads, stores, branches and ALU operations, with map delays from 1 to
+   60 cycles (DR-3). Results are folded into two registers and stored after
+   each pair, so a wrong operand changes the egress packet. Three threads are
+   enabled, so the number of ready threads falls from three to one as programs
+   end.
 
 ``illegal``
-   One packet per test, selected by byte 0: each illegal bundle form (two long
-   operations, a long operation beside EXIT or LOOP, another slot writing its
-   destination, unlisted opcodes, END with a bad width, an instruction in a
-   slot that does not take it, a write to R10) gives ABORTED with cause 1
-   (DR-3). Misaligned stack accesses give cause 2 (DR-4), accesses past the
-   window, below address 0 and past the stack give cause 3, and EXIT with R0
-   of 5 or above 2^32 gives cause 5. EXIT with 0, 1 and 4 checks the verdict
-   codes.
+   One packet per test, selected by byte 0, steered over the four threads with
+   every third packet a single word. Each program first stores a stack word and
+   loads it three times, and leaves with DROP if the loads differ. Each illegal
+   bundle form (two long operations, a long operation beside EXIT or LOOP,
+   another slot writing its destination, unlisted opcodes, END with a bad
+   width, an instruction in a slot that does not take it, a write to R10) gives
+   ABORTED with cause 1 (DR-3). Misaligned stack accesses give cause 2 (DR-4),
+   accesses past the window, below address 0 and past the stack give cause 3,
+   and EXIT with R0 of 5 or above 2^32 gives cause 5. EXIT with 0, 1 and 4
+   checks the verdict codes.
 
 ``loops``
    Nested loops of 2 by 3 with a LOOPSET at each entry, counter numbers from
    ``dst[1:0]`` and table entries from ``imm[3:0]``, a trip count from the
    packet against a bound of 5 (one packet passes, one aborts with cause 4), a
    bound of 0, a bound of 260 that needs more than 8 counter bits, and a LOOP on
-   a counter that the thread's previous program left at 4. One thread is
-   enabled, so every program reuses thread 0's counters.
+   a counter that the thread's previous program left at 4. The table holds
+   small bounds in entries 0 to 6 and 15 and single high bits, 0x40 to 0x8000,
+   in most others. On every thread, a loop on each small entry exits one pass
+   past its bound and must abort with cause 4, and one program runs a loop on
+   every entry, leaving small entries after their full bound and the others
+   after two passes. The packets are steered, so the thread field is checked
+   and each program's predecessor on its thread is known.
 
 ``random1``, ``random2``
    Random legal bundles with forward branches, bounded loops with trip counts
@@ -215,6 +244,9 @@ Testbench runs
 Run                   Case             Checks
 ===================== ================ =================================================
 Function              every case       Egress against the model, no hang
+Counters              every case       ``PERF_BUNDLES`` plus ``PERF_SQUASHES`` within
+                                       ``PERF_CYCLES``, exact totals where the case
+                                       gives them
 Full load             ``full_load``    ``FIGURE instructions_per_ns``, lost issue
                                        cycles are zero, clock at exactly 1.111 ns (DR-10)
 One thread            ``one_thread``   Activity for the one-thread power ratio
@@ -226,6 +258,11 @@ Core reset            ``traffic``      Reset with a lookup outstanding, a packet
                                        received and one half sent, the old response
                                        first; later packets against the model (DR-5)
 Register-port reset   ``traffic``      Core runs on, epoch kept, access abandoned
+TAP and BIST          ``divide_alone`` IDCODE and BYPASS scans through Pause-DR and
+                                       Pause-IR, BIST clean and with the fault,
+                                       done clear right after each start, a clean
+                                       run started during a faulty one passes, TAP
+                                       reset during a run
 Three threads         ``hazards``      ``THREADS`` = 3 build (DR-1)
 Map delays            ``hazards``,     Responses from 1 to 60 cycles and out of order
                       ``random2``      (DR-3)
@@ -256,3 +293,6 @@ and the generated cases avoid the choice where the RTL might take another.
 * When slot 2 faults (an address or a zero-count LOOP), slots 0 and 1 of that
   bundle do not take effect. No case can observe this.
 * An illegal bundle sends no map request. No case can observe this either.
+* A start of the memory BIST during a run starts a new run, and
+  ``MBIST_STAT`` reads done 0 until the newest run ends. What the fail bit
+  reads before then is not checked.

@@ -55,12 +55,18 @@ class Machine:
     distances; the functional results do not depend on them.
     """
 
-    def __init__(self, core, thread_enable=0xF, map_delay=(1, 1), map_answered=True):
+    def __init__(self, core, thread_enable=0xF, map_delay=(1, 1), map_answered=True, steered=False):
         self.core = core
         self.threads = len(core.contexts)
         self.enabled = [bool(thread_enable >> t & 1) for t in range(self.threads)]
         self.map_delay = max(map_delay)
         self.map_answered = map_answered
+        self.steered = steered
+
+    def steered_thread(self, index):
+        """Thread that a steered case sends packet number index to."""
+        enabled = [t for t in range(self.threads) if self.enabled[t]]
+        return enabled[index % len(enabled)]
 
     def run(self, packets, cycle_limit=400_000):
         core = self.core
@@ -86,8 +92,11 @@ class Machine:
             if pointer < len(words):
                 index, first, last, _, packet_id, _ = words[pointer]
                 if first:
-                    loading = next((t for t in range(self.threads)
-                                    if self.enabled[t] and state[t] == IDLE), None)
+                    if self.steered:
+                        idle = [self.steered_thread(index)]
+                    else:
+                        idle = [t for t in range(self.threads) if self.enabled[t]]
+                    loading = next((t for t in idle if state[t] == IDLE), None)
                     if loading is not None:
                         state[loading] = LOADING
                 if loading is not None and state[loading] == LOADING:
@@ -191,7 +200,7 @@ class Machine:
 
 
 def run_case(program, packets, loop_bounds=None, entry_pc=0, thread_enable=0xF,
-             map_delay=(1, 1), map_answered=True, threads=THREADS):
+             map_delay=(1, 1), map_answered=True, threads=THREADS, steered=False):
     core = Core(program, loop_bounds, entry_pc, threads)
-    machine = Machine(core, thread_enable, map_delay, map_answered)
+    machine = Machine(core, thread_enable, map_delay, map_answered, steered)
     return machine.run(packets)

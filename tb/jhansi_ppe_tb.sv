@@ -108,7 +108,7 @@ module jhansi_ppe_tb;
   // Case data
   logic [191:0] program_image [512];
   logic [15:0]  loop_bounds [16];
-  logic [31:0]  case_config [8];
+  logic [31:0]  case_config [10];
   logic [79:0]  packet_words [MAX_WORDS];
   logic [71:0]  expect_words [MAX_WORDS];
   int word_count;
@@ -126,6 +126,12 @@ module jhansi_ppe_tb;
   int matched_groups;
   bit check_thread_field;
   bit lookups_unanswered;
+  bit steered;
+
+  // Counter totals expected since the last core reset
+  bit counts_known;
+  longint expected_bundles;
+  longint expected_instrs;
 
   // Register shadows
   logic [191:0] store_shadow [512];
@@ -431,6 +437,7 @@ module jhansi_ppe_tb;
     foreach (staged[w]) staged[w] = '0;
     foreach (bound_shadow[n]) bound_shadow[n] = '0;
     bench_enabled = 1'b0;
+    counts_known = 1'b0;
   endfunction
 
   // Collect egress words into packets
@@ -642,32 +649,53 @@ module jhansi_ppe_tb;
     tap_step(tms, 1'b0, unused);
   endtask
 
-  task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
+  // Go from Exit1 through Pause and Exit2, back to Shift or on to Update
+  task automatic tap_pause(input bit to_update);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(to_update);
+  endtask
+
+  // Scans stop in Pause after pause_after bits, when that is not 0
+  task automatic tap_ir_paused(input logic [3:0] instruction, input int pause_after, output logic [3:0] captured);
     bit tdo;
     tap_move(1'b1);
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
     for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, instruction[i], tdo);
+      tap_step(i == 3 || i == pause_after - 1, instruction[i], tdo);
       captured[i] = tdo;
+      if (i == pause_after - 1) tap_pause(i == 3);
     end
-    tap_move(1'b1);
+    if (pause_after != 4) tap_move(1'b1);
     tap_move(1'b0);
   endtask
 
-  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+  task automatic tap_dr_paused(input int length, input logic [31:0] data_in, input int pause_after,
+                               output logic [31:0] data_out);
     bit tdo;
     data_out = '0;
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
     for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], tdo);
+      tap_step(i == length - 1 || i == pause_after - 1, data_in[i], tdo);
       data_out[i] = tdo;
+      if (i == pause_after - 1) tap_pause(i == length - 1);
     end
-    tap_move(1'b1);
+    if (pause_after != length) tap_move(1'b1);
     tap_move(1'b0);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    tap_ir_paused(instruction, 0, captured);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    tap_dr_paused(length, data_in, 0, data_out);
   endtask
 
   task automatic tap_instruction(input logic [3:0] instruction);
@@ -676,9 +704,9 @@ module jhansi_ppe_tb;
     if (captured !== 4'b0001) fail($sformatf("instruction register captured %4b, not 0001", captured));
   endtask
 
-  task automatic expect_idcode(input string when);
+  task automatic expect_idcode(input string when, input int pause_after = 0);
     logic [31:0] value;
-    tap_dr(32, 32'h0, value);
+    tap_dr_paused(32, 32'h0, pause_after, value);
     if (value !== IDCODE_VALUE) fail($sformatf("IDCODE %s reads 0x%08h", when, value));
     else note($sformatf("IDCODE %s reads 0x%08h", when, value));
   endtask
@@ -755,6 +783,7 @@ module jhansi_ppe_tb;
     map_delay_max = case_config[6];
     check_thread_field = case_config[7][0];
     lookups_unanswered = case_config[7][1];
+    steered = case_config[7][2];
 
     // Index packets by their first word
     packet_count = 0;
@@ -949,6 +978,9 @@ module jhansi_ppe_tb;
     core_checks = 1'b1;
     cfg_checks = 1'b1;
     tap_checks = 1'b1;
+    counts_known = 1'b1;
+    expected_bundles = 0;
+    expected_instrs = 0;
     note("out of reset");
   endtask
 
@@ -964,19 +996,71 @@ module jhansi_ppe_tb;
     note($sformatf("register port answers, epoch %0d", epoch));
   endtask
 
-  // Start a case's traffic with every packet queued
+  // Send each packet of a steered case to its thread, enabling that thread alone
+  task automatic steer_packets(input int limit);
+    int enabled [$];
+    longint start;
+
+    for (int t = 0; t < THREADS; t++) if (case_config[1][t]) enabled.push_back(t);
+    for (int p = 0; p < packet_count; p++) begin
+      cfg_write(ADDR_THREAD_EN, 32'h1 << enabled[p % enabled.size()]);
+      queue_packets(p, p);
+      start = cycle;
+      while (ingress_queue.size() > 0 || ingress_word <= ingress_last) begin
+        @(posedge clk);
+        if (cycle - start > limit) fatal($sformatf("packet %0d never went into thread %0d", p, enabled[p % enabled.size()]));
+      end
+      if ((p + 1) % 16 == 0 || p == packet_count - 1)
+        note($sformatf("%0d of %0d packets steered, %0d out", p + 1, packet_count, matched_groups));
+    end
+  endtask
+
+  // Add a finished case to the counter totals
+  function automatic void count_case();
+    if (!case_config[7][3]) counts_known = 1'b0;
+    expected_bundles += longint'(case_config[8]);
+    expected_instrs += longint'(case_config[9]);
+  endfunction
+
+  // Start a case's traffic with every packet queued, or steered
   task automatic run_case(input string name, input int limit);
     load_case(name);
     load_program();
     map_answer_enable = 1'b1;
-    queue_packets(0, packet_count - 1);
     set_enable(1'b1);
+    if (steered) steer_packets(limit);
+    else queue_packets(0, packet_count - 1);
     wait_traffic(limit, name);
+    count_case();
+  endtask
+
+  // Check the counters against each other and against the cases' totals
+  task automatic check_counters();
+    perf_t perf;
+    snapshot(perf);
+    note($sformatf("counters: %0d cycles, %0d bundles, %0d instructions, %0d squashes",
+                   perf.cycles, perf.bundles, perf.instrs, perf.squashes));
+    if (longint'(perf.bundles) + longint'(perf.squashes) > longint'(perf.cycles))
+      fail($sformatf("PERF_BUNDLES %0d and PERF_SQUASHES %0d add up to more than PERF_CYCLES %0d",
+                     perf.bundles, perf.squashes, perf.cycles));
+    if (longint'(perf.instrs) > 3 * longint'(perf.bundles))
+      fail($sformatf("PERF_INSTRS %0d is more than three a bundle for %0d bundles", perf.instrs, perf.bundles));
+    if (longint'(perf.cycles) > cycle)
+      fail($sformatf("PERF_CYCLES %0d is more than the %0d cycles run", perf.cycles, cycle));
+    if (counts_known) begin
+      if (longint'(perf.bundles) != expected_bundles)
+        fail($sformatf("PERF_BUNDLES %0d, the model gives %0d", perf.bundles, expected_bundles));
+      if (longint'(perf.instrs) != expected_instrs)
+        fail($sformatf("PERF_INSTRS %0d, the model gives %0d", perf.instrs, expected_instrs));
+      if (perf.bundles == expected_bundles && perf.instrs == expected_instrs)
+        note("bundle and instruction counts match the model");
+    end
   endtask
 
   // Final checks common to every run
   task automatic finish_run();
     wait_cycles(8);
+    check_counters();
     if (egress_open) fail("an egress packet is still open at the end");
     if (!lookups_unanswered && (map_pending.size() > 0 || map_rsp_valid)) fail($sformatf("%0d map responses were never taken", map_pending.size() + int'(map_rsp_valid)));
     note($sformatf("%0d register accesses, %0d egress packets, %0d map requests, %0d map responses",
@@ -1036,6 +1120,7 @@ module jhansi_ppe_tb;
     if (rate < 2.7) fail($sformatf("%0.5f instructions per ns is below 2.7", rate));
 
     wait_traffic(30000, "full load");
+    count_case();
   endtask
 
   // One thread of four
@@ -1068,6 +1153,7 @@ module jhansi_ppe_tb;
     if (fraction < 0.2 || fraction > 0.3) fail($sformatf("one thread issued on %0.3f of cycles, not about a quarter", fraction));
 
     wait_traffic(30000, "one thread");
+    count_case();
   endtask
 
   // Idle: every thread parked on an unanswered lookup
@@ -1124,6 +1210,7 @@ module jhansi_ppe_tb;
       fail("counters advanced while idle");
     if (opened > 64) fail($sformatf("core gate open for %0d cycles while idle", opened));
     if (!lookups_unanswered) fail("the idle case expects its lookups answered");
+    count_case();
   endtask
 
   // Directed and random cases compared with the model
@@ -1281,15 +1368,24 @@ module jhansi_ppe_tb;
     map_answer_enable = 1'b1;
     wait_traffic(25000, "traffic after the register-port reset");
     cfg_expect(ADDR_MAP_DROPPED, 32'h0, "MAP_DROPPED");
+    count_case();
   endtask
 
   // TAP, memory BIST with and without a fault, and a TAP reset mid-run
-  task automatic mbist_run(input bit inject, output logic [31:0] status);
+  task automatic mbist_start(input bit inject, input int pause_after);
+    logic [31:0] unused;
+    logic [3:0] captured;
+    tap_ir_paused(IR_MBIST_CTRL, pause_after, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %4b, not 0001", captured));
+    tap_dr_paused(4, {30'h0, inject, 1'b1}, pause_after, unused);
+  endtask
+
+  task automatic mbist_wait(output logic [31:0] status);
     longint start;
-    tap_instruction(IR_MBIST_CTRL);
-    tap_dr(4, {30'h0, inject, 1'b1}, status);
     start = cycle;
     tap_instruction(IR_MBIST_STAT);
+    tap_dr(16, 32'h0, status);
+    if (status[0]) fail($sformatf("MBIST_STAT reads done 0x%04h right after a start", status[15:0]));
     do begin
       tap_dr(16, 32'h0, status);
       if (cycle - start > 12000) fatal($sformatf("memory BIST never finished, status 0x%04h", status[15:0]));
@@ -1297,9 +1393,15 @@ module jhansi_ppe_tb;
     note($sformatf("memory BIST done in about %0d cycles, status 0x%04h", cycle - start, status[15:0]));
   endtask
 
+  task automatic mbist_run(input bit inject, input int pause_after, output logic [31:0] status);
+    mbist_start(inject, pause_after);
+    mbist_wait(status);
+  endtask
+
   task automatic test_tap_mbist();
     logic [31:0] value;
     logic [31:0] bypassed;
+    logic [3:0] captured;
 
     // Read IDCODE from Test-Logic-Reset
     tap_move(1'b1);
@@ -1308,19 +1410,36 @@ module jhansi_ppe_tb;
     tap_instruction(IR_IDCODE);
     expect_idcode("as an instruction");
 
+    // Scan through Pause-DR and Pause-IR
+    expect_idcode("with a pause after 13 bits", 13);
+    expect_idcode("with a pause before Update-DR", 32);
+    tap_ir_paused(IR_BYPASS, 2, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %4b through Pause-IR, not 0001", captured));
+
     // Check the bypass register
-    tap_instruction(IR_BYPASS);
-    tap_dr(9, 32'h0000_01B5, bypassed);
-    if (bypassed[0] !== 1'b0 || bypassed[8:1] !== 8'hB5) fail($sformatf("bypass returned 0x%03h", bypassed[8:0]));
+    tap_dr_paused(9, 32'h0000_01B5, 4, bypassed);
+    if (bypassed[0] !== 1'b0 || bypassed[8:1] !== 8'hB5) fail($sformatf("bypass through Pause-DR returned 0x%03h", bypassed[8:0]));
+    tap_ir_paused(IR_BYPASS, 4, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %4b before Update-IR, not 0001", captured));
+    tap_dr(9, 32'h0000_014A, bypassed);
+    if (bypassed[0] !== 1'b0 || bypassed[8:1] !== 8'h4A) fail($sformatf("bypass returned 0x%03h", bypassed[8:0]));
+    else note("bypass and IDCODE scans through Pause-DR and Pause-IR are intact");
 
     // Run the memory BIST clean and with the fault
-    mbist_run(1'b0, value);
+    mbist_run(1'b0, 0, value);
     if (value[1]) fail($sformatf("memory BIST failed without a fault, macro %0d", value[5:2]));
     if (value[15:6] != 0) fail("MBIST_STAT reserved bits set");
-    mbist_run(1'b1, value);
+    mbist_run(1'b1, 2, value);
     if (!value[1]) fail("memory BIST missed the injected fault");
     else if (value[5:2] != 0) fail($sformatf("injected fault reported in macro %0d, not 0", value[5:2]));
     else note("injected fault reported in macro 0");
+
+    // Start a clean run while a run with the fault is under way
+    mbist_start(1'b1, 0);
+    wait_cycles(1200);
+    mbist_run(1'b0, 0, value);
+    if (value[1]) fail($sformatf("memory BIST started during a faulty run reports macro %0d failing", value[5:2]));
+    else note("clean run started during a faulty one passes");
 
     // Reset the TAP in the middle of a run
     tap_instruction(IR_MBIST_CTRL);
@@ -1432,6 +1551,7 @@ module jhansi_ppe_tb;
     set_enable(1'b1);
     note("CORE_CTRL.ENABLE set again");
     wait_traffic(25000, "traffic after CORE_CTRL.ENABLE");
+    count_case();
   endtask
 
   // Run selection
@@ -1492,6 +1612,10 @@ module jhansi_ppe_tb;
     matched_groups = 0;
     packet_count = 0;
     lookups_unanswered = 1'b0;
+    steered = 1'b0;
+    counts_known = 1'b0;
+    expected_bundles = 0;
+    expected_instrs = 0;
 
     test_name = "full_load";
     case_root = "tests/cases";

@@ -462,6 +462,16 @@ def test_packets_go_to_lowest_idle_enabled_thread():
     assert {o.thread for o in outcomes} == {1, 3}
 
 
+def test_steered_packets_take_the_enabled_threads_in_turn():
+    program = Program().text("""
+        mov r0, 2 | |
+        | | exit
+    """).image()
+    machine = Machine(Core(program), 0xB, steered=True)
+    outcomes, _ = machine.run([(i, bytes(8)) for i in range(6)])
+    assert {o.packet_id: o.thread for o in outcomes} == {0: 0, 1: 1, 2: 3, 3: 0, 4: 1, 5: 3}
+
+
 def test_full_bundles_on_four_threads_lose_no_cycle():
     program = Program().text("""
         mov r6, 0 | mov r2, 0 | loopset c0, 0
