@@ -1,0 +1,27 @@
+# Asynchronous crossings and resets
+
+# Register port and core. The request and the acknowledge each pass a
+# two-flop synchroniser, and the held access and read data stand still until
+# the other side has seen them, so these paths need only arrive within a
+# period of the faster clock and have no hold check.
+set register_bound [expr {min([get_property [get_clocks clk] period], [get_property [get_clocks cfg_clk] period])}]
+set_max_delay $register_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $register_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# Test access port and memory BIST. The start and the done each pass a
+# two-flop synchroniser, and the fault-injection bit and the result stand
+# still while they cross, so the same bound holds without a hold check.
+set tap_bound [expr {min([get_property [get_clocks clk] period], [get_property [get_clocks tap_tck] period])}]
+set_max_delay $tap_bound -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+set_max_delay $tap_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
+
+# Reset inputs. Each is asynchronous to every clock and enters its domains
+# through a reset synchroniser, or through the test_mode bypass in scan, so it
+# is bounded to a core clock period and has no hold check.
+set resets [get_ports {rst_n cfg_rst_n tap_trst_n}]
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
