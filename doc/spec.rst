@@ -296,8 +296,11 @@ Hazards:
 - A per-thread scoreboard marks the destinations of map calls and
   multiply/divide. A bundle in D that reads or writes a marked register is
   squashed and replayed, and its thread is not ready until the mark clears.
-- A bundle that follows its own thread's taken branch, LOOP, map call or EXIT
-  in the pipeline is squashed.
+- A thread is not ready while one of its bundles with a branch, LOOP, map
+  call or EXIT is in D or E, as the predecode shows. The one bundle that it
+  issued while that bundle was in F is squashed when the branch is taken, or
+  for LOOP, a map call or EXIT. A lone thread that branches in every bundle
+  therefore fetches two bundles in four cycles and issues one.
 - A multiply or divide that meets a busy multiply/divide unit is squashed and
   replayed when the unit is free.
 - A thread issues back to back only when no other thread is ready.

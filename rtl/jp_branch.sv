@@ -72,12 +72,17 @@ module jp_branch #(
     endcase
   end
 
-  // Read the loop counter
-  logic [THREADS-1:0][3:0][15:0] counters;
-  logic [15:0]                   count;
-  logic                          count_zero;
+  // Read the loop counter, padding the threads to a power of two so that no index reads past the end
+  localparam int ThreadBits = $clog2(THREADS);
+  localparam int ThreadSlots = 1 << ThreadBits;
 
-  assign count = counters[e_thread][e_counter];
+  logic [THREADS-1:0][3:0][15:0]     counters;
+  logic [ThreadSlots-1:0][3:0][15:0] slot_counters;
+  logic [15:0]                       count;
+  logic                              count_zero;
+
+  assign slot_counters = (ThreadSlots * 64)'(counters);
+  assign count = slot_counters[e_thread[ThreadBits-1:0]][e_counter];
   assign count_zero = count == 16'b0;
 
   // Resolve slot 2

@@ -72,6 +72,7 @@ module jp_core #(
   logic [2:0]   f_thread;
   logic [8:0]   f_pc;
   logic         f_pass;
+  logic         f_control;
   logic [1:0]   bank_block;
   logic         bundle_pending;
   logic [8:0]   bundle_index;
@@ -101,7 +102,6 @@ module jp_core #(
   logic              e_valid;
   logic [2:0]        e_thread;
   logic [8:0]        e_pc;
-  logic              e_control;
   logic              e_illegal;
   logic [1:0]        e_lane_we;
   logic [1:0][3:0]   e_lane_dst;
@@ -212,17 +212,17 @@ module jp_core #(
     .d_valid(d_valid), .d_thread(d_thread), .d_pc(d_pc), .d_control(d_control),
     .hazard_hold(hazard_hold), .hazard_squash(hazard_squash), .wait_mark(wait_mark), .wait_unit(wait_unit),
     .d_pass(d_pass), .d_hold(d_hold),
-    .e_valid(e_valid), .e_thread(e_thread), .e_pc(e_pc), .e_control(e_control),
+    .e_valid(e_valid), .e_thread(e_thread), .e_pc(e_pc),
     .e_redirect(redirect), .e_target(e_target), .e_call(call), .e_end(finish),
     .fetch_ce(fetch_ce), .fetch_addr(fetch_addr),
-    .f_valid(f_valid), .f_thread(f_thread), .f_pc(f_pc), .f_pass(f_pass),
+    .f_valid(f_valid), .f_thread(f_thread), .f_pc(f_pc), .f_pass(f_pass), .f_control(f_control),
     .thread_state(thread_state), .parked_map(parked_map), .runnable(runnable), .squashes(squashes)
   );
 
   jp_fetch u_fetch (
     .clk_core(clk_core), .rst(rst), .gate_open(gate_open), .test_en(test_en),
     .fetch_ce(fetch_ce), .fetch_addr(fetch_addr),
-    .f_pass(f_pass), .f_thread(f_thread), .f_pc(f_pc), .f_valid(f_valid), .d_hold(d_hold),
+    .f_pass(f_pass), .f_thread(f_thread), .f_pc(f_pc), .f_valid(f_valid), .d_hold(d_hold), .f_control(f_control),
     .d_valid(d_valid), .d_bundle(d_bundle), .d_thread(d_thread), .d_pc(d_pc), .d_control(d_control),
     .d_count(d_count),
     .write_pending(bundle_pending), .write_index(bundle_index), .write_data(bundle_data),
@@ -240,7 +240,7 @@ module jp_core #(
     .clear_valid(long_clear), .clear_thread(port3_thread), .clear_dst(port3_dst),
     .program_start(program_start), .marks_clear(marks_clear),
     .port_read(port_read), .port_index(port_index), .port_imm(port_imm), .slot_imm(slot_imm),
-    .e_valid(e_valid), .e_thread(e_thread), .e_pc(e_pc), .e_control(e_control), .e_illegal(e_illegal),
+    .e_valid(e_valid), .e_thread(e_thread), .e_pc(e_pc), .e_illegal(e_illegal),
     .e_lane_we(e_lane_we), .e_lane_dst(e_lane_dst), .e_lane_op(e_lane_op), .e_lane_alu32(e_lane_alu32),
     .e_lane_swap(e_lane_swap), .e_lane_size(e_lane_size),
     .e_muldiv(e_muldiv), .e_muldiv_kind(e_muldiv_kind), .e_muldiv_alu32(e_muldiv_alu32),
@@ -265,7 +265,7 @@ module jp_core #(
 
   jp_operand #(.THREADS(THREADS)) u_operand (
     .clk_core(clk_core), .gate_open(gate_open), .test_en(test_en),
-    .regs(regs), .d_valid(d_valid), .d_thread(d_thread),
+    .regs(regs), .d_pass(d_pass), .d_thread(d_thread),
     .port_read(port_read), .port_index(port_index), .port_imm(port_imm), .slot_imm(slot_imm),
     .e_valid(e_valid), .e_thread(e_thread), .e_lane_we(e_lane_we), .e_lane_dst(e_lane_dst),
     .m_lane_we(m_lane_we), .m_thread(m_thread), .m_lane_dst(m_lane_dst), .m_lane_data(m_lane_data),

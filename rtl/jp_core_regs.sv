@@ -125,9 +125,10 @@ module jp_core_regs #(
   logic [31:0] bundles;
   logic [31:0] instructions;
   logic [31:0] squashed;
-  logic        count_events;
+  logic        count_squashes;
   logic        clk_cycles;
-  logic        clk_events;
+  logic        clk_bundles;
+  logic        clk_squashes;
 
   // Give the cycle counter a leaf gate with a constant enable, so that its clock has the
   // same depth as every other flop's.
@@ -141,21 +142,30 @@ module jp_core_regs #(
     end
   end
 
-  assign count_events = bundle_issued | (squashes != 2'd0);
+  // Count issued bundles and their instructions
+  jp_clock_gate u_gate_bundles (.clk(clk_core), .enable(bundle_issued | gate_open), .test_en(test_en),
+                                .gclk(clk_bundles));
 
-  jp_clock_gate u_gate_events (.clk(clk_core), .enable(count_events | gate_open), .test_en(test_en),
-                               .gclk(clk_events));
-
-  always_ff @(posedge clk_events) begin
+  always_ff @(posedge clk_bundles) begin
     if (rst) begin
       bundles <= 32'd0;
       instructions <= 32'd0;
+    end else if (bundle_issued) begin
+      bundles <= bundles + 32'd1;
+      instructions <= instructions + {30'd0, bundle_instructions};
+    end
+  end
+
+  // Count squashed bundles
+  assign count_squashes = squashes != 2'd0;
+
+  jp_clock_gate u_gate_squashes (.clk(clk_core), .enable(count_squashes | gate_open), .test_en(test_en),
+                                 .gclk(clk_squashes));
+
+  always_ff @(posedge clk_squashes) begin
+    if (rst) begin
       squashed <= 32'd0;
     end else begin
-      if (bundle_issued) begin
-        bundles <= bundles + 32'd1;
-        instructions <= instructions + {30'd0, bundle_instructions};
-      end
       squashed <= squashed + {30'd0, squashes};
     end
   end
@@ -204,7 +214,11 @@ module jp_core_regs #(
     if (bound_hit) begin
       read_value = {16'd0, bounds[reg_addr[5:2]]};
     end else if (data_hit) begin
-      read_value = bundle_data[32*data_word +: 32];
+      for (int w = 0; w < 6; w++) begin
+        if (data_word == 3'(w)) begin
+          read_value = bundle_data[32*w +: 32];
+        end
+      end
     end else begin
       case (reg_addr)
         AddrEntryPc: read_value = {23'd0, entry_pc};

@@ -42,7 +42,6 @@ module jp_decode #(
   output logic                     e_valid,
   output logic [2:0]               e_thread,
   output logic [8:0]               e_pc,
-  output logic                     e_control,
   output logic                     e_illegal,
   output logic [1:0]               e_lane_we,
   output logic [1:0][3:0]          e_lane_dst,
@@ -267,30 +266,41 @@ module jp_decode #(
   assign legal = (&lane_legal) & legal2 & ~long_count_bad & ~(long_any & (exit2 | loop2)) & ~long_clash;
 
   // Scoreboard of long destinations
-  logic [THREADS-1:0][9:0] marks;
-  logic [9:0]              thread_marks;
-  logic                    marks_enable;
-  logic                    clk_marks;
+  localparam int ThreadBits = $clog2(THREADS);
+  localparam int ThreadSlots = 1 << ThreadBits;
 
-  assign marks_enable = (d_pass & legal & long_any) | clear_valid | (|program_start);
-  jp_clock_gate u_gate_marks (.clk(clk_core), .enable(marks_enable | gate_open), .test_en(test_en),
-                              .gclk(clk_marks));
+  logic [THREADS-1:0][9:0] marks;
+  logic [ThreadSlots-1:0][9:0] slot_marks;
+  logic [9:0]              thread_marks;
+  logic                    mark_set;
+
+  assign mark_set = d_pass & legal & long_any;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_marks
+    logic marks_enable;
+    logic clk_marks;
+    logic [9:0] value;
+
+    assign marks_enable = (mark_set & (d_thread == 3'(t))) | (clear_valid & (clear_thread == 3'(t))) |
+                          program_start[t];
+    jp_clock_gate u_gate (.clk(clk_core), .enable(marks_enable | gate_open), .test_en(test_en), .gclk(clk_marks));
+
     always_ff @(posedge clk_marks) begin
       if (rst || program_start[t]) begin
-        marks[t] <= '0;
+        value <= '0;
       end else begin
         for (int r = 0; r < 10; r++) begin
-          if (d_pass && legal && long_any && d_thread == 3'(t) && long_dst == 4'(r)) begin
-            marks[t][r] <= 1'b1;
+          if (mark_set && d_thread == 3'(t) && long_dst == 4'(r)) begin
+            value[r] <= 1'b1;
           end else if (clear_valid && clear_thread == 3'(t) && clear_dst == 4'(r)) begin
-            marks[t][r] <= 1'b0;
+            value[r] <= 1'b0;
           end
         end
       end
     end
-    assign marks_clear[t] = marks[t] == '0;
+
+    assign marks[t] = value;
+    assign marks_clear[t] = value == '0;
   end
 
   // Registers touched by the bundle
@@ -319,7 +329,9 @@ module jp_decode #(
     end
   end
 
-  assign thread_marks = marks[d_thread];
+  // Pad the scoreboard to a power of two, so that no thread index reads past the end
+  assign slot_marks = (ThreadSlots * 10)'(marks);
+  assign thread_marks = slot_marks[d_thread[ThreadBits-1:0]];
 
   // Hold for loads still in E or M
   logic e_load_hit;
@@ -337,13 +349,14 @@ module jp_decode #(
   assign wait_unit = legal & muldiv_here & (unit_busy | (e_valid & e_muldiv));
   assign hazard_squash = wait_mark | wait_unit;
 
-  // Load the D/E register
+  // Load the D/E valid bit
+  logic clk_de_valid;
   logic clk_de;
 
-  jp_clock_gate u_gate_de (.clk(clk_core), .enable(d_valid | e_valid | gate_open), .test_en(test_en),
-                           .gclk(clk_de));
+  jp_clock_gate u_gate_de_valid (.clk(clk_core), .enable(d_valid | e_valid | gate_open), .test_en(test_en),
+                                 .gclk(clk_de_valid));
 
-  always_ff @(posedge clk_de) begin
+  always_ff @(posedge clk_de_valid) begin
     if (rst) begin
       e_valid <= 1'b0;
     end else begin
@@ -351,11 +364,13 @@ module jp_decode #(
     end
   end
 
+  // Load the D/E register with a bundle that goes on to E
+  jp_clock_gate u_gate_de (.clk(clk_core), .enable(d_pass | gate_open), .test_en(test_en), .gclk(clk_de));
+
   always_ff @(posedge clk_de) begin
     e_thread <= d_thread;
     e_pc <= d_pc;
     e_illegal <= ~legal;
-    e_control <= ~legal | ja2 | jcc2 | call2 | exit2 | loop2;
     for (int s = 0; s < 2; s++) begin
       e_lane_we[s] <= legal & lane_writes[s] & ~lane_long[s];
       e_lane_dst[s] <= lane_dst[s];

@@ -97,9 +97,27 @@ module jp_egress #(
   assign push = send_descriptor | flight;
   assign pop = egr_valid & egr_ready;
 
-  assign current_length = length[thread];
-  assign descriptor = {20'b0, cause[thread], 5'b0, thread, 6'b0, current_length, packet_id[thread],
-                       5'b0, verdict[thread]};
+  // Look up the current thread's packet
+  logic [7:0] current_id;
+  logic [2:0] current_verdict;
+  logic [3:0] current_cause;
+
+  always_comb begin
+    current_length = '0;
+    current_id = '0;
+    current_verdict = '0;
+    current_cause = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      if (thread == 3'(t)) begin
+        current_length = length[t];
+        current_id = packet_id[t];
+        current_verdict = verdict[t];
+        current_cause = cause[t];
+      end
+    end
+  end
+
+  assign descriptor = {20'b0, current_cause, 5'b0, thread, 6'b0, current_length, current_id, 5'b0, current_verdict};
 
   assign window_re = send_word;
   assign window_thread = thread;
@@ -205,32 +223,60 @@ module jp_egress #(
 
   jp_clock_gate u_gate_queue (.clk(clk_core), .enable(push | gate_open), .test_en(test_en), .gclk(clk_queue));
 
+  // Reset the flags of every slot, because egr_first and egr_last show the head slot also while egr_valid is low
   always_ff @(posedge clk_queue) begin
-    if (push) begin
+    if (rst) begin
+      queue_first <= '0;
+      queue_last <= '0;
+      queue_bytes <= '0;
+    end else if (push) begin
       if (send_descriptor) begin
-        queue_data[tail_slot] <= descriptor;
         queue_first[tail_slot] <= 1'b1;
         queue_last[tail_slot] <= ~carries;
         queue_bytes[tail_slot] <= 3'd0;
       end else begin
-        queue_data[tail_slot] <= word_data;
         queue_first[tail_slot] <= 1'b0;
         queue_last[tail_slot] <= flight_last;
         queue_bytes[tail_slot] <= flight_last ? tail : 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (push) begin
+      if (send_descriptor) begin
+        queue_data[tail_slot] <= descriptor;
+      end else begin
+        queue_data[tail_slot] <= word_data;
       end
       queue_thread[tail_slot] <= thread;
     end
   end
 
   // Present the head
+  logic [2:0] head_thread;
+
   assign egr_valid = (fill != 2'd0) & (core_enable | hold);
-  assign egr_data = queue_data[head];
-  assign egr_first = queue_first[head];
-  assign egr_last = queue_last[head];
-  assign egr_bytes = queue_bytes[head];
+
+  always_comb begin
+    egr_data = '0;
+    egr_first = 1'b0;
+    egr_last = 1'b0;
+    egr_bytes = '0;
+    head_thread = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (head == 2'(i)) begin
+        egr_data = queue_data[i];
+        egr_first = queue_first[i];
+        egr_last = queue_last[i];
+        egr_bytes = queue_bytes[i];
+        head_thread = queue_thread[i];
+      end
+    end
+  end
 
   for (genvar t = 0; t < THREADS; t++) begin : g_done
-    assign drain_done[t] = pop & queue_last[head] & (queue_thread[head] == 3'(t));
+    assign drain_done[t] = pop & egr_last & (head_thread == 3'(t));
   end
 
   assign busy = flight | egr_valid | (core_enable & (active | (|pending)));

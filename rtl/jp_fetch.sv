@@ -16,6 +16,7 @@ module jp_fetch (
   input  logic [8:0]    f_pc,
   input  logic          f_valid,
   input  logic          d_hold,
+  output logic          f_control,
 
   // F/D register
   output logic          d_valid,
@@ -99,13 +100,16 @@ module jp_fetch (
 
   jp_predecode u_predecode (.bundle(bundle), .control(control), .count(count));
 
-  // Capture F into the F/D register
+  assign f_control = control;
+
+  // Advance the F/D valid bit
+  logic clk_fd_valid;
   logic clk_fd;
 
-  jp_clock_gate u_gate_fd (.clk(clk_core), .enable(((f_valid | d_valid) & ~d_hold) | gate_open),
-                           .test_en(test_en), .gclk(clk_fd));
+  jp_clock_gate u_gate_fd_valid (.clk(clk_core), .enable(((f_valid | d_valid) & ~d_hold) | gate_open),
+                                 .test_en(test_en), .gclk(clk_fd_valid));
 
-  always_ff @(posedge clk_fd) begin
+  always_ff @(posedge clk_fd_valid) begin
     if (rst) begin
       d_valid <= 1'b0;
     end else if (!d_hold) begin
@@ -113,14 +117,16 @@ module jp_fetch (
     end
   end
 
+  // Capture F into the F/D register when its bundle goes on to D
+  jp_clock_gate u_gate_fd (.clk(clk_core), .enable((f_pass & ~d_hold) | gate_open), .test_en(test_en),
+                           .gclk(clk_fd));
+
   always_ff @(posedge clk_fd) begin
-    if (!d_hold && f_valid) begin
-      d_bundle <= bundle;
-      d_thread <= f_thread;
-      d_pc <= f_pc;
-      d_control <= control;
-      d_count <= count;
-    end
+    d_bundle <= bundle;
+    d_thread <= f_thread;
+    d_pc <= f_pc;
+    d_control <= control;
+    d_count <= count;
   end
 
 endmodule

@@ -103,17 +103,21 @@ module jp_lsu #(
   logic [63:0]  m_lower;
   logic [63:0]  m_upper;
   logic [15:0]  m_mask;
+  logic         clk_em_valid;
   logic         clk_em;
 
-  jp_clock_gate u_gate_em (.clk(clk_core), .enable(access | m_go | gate_open), .test_en(test_en), .gclk(clk_em));
+  jp_clock_gate u_gate_em_valid (.clk(clk_core), .enable(access | m_go | gate_open), .test_en(test_en),
+                                 .gclk(clk_em_valid));
 
-  always_ff @(posedge clk_em) begin
+  always_ff @(posedge clk_em_valid) begin
     if (rst) begin
       m_go <= 1'b0;
     end else begin
       m_go <= go;
     end
   end
+
+  jp_clock_gate u_gate_em (.clk(clk_core), .enable(access | gate_open), .test_en(test_en), .gclk(clk_em));
 
   always_ff @(posedge clk_em) begin
     m_load_q <= e_load;
@@ -252,18 +256,22 @@ module jp_lsu #(
   logic       w_signed;
   logic       out_odd;
   logic       out_pair;
+  logic       clk_mw_valid;
   logic       clk_mw;
   logic       clk_out;
 
-  jp_clock_gate u_gate_mw (.clk(clk_core), .enable(m_load | w_load | gate_open), .test_en(test_en), .gclk(clk_mw));
+  jp_clock_gate u_gate_mw_valid (.clk(clk_core), .enable(m_load | w_load | gate_open), .test_en(test_en),
+                                 .gclk(clk_mw_valid));
 
-  always_ff @(posedge clk_mw) begin
+  always_ff @(posedge clk_mw_valid) begin
     if (rst) begin
       w_load <= 1'b0;
     end else begin
       w_load <= m_load;
     end
   end
+
+  jp_clock_gate u_gate_mw (.clk(clk_core), .enable(m_load | gate_open), .test_en(test_en), .gclk(clk_mw));
 
   always_ff @(posedge clk_mw) begin
     w_stack <= m_stack;
@@ -284,6 +292,18 @@ module jp_lsu #(
 
   assign busy = m_go | w_load;
 
+  // Pad the read data to a power of two, so that no thread index reads past the end
+  localparam int ThreadBits = $clog2(THREADS);
+  localparam int ThreadSlots = 1 << ThreadBits;
+
+  logic [ThreadSlots-1:0][63:0] slot_stack_data;
+  logic [1:0][63:0]             slot_even_data;
+  logic [1:0][63:0]             slot_odd_data;
+
+  assign slot_stack_data = (ThreadSlots * 64)'(stack_data);
+  assign slot_even_data = 128'(even_data);
+  assign slot_odd_data = 128'(odd_data);
+
   // Align and extend the loaded data
   logic [63:0]  lower;
   logic [63:0]  upper;
@@ -292,8 +312,9 @@ module jp_lsu #(
   logic         w_pair;
 
   assign w_pair = w_thread[2];
-  assign lower = w_stack ? stack_data[w_thread] : (w_odd ? odd_data[w_pair] : even_data[w_pair]);
-  assign upper = w_odd ? even_data[w_pair] : odd_data[w_pair];
+  assign lower = w_stack ? slot_stack_data[w_thread[ThreadBits-1:0]]
+                         : (w_odd ? slot_odd_data[w_pair] : slot_even_data[w_pair]);
+  assign upper = w_odd ? slot_even_data[w_pair] : slot_odd_data[w_pair];
   assign joined = {upper, lower} >> {w_offset, 3'b0};
   assign raw = joined[63:0];
 
@@ -306,6 +327,6 @@ module jp_lsu #(
     endcase
   end
 
-  assign out_data = out_odd ? odd_data[out_pair] : even_data[out_pair];
+  assign out_data = out_odd ? slot_odd_data[out_pair] : slot_even_data[out_pair];
 
 endmodule

@@ -89,7 +89,9 @@ module jp_map_if #(
   logic        match;
   logic        leave;
   logic        drop;
+  logic        take;
   logic        clk_response;
+  logic        clk_payload;
 
   assign response_thread = response_tag[2:0];
 
@@ -112,22 +114,25 @@ module jp_map_if #(
     assign wake[t] = write & (response_thread == 3'(t));
   end
 
-  jp_clock_gate u_gate_response (.clk(clk_core), .enable(map_rsp_ready | response | gate_open), .test_en(test_en),
+  assign take = map_rsp_valid & map_rsp_ready;
+
+  jp_clock_gate u_gate_response (.clk(clk_core), .enable(take | response | gate_open), .test_en(test_en),
                                  .gclk(clk_response));
 
   always_ff @(posedge clk_response) begin
     if (rst) begin
       response <= 1'b0;
     end else begin
-      response <= (response & ~leave) | (map_rsp_valid & map_rsp_ready);
+      response <= (response & ~leave) | take;
     end
   end
 
-  always_ff @(posedge clk_response) begin
-    if (map_rsp_valid && map_rsp_ready) begin
-      response_tag <= map_rsp_tag;
-      write_data <= map_rsp_data;
-    end
+  // Load the response only in the cycle that takes it
+  jp_clock_gate u_gate_payload (.clk(clk_core), .enable(take | gate_open), .test_en(test_en), .gclk(clk_payload));
+
+  always_ff @(posedge clk_payload) begin
+    response_tag <= map_rsp_tag;
+    write_data <= map_rsp_data;
   end
 
   // Advance the queue and count drops

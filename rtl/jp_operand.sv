@@ -9,7 +9,7 @@ module jp_operand #(
 
   // D stage reads
   input  logic [THREADS-1:0][9:0][63:0]  regs,
-  input  logic                           d_valid,
+  input  logic                           d_pass,
   input  logic [2:0]                     d_thread,
   input  logic [5:0]                     port_read,
   input  logic [5:0][3:0]                port_index,
@@ -43,8 +43,12 @@ module jp_operand #(
 );
 
   localparam logic [63:0] FramePointer = 64'h1200;
+  localparam int ThreadBits = $clog2(THREADS);
+  localparam int ThreadSlots = 1 << ThreadBits;
 
-  logic [9:0][63:0] thread_regs;
+  logic [ThreadSlots-1:0][9:0][63:0] slot_regs;
+  logic [9:0][63:0]  thread_regs;
+  logic [15:0][63:0] file_regs;
   logic [5:0][63:0] captured;
   logic [5:0]       bypass0;
   logic [5:0]       bypass1;
@@ -52,8 +56,10 @@ module jp_operand #(
   logic [5:0]       select0;
   logic [5:0]       select1;
 
-  // Select the thread
-  assign thread_regs = regs[d_thread];
+  // Select the thread, padding both indices to a power of two so that no read passes the end
+  assign slot_regs = (ThreadSlots * 640)'(regs);
+  assign thread_regs = slot_regs[d_thread[ThreadBits-1:0]];
+  assign file_regs = {320'b0, FramePointer, thread_regs};
 
   for (genvar p = 0; p < 6; p++) begin : g_port
     logic [3:0]  index;
@@ -65,7 +71,7 @@ module jp_operand #(
     logic        w0_hit;
 
     assign index = port_index[p];
-    assign file_value = (index == 4'd10) ? FramePointer : thread_regs[index];
+    assign file_value = file_regs[index];
 
     // Forward the youngest write
     assign m1_hit = m_lane_we[1] & (m_thread == d_thread) & (m_lane_dst[1] == index);
@@ -101,10 +107,10 @@ module jp_operand #(
                         (e_lane_dst[0] == index) & ~select1[p];
   end
 
-  // Capture the operands
+  // Capture the operands of a bundle that goes on to E
   logic clk_de;
 
-  jp_clock_gate u_gate_de (.clk(clk_core), .enable(d_valid | gate_open), .test_en(test_en), .gclk(clk_de));
+  jp_clock_gate u_gate_de (.clk(clk_core), .enable(d_pass | gate_open), .test_en(test_en), .gclk(clk_de));
 
   always_ff @(posedge clk_de) begin
     captured <= read_value;

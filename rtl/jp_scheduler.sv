@@ -35,7 +35,6 @@ module jp_scheduler #(
   input  logic                      e_valid,
   input  logic [2:0]                e_thread,
   input  logic [8:0]                e_pc,
-  input  logic                      e_control,
   input  logic                      e_redirect,
   input  logic [8:0]                e_target,
   input  logic                      e_call,
@@ -48,6 +47,7 @@ module jp_scheduler #(
   output logic [2:0]                f_thread,
   output logic [8:0]                f_pc,
   output logic                      f_pass,
+  input  logic                      f_control,
 
   // status
   output logic [THREADS-1:0][2:0]   thread_state,
@@ -82,13 +82,33 @@ module jp_scheduler #(
   assign f_kill = f_valid & ((e_kill & (f_thread == e_thread)) | (d_squash & (f_thread == d_thread)));
   assign f_pass = f_valid & ~f_kill;
 
+  // Hold a thread back while its predecoded control bundle is in D or E
+  logic [THREADS-1:0] blocked;
+  logic [THREADS-1:0] blocked_next;
+  logic               clk_blocked;
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_blocked
+    assign blocked_next[t] = ((d_hold | d_pass) & d_control & (d_thread == 3'(t))) |
+                             (~d_hold & f_pass & f_control & (f_thread == 3'(t)));
+  end
+
+  // Register the hold, because the predecode arrives too late for the pick
+  jp_clock_gate u_gate_blocked (.clk(clk_core), .enable(f_valid | d_valid | (|blocked) | gate_open),
+                                .test_en(test_en), .gclk(clk_blocked));
+
+  always_ff @(posedge clk_blocked) begin
+    if (rst) begin
+      blocked <= '0;
+    end else begin
+      blocked <= blocked_next;
+    end
+  end
+
   // Rank the ready threads
   logic [THREADS-1:0] ready;
   logic [THREADS-1:0] in_fetch;
-  logic [THREADS-1:0] control_pending;
-  logic [THREADS-1:0] first_choice;
-  logic [THREADS-1:0] second_choice;
-  logic [THREADS-1:0] third_choice;
+  logic [THREADS-1:0] preferred;
+  logic [THREADS-1:0] eligible;
   logic [THREADS-1:0] candidates;
   logic [THREADS-1:0][THREADS-1:0] older;
   logic [THREADS-1:0] pick_onehot;
@@ -98,22 +118,12 @@ module jp_scheduler #(
   for (genvar t = 0; t < THREADS; t++) begin : g_rank
     assign ready[t] = thread_state[t] == StateReady;
     assign in_fetch[t] = f_valid & (f_thread == 3'(t));
-    assign control_pending[t] = (d_valid & d_control & (d_thread == 3'(t))) |
-                                (e_valid & e_control & (e_thread == 3'(t)));
-    assign third_choice[t] = ready[t] & ~bank_block[pc[t][8]];
-    assign second_choice[t] = third_choice[t] & ~in_fetch[t];
-    assign first_choice[t] = second_choice[t] & ~control_pending[t];
+    assign eligible[t] = ready[t] & ~blocked[t] & ~bank_block[pc[t][8]];
+    assign preferred[t] = eligible[t] & ~in_fetch[t];
   end
 
-  always_comb begin
-    if (|first_choice) begin
-      candidates = first_choice;
-    end else if (|second_choice) begin
-      candidates = second_choice;
-    end else begin
-      candidates = third_choice;
-    end
-  end
+  // Prefer a thread that is not in F
+  assign candidates = (|preferred) ? preferred : eligible;
 
   // Pick the least recently issued candidate
   always_comb begin
@@ -163,12 +173,14 @@ module jp_scheduler #(
     end
   end
 
-  // Load the T/F register
+  // Advance the T/F valid bit
+  logic clk_tf_valid;
   logic clk_tf;
 
-  jp_clock_gate u_gate_tf (.clk(clk_core), .enable(issue | f_valid | gate_open), .test_en(test_en), .gclk(clk_tf));
+  jp_clock_gate u_gate_tf_valid (.clk(clk_core), .enable(issue | f_valid | gate_open), .test_en(test_en),
+                                 .gclk(clk_tf_valid));
 
-  always_ff @(posedge clk_tf) begin
+  always_ff @(posedge clk_tf_valid) begin
     if (rst) begin
       f_valid <= 1'b0;
     end else if (d_hold) begin
@@ -178,11 +190,12 @@ module jp_scheduler #(
     end
   end
 
+  // Load the T/F register on issue only
+  jp_clock_gate u_gate_tf (.clk(clk_core), .enable(issue | gate_open), .test_en(test_en), .gclk(clk_tf));
+
   always_ff @(posedge clk_tf) begin
-    if (!d_hold) begin
-      f_thread <= pick;
-      f_pc <= pc[pick];
-    end
+    f_thread <= pick;
+    f_pc <= pc[pick];
   end
 
   // Update each thread context

@@ -55,19 +55,27 @@ module jp_writeback #(
 );
 
   // Register the E results
+  logic lanes_write;
+  logic clk_em_valid;
   logic clk_em;
+  logic clk_mw_valid;
   logic clk_mw;
 
-  jp_clock_gate u_gate_em (.clk(clk_core), .enable(e_valid | (|m_lane_we) | gate_open), .test_en(test_en),
-                           .gclk(clk_em));
+  assign lanes_write = e_valid & (|e_lane_we);
 
-  always_ff @(posedge clk_em) begin
+  jp_clock_gate u_gate_em_valid (.clk(clk_core), .enable(lanes_write | (|m_lane_we) | gate_open),
+                                 .test_en(test_en), .gclk(clk_em_valid));
+
+  always_ff @(posedge clk_em_valid) begin
     if (rst) begin
       m_lane_we <= 2'b0;
     end else begin
       m_lane_we <= e_lane_we & {2{e_valid}};
     end
   end
+
+  // Load the results only for a bundle that writes a lane
+  jp_clock_gate u_gate_em (.clk(clk_core), .enable(lanes_write | gate_open), .test_en(test_en), .gclk(clk_em));
 
   always_ff @(posedge clk_em) begin
     m_thread <= e_thread;
@@ -76,16 +84,18 @@ module jp_writeback #(
   end
 
   // Carry them to W
-  jp_clock_gate u_gate_mw (.clk(clk_core), .enable((|m_lane_we) | (|w_lane_we) | gate_open), .test_en(test_en),
-                           .gclk(clk_mw));
+  jp_clock_gate u_gate_mw_valid (.clk(clk_core), .enable((|m_lane_we) | (|w_lane_we) | gate_open),
+                                 .test_en(test_en), .gclk(clk_mw_valid));
 
-  always_ff @(posedge clk_mw) begin
+  always_ff @(posedge clk_mw_valid) begin
     if (rst) begin
       w_lane_we <= 2'b0;
     end else begin
       w_lane_we <= m_lane_we;
     end
   end
+
+  jp_clock_gate u_gate_mw (.clk(clk_core), .enable((|m_lane_we) | gate_open), .test_en(test_en), .gclk(clk_mw));
 
   always_ff @(posedge clk_mw) begin
     w_thread <= m_thread;
