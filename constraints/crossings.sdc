@@ -25,3 +25,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
 set resets [get_ports {rst_n cfg_rst_n tap_trst_n}]
 set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# Give each reset input an arrival on the clock of its synchroniser. Without
+# one the first stages count as unconstrained, because a maximum delay alone
+# starts no path from a port. The delay is zero, since the bound above
+# replaces the setup check and the hold check is off.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+set_input_delay 0 -clock tap_tck [get_ports tap_trst_n]

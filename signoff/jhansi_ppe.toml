@@ -1,6 +1,6 @@
 # Jhansi-PPE core, one flat level
 
-include = "signoff/jhansi_ppe.limits.toml"
+include = ["signoff/jhansi_ppe.limits.toml", "flow/jhansi_ppe.power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -10,6 +10,11 @@ gds = "build/layout/jhansi_ppe_final.gds"
 
 [power]
 workload = "test=full_load"
+
+# Bump feed points, committed from the floorplan's own copy
+[[rebuilt]]
+committed = "flow/jhansi_ppe.power_sources.toml"
+built = "build/layout/jhansi_ppe.power_sources.toml"
 
 # Modes
 [[mode]]
@@ -87,4 +92,4 @@ reason = "test_mode bypasses the reset synchronisers in scan, so the tester driv
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+reason = "the layout swaps in scan flops after synthesis and stitches the chains with an AND gate on scan_en at each end, and functional mode holds scan_en and test_mode low"

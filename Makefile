@@ -1,0 +1,37 @@
+# Jhansi-PPE build
+
+TOP := jhansi_ppe
+BUILD ?= build
+THREADS ?= 4
+NPROC ?= 8
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all ci model-test function early signoff
+
+all: place
+
+# Model unit tests
+model-test:
+	@echo "model: unit tests"
+	python3 -m pytest -q tests/test_model.py
+
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# Sign-off of the constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/$(TOP)_placed.def --out $(BUILD)/signoff_early
+
+# Continuous integration: sources, then the flow through placement
+ci: model-test function place check-floorplan equiv-placed early
+
+# Whole sign-off on the routed design
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/backend.mk
+include tools/sim.mk
+include tools/checks.mk

@@ -1,0 +1,61 @@
+# Jhansi-PPE back-end settings
+
+# Constraints for the steps after the tree
+# The flow unsets SDC_FILE before these steps, so the path goes by a name of
+# its own.
+export BACKEND_SDC_FILE = $(SDC_FILE)
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Super-low-Vt buffers take about 40 ps off the insertion delay at SS.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 30
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_RULE_SPACING = *2
+
+# The tree is bounded at 60 ps of skew, which leaves 20 ps of the 80 ps
+# target to routing and repair.
+export CLOCK_SKEW_BOUND = 60
+export CLOCK_SKEW_TARGET = 80
+export CLOCK_INSERTION_TARGET = 350
+
+# Timing repair after the tree and at global route
+# The margins apply from the tree on and leave the placement steps alone.
+# Hold keeps 5 ps for the fast corner's own reading of the extracted wires.
+export BACKEND_SETUP_MARGIN = 10
+export BACKEND_HOLD_MARGIN = 5
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_TIMING_REPORT = $(PROJECT_DIR)/build/backend/clock_tree.txt
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export LAYER_ADJUSTMENT = 0.25
+export M6_ADJUSTMENT = 0.15
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# Antennas
+# The kit's technology file has no antenna rules, so repair finds nothing,
+# and each round would cost another detailed route.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Final report
+# Static drop is judged by sign-off from the bump feed points, so the flow's
+# own analysis, fed over every top strap, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# GDS merge
+# The register-file macros come with no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Engineering change on the routed database
+export ECO_ROUNDS = 2
