@@ -1,0 +1,90 @@
+# Clock tree, routing, ECO and GDS with laypnr on the OpenROAD flow scripts
+
+BACKEND_DIR := $(BUILD)/backend
+BACKEND_WORK = $(abspath $(BACKEND_DIR))/orfs
+BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/base
+ECO_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/eco
+BACKEND_CORES = 8
+BACKEND_SETTINGS := $(wildcard flow/*.mk flow/*.tcl)
+
+FINAL_GDS := $(LAYOUT_DIR)/$(TOP)_final.gds
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# it takes the bound in the time unit of the libraries, ps on this kit. The
+# flow's own make expands the settings named here from flow/backend.mk.
+BACKEND_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
+	-buf_list {$$(CTS_BUF_LIST)} \
+	-max_skew $$(CLOCK_SKEW_BOUND)
+
+# Every step starts from the saved database of the step before, so make
+# calls the flow's do- targets, which check no earlier stage.
+BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(BACKEND_WORK) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	NUM_CORES=$(BACKEND_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	POWER_SOURCES_FILE=$(abspath $(POWER_SOURCES)) \
+	CLOCK_TIMING_REPORT=$(abspath $(BACKEND_DIR))/clock_tree.txt \
+	CTS_ARGS='$(BACKEND_CTS_ARGS)'
+
+.PHONY: cts global-route route final eco gds backend-clean
+
+cts: $(BACKEND_RESULTS)/4_cts.odb
+
+global-route: $(BACKEND_RESULTS)/5_1_grt.odb
+
+route: $(BACKEND_RESULTS)/5_route.odb
+
+final: $(BACKEND_RESULTS)/6_final.odb
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+gds: $(FINAL_GDS)
+
+$(BACKEND_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(BACKEND_SETTINGS)
+	rm -rf $(BACKEND_WORK)
+	mkdir -p $(BACKEND_RESULTS)
+	cp $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
+	@echo "backend: clock tree with $(BACKEND_CORES) threads"
+	$(BACKEND_FLOW) do-cts
+
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb
+	@echo "backend: global route with $(BACKEND_CORES) threads"
+	$(BACKEND_FLOW) do-5_1_grt
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
+	@echo "backend: detailed route and filler cells with $(BACKEND_CORES) threads"
+	$(BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb
+	@echo "backend: final report"
+	$(BACKEND_FLOW) do-finish
+
+# The ECO works on a copy of the final database in a variant of its own and
+# ends with the flow's final report there.
+$(ECO_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.odb flow/eco.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	@echo "backend: ECO on the routed database with $(BACKEND_CORES) threads"
+	$(BACKEND_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(BACKEND_FLOW) FLOW_VARIANT=eco do-6_report
+
+# The GDS is streamed from the ECO's database, and the DEF and netlist for
+# sign-off are written from the same one.
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.odb flow/export.tcl
+	@echo "backend: GDS merge"
+	$(BACKEND_FLOW) FLOW_VARIANT=eco do-gds
+	$(BACKEND_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=6_3_export \
+		EXPORT_DIR=$(abspath $(LAYOUT_DIR)) run
+	cp $(ECO_RESULTS)/6_final.spef $(LAYOUT_DIR)/$(TOP)_final.spef
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+backend-clean:
+	rm -rf $(BACKEND_DIR)

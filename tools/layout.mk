@@ -1,0 +1,125 @@
+# Layout with laypnr on the OpenROAD flow scripts
+
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_WORK = $(abspath $(LAYOUT_DIR))/orfs
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(TOP)/base
+LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
+LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_CORES ?= 8
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/$(TOP)/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
+
+FLOORPLAN_DEF := $(LAYOUT_DIR)/$(TOP)_floorplan.def
+POWER_SOURCES := $(LAYOUT_DIR)/$(TOP).power_sources.toml
+PLACED_DEF := $(LAYOUT_DIR)/$(TOP)_placed.def
+PLACED_NETLIST := $(LAYOUT_DIR)/$(TOP)_placed.v
+PLACED_CHECK := $(LAYOUT_DIR)/$(TOP)_placed_check.txt
+PLACED_PICTURE := $(LAYOUT_DIR)/$(TOP)_placed.png
+CONGESTION_PICTURE := $(LAYOUT_DIR)/$(TOP)_congestion.png
+FLOORPLAN_SETTINGS := $(addprefix flow/,config.mk floorplan_start.tcl outline.tcl floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl power_sources.tcl layer_rc.tcl)
+PLACE_SETTINGS := $(addprefix flow/,config.mk scan_stitch.tcl placed_timing.tcl)
+
+# The stock flow reads the netlist as its own synthesis result. make -o keeps
+# it from running synthesis again over the copy.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(LAYOUT_WORK) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	NUM_CORES=$(LAYOUT_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	POWER_SOURCES_FILE=$(abspath $(POWER_SOURCES)) \
+	PLACED_TIMING_REPORT=$(abspath $(LAYOUT_DIR))/$(TOP)_placed_timing.txt \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
+	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place check-placed equiv-placed check-floorplan power-sources layout-clean
+
+floorplan: $(FLOORPLAN_DEF)
+
+place: $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_CHECK) $(PLACED_PICTURE)
+
+$(FLOORPLAN_DEF): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(FLOORPLAN_SETTINGS)
+	rm -rf $(LAYOUT_WORK)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	@echo "layout: floorplan of $(LAYOUT_NETLIST) with $(LAYOUT_CORES) threads"
+	$(LAYOUT_FLOW) floorplan
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(abspath $@) \
+		$(LAYOUT_EXE) -no_init -exit flow/export_def.tcl
+
+$(PLACED_DEF): $(FLOORPLAN_DEF) $(PLACE_SETTINGS)
+	@echo "layout: placement with $(LAYOUT_CORES) threads"
+	rm -f $(LAYOUT_RESULTS)/3_*
+	$(LAYOUT_FLOW) place
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_DEF=$(abspath $@) \
+		$(LAYOUT_EXE) -no_init -exit flow/export_def.tcl
+
+$(PLACED_NETLIST): $(PLACED_DEF) flow/export_netlist.tcl
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_VERILOG=$(abspath $@) \
+		$(LAYOUT_EXE) -no_init -exit flow/export_netlist.tcl
+
+# The placed checks fail the flow on a gap in the timing setup, an illegal
+# cell or macro, an unconnected supply, or a constraint that names an object
+# that the layout lacks, as the timer warns in any stage's log. Name another
+# database or constraints file to check it instead.
+CHECK_PLACED_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
+CHECK_PLACED_SDC ?= $(LAYOUT_SDC)
+CHECK_PLACED_LOGS ?= $(wildcard $(LAYOUT_LOGS)/2_*.log $(LAYOUT_LOGS)/3_[1-5]_*.log)
+
+check-placed:
+	@echo "layout: checks of $(CHECK_PLACED_ODB) against $(CHECK_PLACED_SDC)"
+	CHECK_ODB=$(abspath $(CHECK_PLACED_ODB)) CHECK_SDC=$(CHECK_PLACED_SDC) \
+		CHECK_REPORT=$(LAYOUT_REPORTS)/3_6_check_setup.txt \
+		$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=3_6_check_placed
+	@echo "layout: looking for constraints that match nothing"
+	@if grep -H 'STA-[0-9]*\].* not found' $(CHECK_PLACED_LOGS) $(LAYOUT_LOGS)/3_6_check_placed.log; then \
+		echo "layout: FAIL, the constraints name objects that the layout lacks"; exit 1; fi
+	@echo "layout: every constraint matches"
+
+$(PLACED_CHECK): $(PLACED_DEF) flow/check_placed.tcl $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
+	$(MAKE) --no-print-directory check-placed
+	grep '^Placed check' $(LAYOUT_LOGS)/3_6_check_placed.log > $@
+
+# Equivalence of the placed netlist with the RTL in functional mode, with
+# scan_en and test_mode held low. The scan outputs, which the RTL ties low and
+# the stitch drives, come off copies of the netlist and of the reference that
+# synthesis wrote from the same RTL.
+EQUIV_PLACED_DIR = $(realpath $(BUILD))/equiv_placed
+
+equiv-placed: $(PLACED_NETLIST)
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	python3 scripts/remove_port.py $(SYNTH_DIR)/reference.v scan_out $(EQUIV_PLACED_DIR)/in/reference.v
+	python3 scripts/remove_port.py $(PLACED_NETLIST) scan_out $(EQUIV_PLACED_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQUIV_PLACED_DIR)/in/
+	sed -e 's|@TOP@|$(TOP)|g' \
+	    -e 's|@LIBRARIES@|$(shell paste -sd, $(SYNTH_DIR)/libraries.txt)|' \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    tools/equiv_placed.yaml > $(EQUIV_PLACED_DIR)/job.yaml
+	@echo "equivalence: $(PLACED_NETLIST) against the RTL in $(EQUIV_PLACED_DIR)"
+	cd $(EQUIV_PLACED_DIR) && ( eqcheck --config job.yaml 2>&1; echo $$? > exit_code ) | tee log.txt
+	@test "$$(cat $(EQUIV_PLACED_DIR)/exit_code)" = 0
+
+# Pictures come from OpenROAD's viewer, since the placer draws none.
+$(PLACED_PICTURE): $(PLACED_DEF) flow/render.tcl
+	@echo "layout: pictures of $(PLACED_DEF)"
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PLACED_DEF)) \
+		LAYOUT_PICTURE=$(abspath $(PLACED_PICTURE)) CONGESTION_PICTURE=$(abspath $(CONGESTION_PICTURE)) \
+		openroad -no_init -exit flow/render.tcl
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+
+# Sign-off reads the bump feed points from the committed copy, and its rebuilt
+# check compares that copy with the one that the floorplan writes.
+power-sources:
+	@test -f $(POWER_SOURCES) || { echo "layout: no $(POWER_SOURCES), run make floorplan first"; exit 1; }
+	cp $(POWER_SOURCES) flow/$(TOP).power_sources.toml
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
