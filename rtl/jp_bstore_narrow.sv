@@ -20,6 +20,8 @@ module jp_bstore_narrow (
 
   localparam int WIDTH = 64;
 
+  logic             select;
+  logic             select_change;
   logic             bist_access;
   logic             leaf_enable;
   logic             macro_clk;
@@ -31,17 +33,22 @@ module jp_bstore_narrow (
   logic             compare_pending;
   logic             compare_data;
 
+  // Follow the BIST select with a local copy. The controller raises the select
+  // a cycle ahead of its first access, and its one flop could not reach every
+  // multiplexer of all ten macros in a cycle.
+  assign select_change = bist_sel ^ select;
+
   // Select the BIST access
-  assign bist_access = bist_sel & (bist_write | bist_read);
+  assign bist_access = select & (bist_write | bist_read);
   assign bist_pattern = {{(WIDTH-1){bist_data}}, bist_data ^ bist_inject};
-  assign macro_ce = bist_sel ? bist_access : ce;
-  assign macro_we = bist_sel ? bist_write : we;
-  assign macro_addr = bist_sel ? bist_addr : addr;
-  assign macro_wdata = bist_sel ? bist_pattern : wdata;
+  assign macro_ce = select ? bist_access : ce;
+  assign macro_we = select ? bist_write : we;
+  assign macro_addr = select ? bist_addr : addr;
+  assign macro_wdata = select ? bist_pattern : wdata;
 
   // Hold the leaf open while a compare is in flight, because flops behind a
   // closed gate keep their value.
-  assign leaf_enable = ce | bist_access | compare_pending | bist_error | gate_open;
+  assign leaf_enable = ce | bist_access | compare_pending | bist_error | select_change | gate_open;
 
   // Gate the macro clock
   jp_clock_gate u_leaf_gate (
@@ -61,9 +68,10 @@ module jp_bstore_narrow (
     .ce_in   (macro_ce)
   );
 
-  // Register the BIST read
+  // Register the select and the BIST read
   always_ff @(posedge macro_clk) begin
-    compare_pending <= bist_sel & bist_read;
+    select <= bist_sel;
+    compare_pending <= select & bist_read;
     compare_data <= bist_data;
   end
 

@@ -140,9 +140,9 @@ module jp_mbist #(
     end
   end
 
-  // Register the bus a cycle behind the sequence. The gate closes as soon as
-  // the engine is idle, so a stale read or write may stay here with the select
-  // low, which the wrappers ignore.
+  // Register the bus a cycle behind the sequence. Clear it when a run stops
+  // early, because the wrappers drop their copy of the select a cycle after
+  // the engine does, and the engine gate may close behind it.
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       bist_write <= 1'b0;
@@ -151,8 +151,8 @@ module jp_mbist #(
       bist_data <= 1'b0;
       bist_inject <= 1'b0;
     end else begin
-      bist_write <= state == BIST_RUN && op_write;
-      bist_read <= state == BIST_RUN && op_read;
+      bist_write <= state == BIST_RUN && request && op_write;
+      bist_read <= state == BIST_RUN && request && op_read;
       bist_addr <= address;
       bist_data <= op_data;
       bist_inject <= state == BIST_RUN && inject_armed && element == 3'd0 && address == 8'd0;

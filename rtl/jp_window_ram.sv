@@ -22,6 +22,8 @@ module jp_window_ram (
 
   localparam int ADDR = 7;
 
+  logic            select;
+  logic            select_change;
   logic            bist_in_range;
   logic            bist_write_here;
   logic            bist_read_here;
@@ -37,23 +39,29 @@ module jp_window_ram (
   logic            compare_pending;
   logic            compare_data;
 
+  // Follow the BIST select with a local copy. The controller raises the select
+  // a cycle ahead of its first access, and its one flop could not reach every
+  // multiplexer of all ten macros in a cycle.
+  assign select_change = bist_sel ^ select;
+
   // Ignore BIST addresses past the depth
   assign bist_in_range = bist_addr[7:ADDR] == '0;
-  assign bist_write_here = bist_sel & bist_write & bist_in_range;
-  assign bist_read_here = bist_sel & bist_read & bist_in_range;
+  assign bist_write_here = select & bist_write & bist_in_range;
+  assign bist_read_here = select & bist_read & bist_in_range;
 
   // Select the BIST access
   assign bist_pattern = {{63{bist_data}}, bist_data ^ bist_inject};
-  assign macro_re = bist_sel ? bist_read_here : re;
-  assign macro_we = bist_sel ? bist_write_here : we;
-  assign macro_raddr = bist_sel ? bist_addr[ADDR-1:0] : raddr;
-  assign macro_waddr = bist_sel ? bist_addr[ADDR-1:0] : waddr;
-  assign macro_wdata = bist_sel ? bist_pattern : wdata;
-  assign macro_wmask = bist_sel ? '1 : wmask;
+  assign macro_re = select ? bist_read_here : re;
+  assign macro_we = select ? bist_write_here : we;
+  assign macro_raddr = select ? bist_addr[ADDR-1:0] : raddr;
+  assign macro_waddr = select ? bist_addr[ADDR-1:0] : waddr;
+  assign macro_wdata = select ? bist_pattern : wdata;
+  assign macro_wmask = select ? '1 : wmask;
 
   // Hold the leaf open while a compare is in flight, because flops behind a
   // closed gate keep their value.
-  assign leaf_enable = re | we | bist_write_here | bist_read_here | compare_pending | bist_error | gate_open;
+  assign leaf_enable = re | we | bist_write_here | bist_read_here | compare_pending | bist_error | select_change |
+                       gate_open;
 
   // Gate the macro clock
   jp_clock_gate u_leaf_gate (
@@ -76,8 +84,9 @@ module jp_window_ram (
     .wclk      (macro_clk)
   );
 
-  // Register the BIST read
+  // Register the select and the BIST read
   always_ff @(posedge macro_clk) begin
+    select <= bist_sel;
     compare_pending <= bist_read_here;
     compare_data <= bist_data;
   end
