@@ -41,6 +41,11 @@ read_lef [lmap memory $memories { string cat $platform/lef/$memory.lef }]
 # flip-flop for its scan version.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
+# Bar the full adder. It comes in one weak size, so repair cannot speed up a
+# chain of them: the multiplier's carry-save rows missed by 175 ps at placement
+# with it and met with 82 ps to spare without it, for 11% more cells.
+set_dont_use {FAx1_ASAP7_75t_*}
+
 # Allow the clock gate cell that the RTL places
 unset_dont_use ICGx1_ASAP7_75t_R
 
