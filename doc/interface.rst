@@ -94,10 +94,15 @@ and dropped, and the length stops at 512. Words that arrive before any
 ``pkt_first`` after a core reset are taken and dropped. A ``pkt_first`` in the
 middle of a packet ends the old packet there and starts a new one.
 
-``pkt_ready`` is low for a word with ``pkt_first`` while no thread is idle and
-enabled, so it follows ``pkt_first`` within the cycle. It is also low in a
-cycle in which a load or store uses the packet windows, while the core gate is
-closed, while ``CORE_CTRL.ENABLE`` is 0, and while the core is in reset.
+A taken word waits in a queue of two words in the core and is written into the
+packet window in a later cycle in which no load or store uses the windows. A
+packet's thread is chosen when its first word is taken, and its program starts
+once its last word is in the window.
+
+``pkt_ready`` is low while the queue is full, and for a word with ``pkt_first``
+while no thread is idle and enabled, so it follows ``pkt_first`` within the
+cycle. It is also low while the core gate is closed, while
+``CORE_CTRL.ENABLE`` is 0, and while the core is in reset.
 
 Egress
 ------
@@ -236,8 +241,8 @@ Where requests meet
 =========================================== ==========================================
 Meeting                                     Outcome
 =========================================== ==========================================
-Load or store against ingress at a window   The load or store goes; ``pkt_ready`` is
-                                            low that cycle
+Load or store against ingress at a window   The load or store goes; the ingress
+                                            word waits in the core's queue
 Load or store against egress at a window    The load or store goes; egress waits
 Ingress write against a draining thread     Cannot meet: ingress writes only the
                                             window of a loading thread

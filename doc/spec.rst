@@ -417,8 +417,9 @@ issues no bundle from that bank in that cycle.
 One window macro holds the even 64-bit words of every thread's window and the
 other the odd words, at macro address ``{thread, word[5:1]}``. An access of up
 to 8 bytes at any byte offset then touches at most one word in each macro, in
-one cycle. Loads and stores have priority at the windows. Ingress then holds
-``pkt_ready`` low for the cycle, and egress waits.
+one cycle. Loads and stores have priority at the windows. An ingress word
+waits for the cycle in a two-entry queue ahead of the window, and egress
+waits.
 
 The kit's Verilog models of the two register-file macros have other ports, so
 the project carries its own. Every macro view is typical-only

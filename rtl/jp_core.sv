@@ -190,6 +190,7 @@ module jp_core #(
   logic              in_we;
   logic [2:0]        in_thread;
   logic [5:0]        in_word;
+  logic [63:0]       in_data;
   logic              out_re;
   logic [2:0]        out_thread;
   logic [5:0]        out_word;
@@ -312,7 +313,7 @@ module jp_core #(
     .fault(fault), .fault_cause(fault_cause),
     .window_busy(window_busy), .m_load(m_load), .m_thread(m_load_thread), .m_dst(m_load_dst), .busy(lsu_busy),
     .w_load(w_load), .w_thread(w_load_thread), .w_dst(w_load_dst), .w_data(w_load_data),
-    .in_we(in_we), .in_thread(in_thread), .in_word(in_word), .in_data(pkt_data),
+    .in_we(in_we), .in_thread(in_thread), .in_word(in_word), .in_data(in_data),
     .out_re(out_re), .out_thread(out_thread), .out_word(out_word), .out_data(out_data),
     .bist_sel(bist_sel), .bist_write(bist_write), .bist_read(bist_read), .bist_addr(bist_addr),
     .bist_data(bist_data), .bist_error(lsu_error)
@@ -338,12 +339,12 @@ module jp_core #(
   jp_ingress #(.THREADS(THREADS)) u_ingress (
     .clk_core(clk_core), .clk_twin(clk_twin), .rst(rst), .gate_open(gate_open), .test_en(test_en),
     .core_enable(core_enable), .core_clock_en(core_clock_en),
-    .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_first(pkt_first), .pkt_last(pkt_last),
-    .pkt_bytes(pkt_bytes), .pkt_id(pkt_id),
+    .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_data(pkt_data), .pkt_first(pkt_first),
+    .pkt_last(pkt_last), .pkt_bytes(pkt_bytes), .pkt_id(pkt_id),
     .thread_state(thread_state), .thread_en(thread_en), .load_begin(load_begin),
     .program_start(program_start), .length(length), .packet_id(packet_id),
     .window_busy(window_busy), .window_we(in_we), .window_thread(in_thread), .window_word(in_word),
-    .busy(ingress_busy)
+    .window_data(in_data), .busy(ingress_busy)
   );
 
   jp_egress #(.THREADS(THREADS)) u_egress (

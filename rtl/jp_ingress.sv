@@ -14,6 +14,7 @@ module jp_ingress #(
   // packet input
   input  logic                      pkt_valid,
   output logic                      pkt_ready,
+  input  logic [63:0]               pkt_data,
   input  logic                      pkt_first,
   input  logic                      pkt_last,
   input  logic [2:0]                pkt_bytes,
@@ -32,6 +33,7 @@ module jp_ingress #(
   output logic                      window_we,
   output logic [2:0]                window_thread,
   output logic [5:0]                window_word,
+  output logic [63:0]               window_data,
 
   output logic                      busy
 );
@@ -71,11 +73,88 @@ module jp_ingress #(
 
   assign free_any = |free;
 
-  // Take a word
+  // Accept a word into the queue
+  logic [1:0] held;
+  logic       full;
+  logic       write_slot;
+  logic       read_slot;
+  logic       push;
+  logic       pop;
+
+  assign full = &held;
+  assign pkt_ready = core_clock_en & core_enable & ~rst & ~full & (~pkt_first | free_any);
+  assign push = pkt_valid & pkt_ready;
+
+  // Claim the thread at acceptance
+  for (genvar t = 0; t < THREADS; t++) begin : g_begin
+    assign load_begin[t] = push & pkt_first & (free_thread == 3'(t));
+  end
+
+  // Hold the accepted words
+  logic [1:0][63:0] entry_data;
+  logic [1:0]       entry_first;
+  logic [1:0]       entry_last;
+  logic [1:0][2:0]  entry_bytes;
+  logic [1:0][2:0]  entry_thread;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic        clk_entry;
+    logic [63:0] data;
+    logic        first;
+    logic        last;
+    logic [2:0]  bytes;
+    logic [2:0]  thread;
+
+    jp_clock_gate u_gate (.clk(clk_core), .enable((push & (write_slot == 1'(e))) | gate_open),
+                          .test_en(test_en), .gclk(clk_entry));
+
+    always_ff @(posedge clk_entry) begin
+      data <= pkt_data;
+      first <= pkt_first;
+      last <= pkt_last;
+      bytes <= pkt_bytes;
+      thread <= free_thread;
+    end
+
+    assign entry_data[e] = data;
+    assign entry_first[e] = first;
+    assign entry_last[e] = last;
+    assign entry_bytes[e] = bytes;
+    assign entry_thread[e] = thread;
+  end
+
+  // Move the queue pointers
+  logic clk_queue;
+
+  jp_clock_gate u_gate_queue (.clk(clk_core), .enable(push | pop | gate_open), .test_en(test_en),
+                              .gclk(clk_queue));
+
+  always_ff @(posedge clk_queue) begin
+    if (rst) begin
+      held <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        held[e] <= (held[e] & ~(pop & (read_slot == 1'(e)))) | (push & (write_slot == 1'(e)));
+      end
+      if (push) begin
+        write_slot <= ~write_slot;
+      end
+      if (pop) begin
+        read_slot <= ~read_slot;
+      end
+    end
+  end
+
+  // Take the head word
+  logic       head_first;
+  logic       head_last;
+  logic [2:0] head_bytes;
+  logic [2:0] head_thread;
   logic       loading;
   logic [2:0] current;
   logic [6:0] count;
-  logic       take;
   logic       begin_packet;
   logic       continue_packet;
   logic       cut_packet;
@@ -84,15 +163,20 @@ module jp_ingress #(
   logic [9:0] cut_length;
   logic [9:0] end_length;
 
-  assign pkt_ready = core_clock_en & core_enable & ~rst & ~window_busy & (~pkt_first | free_any);
-  assign take = pkt_valid & pkt_ready;
-  assign begin_packet = take & pkt_first;
-  assign continue_packet = take & ~pkt_first & loading;
+  assign head_first = entry_first[read_slot];
+  assign head_last = entry_last[read_slot];
+  assign head_bytes = entry_bytes[read_slot];
+  assign head_thread = entry_thread[read_slot];
+
+  // Leave the head waiting while a load or store takes the windows
+  assign pop = held[read_slot] & ~window_busy;
+  assign begin_packet = pop & head_first;
+  assign continue_packet = pop & ~head_first & loading;
   assign cut_packet = begin_packet & loading;
-  assign end_packet = (begin_packet | continue_packet) & pkt_last;
+  assign end_packet = (begin_packet | continue_packet) & head_last;
 
   // Measure the packet
-  assign last_bytes = (pkt_bytes == 3'd0) ? 4'd8 : {1'b0, pkt_bytes};
+  assign last_bytes = (head_bytes == 3'd0) ? 4'd8 : {1'b0, head_bytes};
   assign cut_length = {count[6:0], 3'b0};
 
   always_comb begin
@@ -107,17 +191,14 @@ module jp_ingress #(
 
   // Write the word into the window
   assign window_we = begin_packet | (continue_packet & ~count[6]);
-  assign window_thread = begin_packet ? free_thread : current;
+  assign window_thread = begin_packet ? head_thread : current;
   assign window_word = begin_packet ? 6'd0 : count[5:0];
-
-  for (genvar t = 0; t < THREADS; t++) begin : g_begin
-    assign load_begin[t] = begin_packet & (free_thread == 3'(t));
-  end
+  assign window_data = entry_data[read_slot];
 
   // Follow the packet
   logic clk_state;
 
-  jp_clock_gate u_gate_state (.clk(clk_core), .enable(take | (|program_start) | gate_open), .test_en(test_en),
+  jp_clock_gate u_gate_state (.clk(clk_core), .enable(pop | (|program_start) | gate_open), .test_en(test_en),
                               .gclk(clk_state));
 
   always_ff @(posedge clk_state) begin
@@ -131,10 +212,10 @@ module jp_ingress #(
                             (end_packet & (window_thread == 3'(t)));
       end
       if (begin_packet) begin
-        loading <= ~pkt_last;
+        loading <= ~head_last;
         count <= 7'd1;
       end else if (continue_packet) begin
-        loading <= ~pkt_last;
+        loading <= ~head_last;
         if (!count[6]) begin
           count <= count + 7'd1;
         end
@@ -144,7 +225,7 @@ module jp_ingress #(
 
   always_ff @(posedge clk_state) begin
     if (begin_packet) begin
-      current <= free_thread;
+      current <= head_thread;
     end
   end
 
@@ -152,33 +233,38 @@ module jp_ingress #(
   for (genvar t = 0; t < THREADS; t++) begin : g_packet
     logic cut_here;
     logic end_here;
-    logic begin_here;
-    logic clk_packet;
+    logic clk_length;
+    logic clk_identifier;
     logic [9:0] bytes;
     logic [7:0] identifier;
 
     assign cut_here = cut_packet & (current == 3'(t));
     assign end_here = end_packet & (window_thread == 3'(t));
-    assign begin_here = load_begin[t];
 
-    jp_clock_gate u_gate (.clk(clk_core), .enable(cut_here | end_here | begin_here | gate_open),
-                          .test_en(test_en), .gclk(clk_packet));
+    jp_clock_gate u_gate_length (.clk(clk_core), .enable(cut_here | end_here | gate_open), .test_en(test_en),
+                                 .gclk(clk_length));
 
-    always_ff @(posedge clk_packet) begin
+    always_ff @(posedge clk_length) begin
       if (end_here) begin
         bytes <= end_length;
       end else if (cut_here) begin
         bytes <= cut_length;
       end
-      if (begin_here) begin
-        identifier <= pkt_id;
-      end
+    end
+
+    // Take the identifier at acceptance, since the thread is claimed there
+    jp_clock_gate u_gate_identifier (.clk(clk_core), .enable(load_begin[t] | gate_open), .test_en(test_en),
+                                     .gclk(clk_identifier));
+
+    always_ff @(posedge clk_identifier) begin
+      identifier <= pkt_id;
     end
 
     assign length[t] = bytes;
     assign packet_id[t] = identifier;
   end
 
-  assign busy = (valid_seen & core_enable & (free_any | loading)) | (|program_start);
+  // Keep the core clock while a word is offered or held
+  assign busy = (valid_seen & core_enable & (free_any | loading)) | (|held) | (|program_start);
 
 endmodule
