@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is a layout run of ``jhansi_ppe`` that decided something. Setup and
+hold are the worst slacks at the slow and fast corners in the functional mode:
+with ideal clocks and estimated wires up to placement, and from the sign-off
+command's extraction after routing. Area is the design area of cells and
+macros. The record of each run gives the failing paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesized cells
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - 39,124
+     - placement
+     - -22.3
+     - -0.09
+     - -1.6
+     - not run
+     - not run
+     - not kept
+     - none; first floorplan
+   * - place-2
+     - 39,418
+     - placement, trial route
+     - -1,761
+     - -56.4
+     - +5.7
+     - 8 edges
+     - not run
+     - not kept
+     - regular-Vt swap and scan ports; static drop
+   * - route-1
+     - 39,408
+     - routed, sign-off
+     - -1,612
+     - -23.9
+     - +2.0
+     - 0
+     - 0 (2 router markers)
+     - 12,339
+     - first whole sign-off
+   * - place-3
+     - 40,702
+     - placement
+     - -175.6
+     - -1.60
+     - -3.2
+     - not run
+     - not run
+     - not kept
+     - full-adder chains
+   * - place-4
+     - 45,189
+     - placement
+     - -6.9
+     - -0.007
+     - +1.4
+     - not run
+     - not run
+     - 12,613
+     - full-adder chains
+   * - place-5
+     - 43,580
+     - placement
+     - +50.3
+     - 0
+     - +3.9
+     - not run
+     - not run
+     - 12,594
+     - none; ingress queue added
