@@ -28,7 +28,7 @@ on the current design.
        matched on thread and register.
      - bench ``hazards``: producer and consumer at distances 1 to 4 for both
        lanes, every load width and sign, map responses and multiply/divide
-     - open
+     - passes in the bench, also in a THREADS = 3 build; load-to-use counts 3
    * - DR-2
      - high
      - ``r3 = r2 + 34`` followed by ``if r3 > r4 goto drop`` compared the old
@@ -37,7 +37,7 @@ on the current design.
      - All six operand muxes take the E and W bypass.
      - bench ``hazards``: an ALU result used in the next bundle by a branch, a
        load address, store data, a map call and EXIT
-     - open
+     - passes in the bench
    * - DR-3
      - high
      - Two multiplies in one bundle livelock on replay; a multiply beside a
@@ -48,7 +48,7 @@ on the current design.
        per-thread scoreboard of the third write port is checked in D.
      - bench ``illegal`` for each illegal form; ``hazards`` and ``random``
        for legal long operations with map delays of 1 to 60 cycles
-     - open
+     - passes in the bench
    * - DR-4
      - high
      - A 4-byte load at packet offset 30 spans window words 3 and 4, and one
@@ -58,7 +58,7 @@ on the current design.
        be aligned.
      - bench ``hazards``: loads at offsets 22, 26, 30, 38 and 46 and a 2-byte
        store at 31; ``illegal``: a misaligned stack access
-     - open
+     - passes in the bench
    * - DR-5
      - high
      - After a core reset alone, a response to a lookup from before the reset,
@@ -67,7 +67,7 @@ on the current design.
      - The map tag holds a 2-bit epoch and the thread; unmatched responses are
        dropped and counted. ``pkt_first`` and ``egr_first`` frame packets.
      - bench ``core_reset``
-     - open
+     - passes in the bench
    * - DR-6
      - high
      - One source point a bump on the 50 um checkerboard gives about 5% of
@@ -76,7 +76,7 @@ on the current design.
        under every bump column, M8 straps under every bump row, and the north
        macro row straddling a bump row.
      - sign-off ir check on the first placed database
-     - open
+     - passes on the placed database: 1.38% VDD, 1.56% VSS; routed check open
    * - DR-7
      - high
      - Ungated handshake flip-flops beside flip-flops behind two or three gates
@@ -84,7 +84,7 @@ on the current design.
      - Every flip-flop and macro clock pin of ``clk`` sits behind exactly two
        gates of the same cell.
      - sign-off timing after the clock tree; own insertion and skew script
-     - open
+     - passes on route-1: 270 ps insertion, 22 ps skew at SS
    * - DR-8
      - high
      - Parked threads have lookups outstanding, so a whole-core gate that waits
@@ -93,7 +93,7 @@ on the current design.
        transfer; the twin gate registers the valids and opens it a cycle later.
      - bench ``idle`` and ``gating``: a response and a packet in the first
        cycle after the gate closes
-     - open
+     - passes in the bench
    * - DR-9
      - medium
      - At power-up the gate enables are unknown, so synchronous reset never
@@ -102,7 +102,7 @@ on the current design.
        every gate open.
      - four-state reset simulation of the final netlist; gate-level runs from
        random starts
-     - open
+     - passes on the synthesized netlist; final netlist open
    * - DR-10
      - medium
      - The peak-issue limit of 2.7 against 3 / 1.111 = 2.70027 fails on one
@@ -110,21 +110,21 @@ on the current design.
      - The bench drives 555 and 556 ps half periods and fails on any lost
        issue cycle.
      - bench ``full_load``
-     - open
+     - passes: 2.70027, no lost cycle
    * - DR-11
      - low
      - The plan said the kit had no Liberty for the register-file macros; only
        their Verilog models have other ports.
      - The project writes the two models.
      - sign-off macros check
-     - open
+     - passes on route-1
    * - DR-12
      - high
      - The epoch was cleared by a register-port reset alone, so a thread parked
        on a lookup saw its response dropped and stayed parked.
      - The epoch is cleared only while both resets are asserted.
      - bench ``cfg_reset``
-     - open
+     - passes in the bench
    * - DR-13
      - high
      - Threads end out of order and no port tied a verdict to its packet, so the
@@ -132,7 +132,7 @@ on the current design.
      - ``pkt_id`` is taken with ``pkt_first`` and returned in the descriptor;
        egress order is free.
      - bench ``random`` and ``traffic`` runs, matched on the identifier
-     - open
+     - passes in the bench
    * - DR-14
      - high
      - Clearing ``CORE_CTRL.ENABLE`` stopped the twin gate, which clocked the
@@ -140,7 +140,7 @@ on the current design.
      - The crossing and ``CORE_CTRL`` sit behind an always-open port gate of
        the same depth; ready outputs are low before the twin gate closes.
      - bench ``gating``: enable cleared and set again
-     - open
+     - passes in the bench
    * - DR-15
      - high
      - A lone thread's divide parks it, no thread is ready, the core gate
@@ -149,7 +149,7 @@ on the current design.
        or the multiply/divide unit is busy. Only threads parked on maps count
        as idle.
      - bench ``gating`` with the ``divide_alone`` case
-     - open
+     - passes in the bench
    * - DR-16
      - high
      - With squash and replay, a load's consumer on a lone thread reaches E
@@ -157,7 +157,7 @@ on the current design.
      - A load hazard holds the bundle in D, with T and F stalled, until the W
        data is forwarded. Replay stays for long operations.
      - bench ``hazards``: load-to-use counted from the cycle counters
-     - open
+     - passes: the bench counts load-to-use at 3 cycles
    * - DR-17
      - medium
      - Loop counters loaded only at program start leave an inner loop with no
@@ -165,4 +165,4 @@ on the current design.
      - LOOPSET loads a counter from the loop-bound table, placed ahead of every
        loop.
      - bench ``loops``: two outer passes over an inner loop of three
-     - open
+     - passes in the bench

@@ -61,7 +61,18 @@ Run the unit tests and regenerate the cases from the repository root:
 The generator uses fixed seeds, so it writes identical files each time. It
 prints each case's size, its verdicts and its estimated cycles. It fails when
 a bundle meant to be legal is illegal or the reverse, when a run would exceed
-50,000 cycles, or when the full-load program could lose an issue cycle.
+50,000 cycles, when the full-load program could lose an issue cycle, or when
+the two load-to-use programs do not differ by two cycles for each of their 14
+loads.
+
+For a build with fewer threads, you give the thread count and another
+directory. The cases then leave out the threads that the build lacks, and
+``full_load``, ``idle`` and ``illegal`` are not written, because they are laid
+out for four threads:
+
+.. code-block:: sh
+
+   python3 tests/gen_cases.py --threads 3 --out build/sim_threads3/cases
 
 Case files
 ----------
@@ -157,6 +168,7 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
 ``random2``      0xB    127     24      364     198     4,600     1 to 60
 ``traffic``      0xF    41      24      510     403     1,700     2 to 30
 ``divide_alone`` 0x1    15      1       8       9       450       --
+``load_use_*``   0x1    74      1       8       9       80, 50    --
 ================ ====== ======= ======= ======= ======= ========= =========
 
 ``full_load``
@@ -237,6 +249,16 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
    One thread running a chain of eleven divides and remainders, each feeding
    the next, including division by zero and by an immediate of -1.
 
+``load_use_next``, ``load_use_later``
+   One bundle image at 384 holds two programs of 37 bundles that differ only
+   in which register the bundle after each load reads, and each case starts
+   one of them. Each makes 14 loads, every width and sign from the packet
+   window and from the stack. In ``load_use_next`` the next bundle uses the
+   loaded value, as a lane 0 operand, a lane 1 operand or store data in turn.
+   In ``load_use_later`` it reads the value loaded two loads before, five
+   bundles back, so no load holds it. Both fold every loaded value into the
+   stored results and leave with PASS.
+
 Testbench runs
 --------------
 
@@ -249,6 +271,8 @@ Counters              every case       ``PERF_BUNDLES`` plus ``PERF_SQUASHES`` w
                                        gives them
 Full load             ``full_load``    ``FIGURE instructions_per_ns``, lost issue
                                        cycles are zero, clock at exactly 1.111 ns (DR-10)
+Load-to-use           ``hazards``,     ``FIGURE load_to_use_cycles``, at most 3
+                      ``load_use_*``   (DR-1, DR-16)
 One thread            ``one_thread``   Activity for the one-thread power ratio
 Idle                  ``idle``         Activity for the idle ratio, core gate closes,
                                        no SRAM enable toggles (DR-8)
@@ -263,14 +287,61 @@ TAP and BIST          ``divide_alone`` IDCODE and BYPASS scans through Pause-DR 
                                        done clear right after each start, a clean
                                        run started during a faulty one passes, TAP
                                        reset during a run
-Three threads         ``hazards``      ``THREADS`` = 3 build (DR-1)
+Three threads         all but          ``THREADS`` = 3 build, outside sign-off (DR-1)
+                      ``full_load``,
+                      ``idle``,
+                      ``illegal``
 Map delays            ``hazards``,     Responses from 1 to 60 cycles and out of order
                       ``random2``      (DR-3)
 ===================== ================ =================================================
 
+The hazards run goes on to the two load-to-use cases on one thread. For each
+you count the cycles from the packet's last ingress word to its egress
+descriptor. The programs differ only in their 14 loads, so the difference of
+the two counts over 14 is the hold of a load whose result the next bundle
+reads, and load-to-use is one cycle more. The run prints it as
+``FIGURE load_to_use_cycles`` and fails when it is above the three cycles of
+the specification. It also fails below 2, since the load data leaves the
+macro a cycle after its read and such a figure means that the two programs
+were not told apart. The figure is a mean, but no load can be held for less
+than the specification's distance, so a single load held longer raises it
+above 3.
+
 After a reset in mid-traffic, compare only the packets whose ingress began
 after the reset. Their results do not depend on the cut packets, because every
 program writes what it reads.
+
+Three-thread build
+------------------
+
+The sign-off bench must not override the design's parameters, so the
+``THREADS`` = 3 build is a run of its own:
+
+.. code-block:: sh
+
+   make sim-threads3
+
+It copies the top with ``THREADS`` at 3 into ``build/sim_threads3``, builds it
+with the bench, writes the cases for three threads there and runs the bench
+with ``+threads=3``, from which the bench takes the ID register's thread count
+and the thread numbers that it accepts. The bench fails a case whose
+``THREAD_EN`` names a thread that the build lacks. Every run passes only with
+``BENCH PASS``. These runs are made:
+
+================ ===========================================================
+Run              What three threads add
+================ ===========================================================
+``hazards``      Producers and consumers with three threads ready in turn,
+                 and load-to-use on one thread (DR-1)
+``one_thread``   One thread of three issuing on a quarter of cycles
+``loops``        Steering over three threads, counters left by each
+                 thread's previous program
+``random``       Both seeds; ``random2`` runs on threads 0 and 1
+``core_reset``,  ``traffic`` on three threads, with the resets and the core
+``cfg_reset``,   gate
+``gating``
+``tap_mbist``    BIST over the nine macros of a three-thread build
+================ ===========================================================
 
 Readings of the specification
 -----------------------------

@@ -4,7 +4,6 @@
 
 module jhansi_ppe_tb;
 
-  localparam int THREADS = 4;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_PACKETS = 4096;
   localparam int WINDOW_CYCLES = 10240;
@@ -14,6 +13,8 @@ module jhansi_ppe_tb;
   localparam int CFG_TIMEOUT = 400;
   localparam int MAX_REPORTED = 40;
   localparam longint RUN_CYCLES = 49500;
+  localparam int LOAD_USE_PAIRS = 14;
+  localparam int SPECIFIED_LOAD_TO_USE = 3;
 
   // Register map
   localparam logic [31:0] ADDR_ID = 32'h000;
@@ -33,7 +34,7 @@ module jhansi_ppe_tb;
   localparam logic [31:0] ADDR_BUNDLE_WRITE = 32'h118;
   localparam logic [31:0] ADDR_UNLISTED = 32'h200;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A50_0001 | (32'(THREADS) << 8);
+  localparam logic [31:0] ID_BASE = 32'h4A50_0001;
   localparam logic [31:0] IDCODE_VALUE = 32'h04A5_0001;
 
   // TAP instructions
@@ -91,6 +92,7 @@ module jhansi_ppe_tb;
   jhansi_ppe dut (.*);
 
   // Run settings
+  int threads;
   string test_name;
   string case_root;
   string case_name;
@@ -167,6 +169,7 @@ module jhansi_ppe_tb;
   bit ingress_took;
   longint ingress_taken;
   longint ingress_first_take;
+  longint ingress_last_word_cycle;
 
   // Egress collector
   logic [71:0] egress_packet [$];
@@ -175,6 +178,7 @@ module jhansi_ppe_tb;
   bit egress_pause_armed;
   bit egress_paused;
   longint egress_packets;
+  longint egress_descriptor_cycle;
   logic [71:0] egress_held_word;
   bit egress_held;
 
@@ -298,6 +302,7 @@ module jhansi_ppe_tb;
       ingress_took = 1'b1;
       ingress_taken++;
       if (ingress_first_take == 0) ingress_first_take = cycle;
+      if (pkt_last) ingress_last_word_cycle = cycle;
       ingress_word++;
     end
 
@@ -443,6 +448,7 @@ module jhansi_ppe_tb;
   // Collect egress words into packets
   function automatic void take_egress_word(logic [71:0] word);
     if (word[68]) begin
+      egress_descriptor_cycle = cycle;
       if (egress_open) fail($sformatf("egress descriptor after an unfinished packet of %0d words", egress_packet.size()));
       egress_open = 1'b1;
       egress_packet = {};
@@ -482,7 +488,7 @@ module jhansi_ppe_tb;
     if (verdict > 4) fail($sformatf("packet 0x%02h: verdict %0d", id, verdict));
     if (descriptor[31:26] != 0 || descriptor[39:35] != 0 || descriptor[63:44] != 0)
       fail($sformatf("packet 0x%02h: reserved descriptor bits set in 0x%016h", id, descriptor));
-    if (int'(descriptor[34:32]) >= THREADS) fail($sformatf("packet 0x%02h: thread %0d", id, descriptor[34:32]));
+    if (int'(descriptor[34:32]) >= threads) fail($sformatf("packet 0x%02h: thread %0d", id, descriptor[34:32]));
     if (cause > 5 || (cause != 0 && verdict != 0))
       fail($sformatf("packet 0x%02h: abort cause %0d with verdict %0d", id, cause, verdict));
     if (length == 0 || length > 512) fail($sformatf("packet 0x%02h: length %0d", id, length));
@@ -565,7 +571,7 @@ module jhansi_ppe_tb;
 
     // Check the request fields
     if (request[127:109] != 0) fail($sformatf("map request with reserved bits set: 0x%032h", request));
-    if (int'(tag[2:0]) >= THREADS) fail($sformatf("map request from thread %0d", tag[2:0]));
+    if (int'(tag[2:0]) >= threads) fail($sformatf("map request from thread %0d", tag[2:0]));
     if (tag[4:3] != epoch) fail($sformatf("map request tag 0x%02h carries epoch %0d, not %0d", tag, tag[4:3], epoch));
     foreach (map_pending[i])
       if (map_pending[i].tag == tag) fail($sformatf("second map request with tag 0x%02h before its response", tag));
@@ -784,6 +790,8 @@ module jhansi_ppe_tb;
     check_thread_field = case_config[7][0];
     lookups_unanswered = case_config[7][1];
     steered = case_config[7][2];
+    if (case_config[1] >> threads != 0)
+      fatal($sformatf("case %s enables threads 0x%0h, and this build has %0d", name, case_config[1], threads));
 
     // Index packets by their first word
     packet_count = 0;
@@ -880,7 +888,7 @@ module jhansi_ppe_tb;
     cfg_write(ADDR_ENTRY_PC, case_config[0]);
     cfg_write(ADDR_THREAD_EN, case_config[1]);
     cfg_expect(ADDR_ENTRY_PC, case_config[0] & 32'h1FF, "ENTRY_PC");
-    cfg_expect(ADDR_THREAD_EN, case_config[1] & ((32'h1 << THREADS) - 1), "THREAD_EN");
+    cfg_expect(ADDR_THREAD_EN, case_config[1] & ((32'h1 << threads) - 1), "THREAD_EN");
   endtask
 
   // Queue every packet of the case
@@ -896,14 +904,14 @@ module jhansi_ppe_tb;
   function automatic int count_states(logic [31:0] states, logic [2:0] state);
     int count;
     count = 0;
-    for (int t = 0; t < THREADS; t++) if (states[3 * t +: 3] == state) count++;
+    for (int t = 0; t < threads; t++) if (states[3 * t +: 3] == state) count++;
     return count;
   endfunction
 
   function automatic string state_text(logic [31:0] states);
     string text;
     text = "";
-    for (int t = THREADS - 1; t >= 0; t--) text = {text, $sformatf("%0d", states[3 * t +: 3])};
+    for (int t = threads - 1; t >= 0; t--) text = {text, $sformatf("%0d", states[3 * t +: 3])};
     return text;
   endfunction
 
@@ -931,7 +939,7 @@ module jhansi_ppe_tb;
     logic [31:0] states;
     longint start;
     int wanted;
-    wanted = $countones(case_config[1] & ((32'h1 << THREADS) - 1));
+    wanted = $countones(case_config[1] & ((32'h1 << threads) - 1));
     start = cycle;
     do begin
       read_states(states);
@@ -987,7 +995,7 @@ module jhansi_ppe_tb;
   // Check the register port's fixed answers and read the epoch
   task automatic check_registers();
     logic [31:0] value;
-    cfg_expect(ADDR_ID, ID_VALUE, "ID");
+    cfg_expect(ADDR_ID, ID_BASE | (32'(threads) << 8), "ID");
     cfg_expect(ADDR_CORE_CTRL, 32'h0, "CORE_CTRL after reset");
     cfg_write(ADDR_UNLISTED, 32'hFFFF_FFFF);
     cfg_expect(ADDR_UNLISTED, 32'h0, "an unlisted address");
@@ -1001,7 +1009,7 @@ module jhansi_ppe_tb;
     int enabled [$];
     longint start;
 
-    for (int t = 0; t < THREADS; t++) if (case_config[1][t]) enabled.push_back(t);
+    for (int t = 0; t < threads; t++) if (case_config[1][t]) enabled.push_back(t);
     for (int p = 0; p < packet_count; p++) begin
       cfg_write(ADDR_THREAD_EN, 32'h1 << enabled[p % enabled.size()]);
       queue_packets(p, p);
@@ -1098,7 +1106,7 @@ module jhansi_ppe_tb;
     snapshot(closing);
     $display("FIGURE window_end_ns %0.3f", closing.bench_time);
     read_states(states);
-    if (count_states(states, STATE_READY) + count_states(states, STATE_PARKED) != THREADS)
+    if (count_states(states, STATE_READY) + count_states(states, STATE_PARKED) != threads)
       fail($sformatf("not every thread ran through the window, states %s", state_text(states)));
 
     cycles = longint'(closing.cycles - opening.cycles);
@@ -1181,9 +1189,9 @@ module jhansi_ppe_tb;
     do begin
       wait_cycles(64);
       if (cycle - start > 10000) fatal($sformatf("only %0d lookups arrived", map_pending.size()));
-    end while (map_pending.size() < $countones(case_config[1] & ((32'h1 << THREADS) - 1)) || ingress_queue.size() > 0);
+    end while (map_pending.size() < $countones(case_config[1] & ((32'h1 << threads) - 1)) || ingress_queue.size() > 0);
     read_states(states);
-    if (count_states(states, STATE_PARKED) != $countones(case_config[1] & ((32'h1 << THREADS) - 1)))
+    if (count_states(states, STATE_PARKED) != $countones(case_config[1] & ((32'h1 << threads) - 1)))
       fail($sformatf("threads not all parked, states %s", state_text(states)));
     note($sformatf("%0d lookups unanswered, states %s", map_pending.size(), state_text(states)));
 
@@ -1216,6 +1224,33 @@ module jhansi_ppe_tb;
   // Directed and random cases compared with the model
   task automatic test_compare(input string name);
     run_case(name, 40000);
+  endtask
+
+  // Hazards, then load-to-use counted from the ports
+  task automatic time_program(input string name, output longint cycles);
+    run_case(name, 4000);
+    cycles = egress_descriptor_cycle - ingress_last_word_cycle;
+    note($sformatf("%s: %0d cycles from the last ingress word to the descriptor", name, cycles));
+  endtask
+
+  task automatic test_hazards();
+    longint next_cycles;
+    longint later_cycles;
+    real load_to_use;
+
+    run_case("hazards", 40000);
+
+    // Time the loads used in the next bundle against the same loads used later
+    time_program("load_use_next", next_cycles);
+    time_program("load_use_later", later_cycles);
+    load_to_use = 1.0 + real'(next_cycles - later_cycles) / real'(LOAD_USE_PAIRS);
+    note($sformatf("%0d pairs held for %0d cycles in all", LOAD_USE_PAIRS, next_cycles - later_cycles));
+    $display("FIGURE load_to_use_cycles %0g", load_to_use);
+    if (load_to_use > real'(SPECIFIED_LOAD_TO_USE))
+      fail($sformatf("load-to-use is %0g cycles, above %0d", load_to_use, SPECIFIED_LOAD_TO_USE));
+
+    // A figure under 2 means that the two programs were not told apart, since load data leaves the macro a cycle after the read
+    if (load_to_use < 2.0) fail($sformatf("load-to-use measured as %0g cycles, the two programs are not told apart", load_to_use));
   endtask
 
   // Core reset alone in mid-traffic
@@ -1481,7 +1516,7 @@ module jhansi_ppe_tb;
     // Feed packets one at a time until every enabled thread but one is parked on a lookup
     load_case("traffic");
     load_program();
-    enabled = $countones(case_config[1] & ((32'h1 << THREADS) - 1));
+    enabled = $countones(case_config[1] & ((32'h1 << threads) - 1));
     map_answer_enable = 1'b0;
     set_enable(1'b1);
     next = 0;
@@ -1494,7 +1529,7 @@ module jhansi_ppe_tb;
         wait_cycles(16);
         read_states(states);
         if (cycle - start > 4000) fatal($sformatf("threads never settled, states %s", state_text(states)));
-      end while (ingress_word <= ingress_last || count_states(states, STATE_IDLE) + count_states(states, STATE_PARKED) != THREADS ||
+      end while (ingress_word <= ingress_last || count_states(states, STATE_IDLE) + count_states(states, STATE_PARKED) != threads ||
                  count_states(states, STATE_PARKED) != map_pending.size());
     end while (map_pending.size() < enabled - 1);
     note($sformatf("%0d threads parked on lookups after %0d packets, states %s", map_pending.size(), next, state_text(states)));
@@ -1583,12 +1618,14 @@ module jhansi_ppe_tb;
     ingress_took = 1'b0;
     ingress_taken = 0;
     ingress_first_take = 0;
+    ingress_last_word_cycle = 0;
     egress_packet = {};
     egress_open = 1'b0;
     egress_expected = 0;
     egress_pause_armed = 1'b0;
     egress_paused = 1'b0;
     egress_packets = 0;
+    egress_descriptor_cycle = 0;
     egress_held = 1'b0;
     egress_held_word = '0;
     map_pending = {};
@@ -1619,14 +1656,16 @@ module jhansi_ppe_tb;
 
     test_name = "full_load";
     case_root = "tests/cases";
+    threads = 4;
+    void'($value$plusargs("threads=%d", threads));
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     stall_percent = test_name == "random" ? 20 : 0;
-    $display("[%6d] run %s, seed %0d, clock %0d ps (%0.3f + %0.3f ns)", 0, test_name, seed, clk_period_ps,
-             clk_high_ns, clk_low_ns);
+    $display("[%6d] run %s, seed %0d, %0d threads, clock %0d ps (%0.3f + %0.3f ns)", 0, test_name, seed, threads,
+             clk_period_ps, clk_high_ns, clk_low_ns);
 
     power_up();
     check_registers();
@@ -1634,7 +1673,7 @@ module jhansi_ppe_tb;
       "full_load": test_full_load();
       "one_thread": test_one_thread();
       "idle": test_idle();
-      "hazards": test_compare("hazards");
+      "hazards": test_hazards();
       "illegal": test_compare("illegal");
       "loops": test_compare("loops");
       "random": test_compare($sformatf("random%0d", seed));

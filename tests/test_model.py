@@ -483,3 +483,18 @@ def test_full_bundles_on_four_threads_lose_no_cycle():
         [(i, bytes(64)) for i in range(4)])
     assert all(o.cause == CAUSE_LOOP for o in outcomes)
     assert schedule.window_cycles > 2000 and schedule.window_lost == 0
+
+
+def test_load_used_in_the_next_bundle_issues_three_cycles_later():
+    program = Program().text("""
+        mov r6, 0 | mov r2, 0 |
+        | | ldxb r3, [r6+0]
+        add r2, r3 | |
+        | | ldxb r4, [r6+1]
+        mov r0, 2 | |
+        add r2, r4 | | exit
+    """).image()
+    _, schedule = Machine(Core(program), 0x1).run([(1, bytes(8))])
+    cycles = [cycle for cycle, _, _ in schedule.issues]
+    assert cycles[2] - cycles[1] == 3
+    assert cycles[4] - cycles[3] == 1 and cycles[5] - cycles[3] == 3
