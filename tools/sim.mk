@@ -39,3 +39,38 @@ sim: $(SIM_DIR)/files.f
 sim-run: $(SIM_DIR)/files.f
 	poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --seed $(SIM_SEED) \
 	  $(addprefix +,$(RUN)) +period_ns=$(SIM_PERIOD_NS)
+
+# Three-thread build, in Verilator as the sign-off bench runs
+THREE_DIR := $(BUILD)/sim_threads3
+THREE_RUNS := test=hazards test=one_thread test=loops test=random,seed=1 test=random,seed=2 \
+  test=core_reset test=cfg_reset test=tap_mbist test=gating
+
+.PHONY: sim-threads3
+
+# Copy the top with THREADS at 3, because the bench itself must not override it
+$(THREE_DIR)/jhansi_ppe.sv: rtl/jhansi_ppe.sv
+	@mkdir -p $(THREE_DIR)
+	sed 's/parameter int THREADS = 4/parameter int THREADS = 3/' $< > $@
+	grep -q 'parameter int THREADS = 3' $@
+
+$(THREE_DIR)/obj/bench: $(THREE_DIR)/jhansi_ppe.sv $(SIM_SOURCES) design.json
+	@echo "simulator: building THREADS=3"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(THREE_DIR)/obj --top-module $(SIM_TOP) -o bench \
+	  $(filter-out rtl/jhansi_ppe.sv,$(SIM_SOURCES)) $(THREE_DIR)/jhansi_ppe.sv \
+	  $(addprefix -v ,$(SIM_LIBRARIES)) > $(THREE_DIR)/build.log 2>&1 || (tail -n 20 $(THREE_DIR)/build.log; exit 1)
+
+# Write the cases for three threads and run every bench run that they fit
+sim-threads3: $(THREE_DIR)/obj/bench
+	python3 tests/gen_cases.py --threads 3 --out $(THREE_DIR)/cases > $(THREE_DIR)/cases.log
+	@failed=0; \
+	for run in $(THREE_RUNS); do \
+	  echo "simulator: $$run on three threads"; \
+	  $(THREE_DIR)/obj/bench +verilator+seed+$(SIM_SEED) $$(echo $$run | tr ',' '\n' | sed 's/^/+/') \
+	    +threads=3 +cases=$(THREE_DIR)/cases +period_ns=$(SIM_PERIOD_NS) > $(THREE_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(THREE_DIR)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "  passed $$(grep '^FIGURE load_to_use' $(THREE_DIR)/$$run.log)"; \
+	  else echo "  failed, see $(THREE_DIR)/$$run.log"; failed=1; fi; \
+	done; \
+	exit $$failed
