@@ -36,6 +36,7 @@ export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 export LAYER_ADJUSTMENT = 0.25
 export M6_ADJUSTMENT = 0.15
+export PIN_EDGE_KEEPOUT = 0.06
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # Antennas
@@ -58,4 +59,9 @@ export GND_NETS_VOLTAGES =
 export GDS_ALLOW_EMPTY = fake.*
 
 # Engineering change on the routed database
+# Scan shift is timed here with the constraints that sign-off gives the mode.
+# Hold is repaired to 2 ps in both modes, since the 5 ps of the earlier steps
+# took 850 buffers in shift.
 export ECO_ROUNDS = 2
+export ECO_HOLD_MARGIN = 2
+export SHIFT_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,clocks_shift.sdc derates.sdc interfaces.sdc crossings.sdc)

@@ -57,21 +57,21 @@ foreach bterm [$block getBTerms] {
     if {[is_logic $iterm]} { set logic 1 }
   }
   if {!$logic} continue
+  # Move the cells to a net of their own and keep the port on its net, whose
+  # name the netlist gives to the port
   set name port_buffer_[regsub -all {\W} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set buffered [odb::dbNet_create $block ${name}_net]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
+    [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $buffered
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   set core [$block getCoreArea]

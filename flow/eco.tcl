@@ -5,6 +5,17 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Time the layout in one mode
+# The constraints of a mode replace those of the last one, clocks, cases and
+# port budgets alike, and count the budgets from the built tree.
+proc use_mode {files} {
+  set ::clock_tree_built 1
+  foreach file $files {
+    source $file
+  }
+  set_propagated_clock [all_clocks]
+}
+
 # Record each net's pins and each cell's master and place
 proc net_pins {block} {
   set pins {}
@@ -39,11 +50,16 @@ proc extract_corners {name} {
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_corners eco_round_$round
 
+  # Measure hold in scan shift
+  use_mode $::env(SHIFT_SDC_FILES)
+  set shift_hold [sta::worst_slack -min]
+  use_mode $::env(BACKEND_SDC_FILE)
+  puts [format "ECO: round %d, hold in scan shift %.1f ps" $round $shift_hold]
+
   # Stop once hold and the electrical limits are clean
-  # Setup is repaired along with them, and the scan ports' paths, which no
-  # repair can close in the functional mode, do not hold up a round. A round
-  # run for a hold margin alone added 680 buffers and gained nothing.
-  if {[sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0
+  # Setup is repaired along with them. A round run for a hold margin alone
+  # added 680 buffers and gained nothing.
+  if {[sta::worst_slack -min] >= 0 && $shift_hold >= 0 && [sta::max_slew_violation_count] == 0
       && [sta::max_capacitance_violation_count] == 0} {
     puts "ECO: round $round finds hold and the limits clean"
     break
@@ -54,10 +70,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [net_pins $block]
   global_route -start_incremental
 
+  # Repair hold in scan shift
+  # The flow's earlier steps time the functional mode alone, and the chain
+  # inputs reach their first flops with little to spare in shift.
+  use_mode $::env(SHIFT_SDC_FILES)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  use_mode $::env(BACKEND_SDC_FILE)
+
   # Repair slew, capacitance, setup and hold on the extracted wires
   repair_design
   repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
 
   # Remove the wires of every net whose pins changed or moved

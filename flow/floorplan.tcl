@@ -68,7 +68,10 @@ foreach {bank side} {bank0 west bank1 east} {
   set narrow [find_macro fakeram_256x64 $bank]
   set x [expr {$side eq "west" ? $core_x0 : $core_x1 - [macro_width $wide]}]
   stand_macro $narrow $x $core_y0
-  stand_macro $wide $x [expr {$core_y0 + [macro_height $narrow]}]
+
+  # Leave two rows between the macros. Abutted, the wide macro's lowest M4 pin
+  # lies 48 nm from the narrow macro's M4 blockage, under the spacing rule.
+  stand_macro $wide $x [expr {$core_y0 + [macro_height $narrow] + 2 * $row_height}]
 }
 set bank_edge_west [expr {$core_x0 + [macro_width [find_macro fakeram_256x128 bank0]]}]
 set bank_edge_east [expr {$core_x1 - [macro_width [find_macro fakeram_256x128 bank1]]}]

@@ -15,3 +15,20 @@ set ::env(HOLD_SLACK_MARGIN) $::env(BACKEND_HOLD_MARGIN)
 # The die as a whole used a third of its tracks.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
+
+# Keep M5 off the macro pin edges
+# Every macro pin is a 24 nm M4 stub at the macro's edge. Where an M5 track
+# crosses the stubs, the router lands vias on them, and their M4 enclosures
+# break the end-of-line spacing to the macro's own M4 supply bars. A thin M5
+# obstruction along each pin edge makes the pins take their wires on M4.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer M5]
+set reach [expr {round($::env(PIN_EDGE_KEEPOUT) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  odb::dbObstruction_create $block $layer [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
+  puts "Route: M5 kept off the pin edge of [$inst getName]"
+}
