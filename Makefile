@@ -35,3 +35,8 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 include tools/checks.mk
+
+# Picture of the routed layout for the README
+doc/layout.png: $(BUILD)/layout/$(TOP)_final.def flow/render.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=480 CONGESTION_PICTURE=$(BUILD)/layout/$(TOP)_final_congestion.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/render.tcl

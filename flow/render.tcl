@@ -15,6 +15,9 @@ read_def $::env(LAYOUT_DEF)
 # row is 0.27 um.
 set block [ord::get_db_block]
 set width [expr {int(ceil(4.8 * [[$block getDieArea] dx] / [$block getDbUnitsPerMicron]))}]
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+  set width $::env(LAYOUT_PICTURE_WIDTH)
+}
 
 # Draw cells, macros and pins without the supply grid
 set options {}
