@@ -6,6 +6,8 @@ hold are the worst slacks at the slow and fast corners in the functional mode:
 with ideal clocks and estimated wires up to placement, and from the sign-off
 command's extraction after routing. Area is the design area of cells and
 macros. The record of each run gives the failing paths, the cause and the fix.
+The file ``signoff.csv`` beside this one is written by ``signoff run --record``
+on the last whole sign-off, and the command holds later runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +82,13 @@ macros. The record of each run gives the failing paths, the cause and the fix.
      - not run
      - 12,594
      - none; ingress queue added
+   * - route-2
+     - 43,570
+     - routed, ECO, sign-off
+     - +70.4
+     - 0
+     - +8.2
+     - 3 edges over adjusted capacity, 0 over real
+     - 0
+     - 12,994
+     - routed database and sign-off
