@@ -10,11 +10,12 @@ import netlist
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+PORT_GATE = re.compile(r"^scan_(in|out)_gate_\d+$")
 MIN_COMPARED = 64
 
 
 def next_stage(design, net, chain):
-    """Follow a net through buffers and inverters to the one scan input or scan output it feeds."""
+    """Follow a net through buffers, inverters and the stitch's port gates to the one scan input or output it feeds."""
     found = []
     frontier = [(net, 0)]
     seen = set()
@@ -33,6 +34,8 @@ def next_stage(design, net, chain):
                 frontier.append((sink.net("Y"), inversions))
             elif INVERTER.match(sink.master):
                 frontier.append((sink.net("Y"), inversions + 1))
+            elif PORT_GATE.match(sink.name):
+                frontier.append((sink.net("Y"), inversions))
     if len(found) != 1:
         names = [f"{s if s == 'port' else s.name}/{p}" for s, p, _ in found]
         raise netlist.NetlistError(f"chain {chain}: net {net} reaches {len(found)} scan inputs or outputs {names[:4]}")
