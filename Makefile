@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all ci model-test function early signoff
 
-all: place
+all: gds doc/layout.png
 
 # Model unit tests
 model-test:
@@ -26,9 +26,10 @@ early: place
 # Continuous integration: sources, then the flow through placement
 ci: model-test function place check-floorplan equiv-placed early
 
-# Whole sign-off on the routed design
-signoff: gds
+# Whole sign-off on the routed design, then the project's own checks
+signoff: gds doc/layout.png
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) checks
 
 include tools/synth.mk
 include tools/layout.mk

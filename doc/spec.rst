@@ -431,8 +431,21 @@ Floorplan
 
 The outline is near-square, with an aspect ratio of at most 1.2, sized for 54%
 utilization of standard cells and macros over the core. The plan's first
-estimate, 8,000 um2 of cells and 5,712 um2 of macros, gives a core of about
-160 x 160 um. The outline is fixed at RTL freeze from the measured area.
+estimate, 8,000 um2 of cells and 5,712 um2 of macros, gave a core of about
+160 x 160 um. The outline was fixed at RTL freeze from the measured area: the
+synthesized netlist's 6,458 um2 of cells, counted with their scan flops, and
+5,712 um2 of macros need 22,537 um2 of core at 54%.
+
+============== =================== ====================
+Outline        Width x height (um) Area (um2)
+============== =================== ====================
+Die            154.22 x 154.71     23,860
+Core           149.90 x 150.39     22,544
+============== =================== ====================
+
+The aspect ratio is 1.003, and the core sits 2.16 um inside the die on every
+side. Taps, the clock tree, port buffers and repair raise the routed
+utilization to 57.9%.
 
 - The bundle-store banks stand as columns on the west and east edges, each a
   256x128 above a 256x64, with pins facing the centre. Fetch and decode sit

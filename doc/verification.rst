@@ -367,3 +367,34 @@ and the generated cases avoid the choice where the RTL might take another.
 * A start of the memory BIST during a run starts a new run, and
   ``MBIST_STAT`` reads done 0 until the newest run ends. What the fail bit
   reads before then is not checked.
+
+Known weaknesses
+----------------
+
+The whole sign-off run on route-2 drew 30 mutants over all modules and 20 in
+control logic, and the bench caught 27 and 18. These survived:
+
+===================================== ==========================================
+Mutant                                Why no run catches it
+===================================== ==========================================
+The register port's field capture     The held fields change only when a new
+stuck open                            access is taken, which cannot happen while
+                                      the core side is in the states the mutant
+                                      adds, so no port shows it.
+The BIST compare of the odd window    The bench can plant a fault only in macro
+wrapper stuck idle                    0, through the inject bit, so a lost
+                                      compare in another wrapper shows only
+                                      with a faulty macro. The project's own
+                                      BIST check on the final netlist plants a
+                                      stuck bit in a stack macro, but not in
+                                      every macro.
+The TAP's fail bit during a run       The specification leaves the fail bit
+                                      undefined until the newest run ends.
+A stack wrapper's BIST select change  Only a clock-gate enable changes, so only
+enable; the twin gate's delayed       power moves.
+enable stuck at 1
+===================================== ==========================================
+
+A reset in mid-traffic is checked against the model only for packets whose
+ingress began after the reset. Nothing forces a load or store to hold the
+window while the ingress queue is full; the random cases reach it by chance.
