@@ -717,7 +717,7 @@ module jhansi_ppe_tb;
     else note($sformatf("IDCODE %s reads 0x%08h", when, value));
   endtask
 
-  // Wait helpers
+  // Wait tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
