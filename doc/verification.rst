@@ -1,7 +1,7 @@
 Jhansi-PPE verification
 =======================
 
-The core is verified against a reference model that is written from the core
+The core is checked against a reference model that is written from the core
 specification alone. The model runs each packet's program bundle by bundle and
 gives the verdict, the descriptor and the packet that must leave on egress. The
 self-checking testbench drives the packets of a case into ``jhansi_ppe``,
