@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all ci model-test function early signoff
 
-all: gds doc/layout.png
+all: gds views doc/layout.png
 
 # Model unit tests
 model-test:
@@ -36,6 +36,7 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/views.mk
 
 # Picture of the routed layout for the README
 doc/layout.png: $(BUILD)/layout/$(TOP)_final.def flow/render.tcl
