@@ -5,7 +5,7 @@ BACKEND_WORK = $(abspath $(BACKEND_DIR))/orfs
 BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/base
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/eco
 BACKEND_CORES = 8
-BACKEND_SETTINGS := $(wildcard flow/*.mk flow/*.tcl)
+BACKEND_SETTINGS := $(addprefix flow/,config.mk backend.mk clock.tcl cts.tcl global_route.tcl)
 
 FINAL_GDS := $(LAYOUT_DIR)/$(TOP)_final.gds
 
