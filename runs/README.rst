@@ -92,3 +92,13 @@ on the last whole sign-off, and the command holds later runs to it.
      - 0
      - 12,994
      - routed database and sign-off
+   * - route-3
+     - 43,570
+     - ``make signoff`` from a clean clone
+     - +70.4
+     - 0
+     - +8.2
+     - 3 edges over adjusted capacity, 0 over real
+     - 0
+     - 12,994
+     - routed database and sign-off

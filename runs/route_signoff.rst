@@ -45,3 +45,10 @@ Utilization                      57.9%
 The drop and the power figures rest on the macros' typical-only views and the
 specification's macro powers, so they are estimates. The DRC deck ran on 52 of
 the die's 256 windows, as the command draws them.
+
+The same flow was then run by ``make signoff`` in a clean clone of commit
+787ad23 (run route-3), from synthesis to the GDS, the sign-off command and the
+project's own checks, in 40 minutes. It gave SIGNOFF PASS with the record
+check holding every figure to ``runs/signoff.csv``, and the same figures to
+the last digit, since every step runs on a pinned thread count. A release run
+of the sign-off command (``--release``) on route-2 also gave SIGNOFF PASS.
