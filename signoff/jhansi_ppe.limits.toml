@@ -98,3 +98,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_instructions_per_ns"
 min = 2.7
+
+# Outline fixed at RTL freeze: 54% starting utilization of cells and macros,
+# die 154.22 x 154.71 um
+[[goal]]
+figure = "die_area_um2"
+min = 23850
+max = 23870
