@@ -94,15 +94,20 @@ and dropped, and the length stops at 512. Words that arrive before any
 ``pkt_first`` after a core reset are taken and dropped. A ``pkt_first`` in the
 middle of a packet ends the old packet there and starts a new one.
 
-A taken word waits in a queue of two words in the core and is written into the
-packet window in a later cycle in which no load or store uses the windows. A
-packet's thread is chosen when its first word is taken, and its program starts
-once its last word is in the window.
+A word is taken whenever the core's queue of two words has room, a first word
+too. A taken word is written into the packet window in a later cycle in which
+no load or store uses the windows. A packet's thread is chosen when its first
+word reaches the head of the queue, and that word waits there until a thread
+is idle and enabled. A first word that cuts a packet first ends the old packet
+at the words taken so far, whose program then starts, and then waits for a
+thread in the same way. A packet's program starts once its last word is in
+the window.
 
-``pkt_ready`` is low while the queue is full, and for a word with ``pkt_first``
-while no thread is idle and enabled, so it follows ``pkt_first`` within the
-cycle. It is also low while the core gate is closed, while
-``CORE_CTRL.ENABLE`` is 0, and while the core is in reset.
+``pkt_ready`` is computed from registers and never follows an input within the
+cycle. It is high in a cycle in which ``pkt_valid`` was high in the cycle
+before, the queue has room for a word, ``CORE_CTRL.ENABLE`` is 1, and the core
+is neither in reset nor in the four cycles after it. A sender that holds
+``pkt_valid`` high and the queue never full therefore moves one word a cycle.
 
 Egress
 ------
@@ -126,9 +131,12 @@ Bits        Descriptor field
 63:44       zero
 =========== ======================================================
 
-Packets leave in the order that their programs end, which is free: a packet
-that arrived later may leave first. The identifier ties each verdict to its
-packet. After a core reset the next word is a descriptor with ``egr_first``, so
+Packets leave in the order in which their programs end, so a packet that
+arrived later may leave first, and the identifier ties each verdict to its
+packet. Once a program has ended, at most ``THREADS`` - 1 = 3 other packets
+leave ahead of its descriptor. Since a packet is at most 65 words, at most 195
+words of other packets are taken on egress between the end of a program and
+the transfer of its descriptor, however ``egr_ready`` is held back. After a core reset the next word is a descriptor with ``egr_first``, so
 the egress queue closes a packet that the reset cut.
 
 Map interface
@@ -148,9 +156,13 @@ Requests leave in the order in which their CALL bundles executed. Responses may
 come back in any order and at any time. A response whose tag names a thread of
 the current epoch that is parked on a map call is written to that thread's R0.
 Any other response is taken, dropped and counted in ``MAP_DROPPED``.
-``map_rsp_ready`` is low while the core gate is closed, in a cycle in which the
-third write port is taken by a load or the multiply/divide unit, and while the
-core is in reset.
+``map_rsp_ready`` is computed from registers. It is low while the core gate is
+closed, in a cycle in which the third write port is taken by a load or the
+multiply/divide unit, and while the core is in reset or in the four cycles
+after it.
+
+No output of ``jhansi_ppe`` depends on an input within the same cycle, in any
+mode.
 
 Register port
 -------------
@@ -162,11 +174,12 @@ for a read. You then lower ``cfg_req``, and the core lowers ``cfg_ack``. The
 next access may start once ``cfg_ack`` is low. From ``cfg_req`` to
 ``cfg_ack`` an access takes five to six ``cfg_clk`` cycles.
 
-While the core is in reset, an access waits and is answered after the reset
-ends. An access that the core had already performed when its reset began is
-answered with its data. While the register port is in reset, ``cfg_ack`` is low and ``cfg_req``
-is ignored. An access abandoned by a register-port reset may or may not have
-been performed.
+Every access is performed exactly once. While the core is in reset, an access
+waits and is performed and answered after the reset ends. An access that the
+core had already performed when its reset began is answered with its data and
+is not performed again. While the register port is in reset, ``cfg_ack`` is
+low and ``cfg_req`` is ignored. An access abandoned by a register-port reset
+may or may not have been performed.
 
 Registers
 ---------
@@ -230,10 +243,13 @@ BYPASS      0b1111       1       bypass, and every unlisted code
 
 Update-DR of MBIST_CTRL with bit 0 set starts a run; the start crosses into the
 core clock domain, and the run ends in about 3,000 ``clk`` cycles. Capture-DR
-of MBIST_STAT reads the result. A start during a run begins a new run, and
-done reads 0 until the newest run ends; the fail bit is undefined until then. The macros are numbered 0 to 9: bundle-store
-bank 0 wide and narrow, bank 1 wide and narrow, stacks 0 to 3, window even and
-odd.
+of MBIST_STAT reads the result. From the Update-DR that starts a run until the
+run ends, MBIST_STAT reads 0 in every field, even after a macro has failed. A
+start during a run begins a new run, and MBIST_STAT reads 0 until the newest
+run ends. Then the fail bit shows whether a macro failed in that run, and bits
+5:2 give the first one that failed. The
+macros are numbered 0 to 9: bundle-store bank 0 wide and narrow, bank 1 wide
+and narrow, stacks 0 to 3, window even and odd.
 
 Where requests meet
 -------------------
@@ -259,7 +275,15 @@ Multiply/divide busy, second request        The second bundle is squashed and
 Two map responses for one thread            The first is written and wakes the
                                             thread; the second is dropped
 Map response from an older epoch            Dropped and counted
-Register-port access across a core reset    Answered once the core leaves reset
+Register-port access across a core reset    Performed once, before or after the
+                                            reset, and answered once the core
+                                            leaves reset
+Core reset and register-port reset          Allowed only at power-up or with no
+overlapping                                 map request of the core outstanding
+First word behind a packet that it cuts     Ends the cut packet, then waits at
+                                            the queue head for a thread
+Several programs ended, egress held back    Packets leave in the order in which
+                                            their programs ended
 Register-port reset during an access        Abandoned; the core runs on
 Packets finishing out of order              Free; the descriptor names the packet
 =========================================== ==========================================

@@ -237,6 +237,13 @@ on a lookup is answered across it. A response whose tag names no thread of the
 current epoch that is parked on a map call is accepted, dropped and counted in
 ``MAP_DROPPED``. Responses may return in any order.
 
+A cleared epoch can repeat the tag of a request that was sent before the
+resets, and the core cannot tell power-up from two resets that overlap in
+operation. The two resets must therefore overlap only at power-up, or while the
+map engine holds no request of this core and will return no response to it. In
+operation, reset one domain at a time. A response must also return before the
+core reset has been released three more times, since the epoch then wraps.
+
 Threads
 -------
 
@@ -253,10 +260,13 @@ draining  4     ended; its descriptor and packet are leaving on egress
 ========= ===== ===============================================================
 
 A packet goes to the lowest-numbered thread that is idle and enabled in
-``THREAD_EN``. At the packet's last word the thread becomes ready at
+``THREAD_EN`` when its first word reaches the head of the ingress queue. The
+word waits there until such a thread exists. At the packet's last word the
+thread becomes ready at
 ``ENTRY_PC``, with R1 set to the length and its loop counters at zero. After
 EXIT or an abort it drains, and it is idle again once its last egress word is
-accepted. Clearing a thread's enable bit stops it from taking a new packet; a
+accepted. Draining threads leave egress in the order in which their programs
+ended. Clearing a thread's enable bit stops it from taking a new packet; a
 program that is running completes. A thread parked on a map call stays parked
 until the response comes.
 
@@ -322,8 +332,9 @@ core        ``clk``      ``rst_n``   Stops all threads and empties the
                                      pipeline, ingress, egress and the map
                                      interface. Clears the registers of the
                                      register map. Keeps the bundle store.
-register    ``cfg_clk``  ``cfg_rst_n`` Abandons an access in progress; the core
-port                                 runs on and the epoch is kept.
+register    ``cfg_clk``  ``cfg_rst_n`` Abandons an access in progress, in both
+port                                 halves of the register port. The core
+                                     runs on and the epoch is kept.
 test        ``tap_tck``  ``tap_trst_n`` Puts the TAP in Test-Logic-Reset and
 access                               stops a BIST run.
 =========== ============ =========== =========================================
@@ -331,9 +342,21 @@ access                               stops a BIST run.
 Each reset input is asynchronous and is synchronised into its domain, where
 logic resets synchronously, because no ASAP7 scan flop has an asynchronous
 reset. No port accepts a transfer while the logic behind it is in reset. After
-a core reset, ingress drops words until the next ``pkt_first``, egress starts
-its next packet with ``egr_first``, and a register-port access that was
-pending is answered once the core is out of reset.
+a core reset, ingress drops words until the next ``pkt_first``, and egress
+starts its next packet with ``egr_first``.
+
+The register port's crossing has a half in each clock domain, and both halves
+are reset by the register-port reset alone. A core reset does not clear the
+core half. It holds off an access that has crossed and has not been performed,
+which is then performed once the core has left reset. An access that was
+performed before the core reset began is answered and is never performed
+again. Every access is therefore performed exactly once, or not at all when a
+register-port reset abandons it.
+
+No output depends on an input within the same cycle, in any mode. The ready
+outputs are computed from registers, and the reset that they follow is taken
+from the reset synchroniser's register, also where ``test_mode`` bypasses it
+for the logic.
 
 Clock gating
 ------------
@@ -349,8 +372,9 @@ core gate        a thread ready, a pipeline stage valid, a load outstanding,
                  the multiply/divide unit busy, a transfer on any port, a
                  register-port access or a BIST run
 twin gate        ``CORE_CTRL.ENABLE``, held one more cycle when it clears
-port gate        always on; clocks the register-port crossing and
-                 ``CORE_CTRL``
+port gate        the inverse of ``scan_en``, with ``scan_en`` on its test
+                 enable, so always open; clocks the register-port crossing,
+                 ``CORE_CTRL`` and the reset synchronisers
 ================ ==============================================================
 
 The leaf level has a gate for each register's write enable, each pipeline
@@ -363,9 +387,20 @@ flip-flops register ``pkt_valid`` and ``map_rsp_valid``, and the core gate opens
 one cycle later, so no transfer is lost.
 
 The port gate exists because a register-port write has to be able to set
-``CORE_CTRL.ENABLE`` again after software has cleared it. Its enable is tied
-high and the cell is kept, so its branch has the depth of the others. Before
-the twin gate closes, its last cycle drives every ready output low.
+``CORE_CTRL.ENABLE`` again after software has cleared it, so its branch has the
+depth of the others and is never closed. Its enable is not tied high, because
+a static timer passes no clock edge through this cell while its enable is a
+constant, and the flip-flops behind it would go untimed during layout. The leaf
+gates of the register-port crossing and the cycle counter take the same
+enable. Before the twin gate closes, its last cycle drives every ready output
+low.
+
+Each macro's leaf gate is open only in a cycle in which the macro is read or
+written, in a BIST access or compare, in the cycle after its BIST select
+changes, and while the gates are forced open after a core reset. A stack's
+clock therefore has no edge while its thread and BIST are idle. The twin
+clock's last edge comes exactly one cycle after the edge that clears
+``CORE_CTRL.ENABLE``.
 
 The synchronised core reset, held four cycles past its release, forces every
 gate open, so that synchronous reset reaches the logic behind the gates from
