@@ -185,7 +185,10 @@ Registers
 ---------
 
 All registers are 32 bits wide at word-aligned byte addresses. Unlisted
-addresses read 0 and ignore writes. A core reset restores the reset values.
+addresses read 0 and ignore writes. A core reset restores the reset values,
+but for ``BUNDLE_DATA``, which the register-port reset alone clears. A bundle
+write that was acknowledged before a core reset is completed across it, from
+the staged bundle.
 
 =========== ================= ==== ========= ===================================
 Address     Name              Type Reset     Fields

@@ -325,19 +325,21 @@ peak issue is one full bundle a cycle: 3 / 1.111 ns = 2.7 instructions/ns.
 Reset and clock domains
 -----------------------
 
-=========== ============ =========== =========================================
-Domain      Clock        Reset       What a reset of this domain alone does
-=========== ============ =========== =========================================
-core        ``clk``      ``rst_n``   Stops all threads and empties the
-                                     pipeline, ingress, egress and the map
-                                     interface. Clears the registers of the
-                                     register map. Keeps the bundle store.
-register    ``cfg_clk``  ``cfg_rst_n`` Abandons an access in progress, in both
-port                                 halves of the register port. The core
-                                     runs on and the epoch is kept.
-test        ``tap_tck``  ``tap_trst_n`` Puts the TAP in Test-Logic-Reset and
-access                               stops a BIST run.
-=========== ============ =========== =========================================
+=========== ============ =============== =========================================
+Domain      Clock        Reset           What a reset of this domain alone does
+=========== ============ =============== =========================================
+core        ``clk``      ``rst_n``       Stops all threads and empties the
+                                         pipeline, ingress, egress and the map
+                                         interface. Clears the registers of the
+                                         register map but ``BUNDLE_DATA``. Keeps
+                                         the bundle store, and completes a bundle
+                                         write that was acknowledged.
+register    ``cfg_clk``  ``cfg_rst_n``   Abandons an access in progress, in both
+port                                     halves of the register port. The core
+                                         runs on and the epoch is kept.
+test        ``tap_tck``  ``tap_trst_n``  Puts the TAP in Test-Logic-Reset and
+access                                   stops a BIST run.
+=========== ============ =============== =========================================
 
 Each reset input is asynchronous and is synchronised into its domain, where
 logic resets synchronously, because no ASAP7 scan flop has an asynchronous
