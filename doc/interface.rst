@@ -190,26 +190,26 @@ but for ``BUNDLE_DATA``, which the register-port reset alone clears. A bundle
 write that was acknowledged before a core reset is completed across it, from
 the staged bundle.
 
-=========== ================= ==== ========= ===================================
-Address     Name              Type Reset     Fields
-=========== ================= ==== ========= ===================================
-0x000       ``ID``            RO   see text  0x4A50_0001 with ``THREADS`` in 11:8
-0x004       ``CORE_CTRL``     RW   0         bit 0 ``ENABLE``
-0x008       ``ENTRY_PC``      RW   0         8:0 first bundle of every program
-0x00C       ``THREAD_EN``     RW   0         one bit a thread
-0x010       ``THREAD_STATE``  RO   0         three bits a thread, state codes of
-                                             the specification
-0x014       ``EPOCH``         RO   --        1:0 current epoch
-0x020       ``PERF_CTRL``     WO   --        write bit 0 to snapshot the counters
-0x024       ``PERF_CYCLES``   RO   0         core-gate-open cycles at the snapshot
-0x028       ``PERF_BUNDLES``  RO   0         bundles issued and not squashed
-0x02C       ``PERF_INSTRS``   RO   0         non-no-op instructions in them
-0x030       ``PERF_SQUASHES`` RO   0         bundles squashed
-0x034       ``MAP_DROPPED``   RO   0         dropped map responses, saturating
-0x040-0x07C ``LOOP_BOUND[n]`` RW   0         15:0 bound of entry n, n = 0 to 15
-0x100-0x114 ``BUNDLE_DATA[n]`` RW  0         word n of the staged bundle
-0x118       ``BUNDLE_WRITE``  WO   --        8:0 index; writes the staged bundle
-=========== ================= ==== ========= ===================================
+=========== ================== ==== ========= ===================================
+Address     Name               Type Reset     Fields
+=========== ================== ==== ========= ===================================
+0x000       ``ID``             RO   see text  0x4A50_0001 with ``THREADS`` in 11:8
+0x004       ``CORE_CTRL``      RW   0         bit 0 ``ENABLE``
+0x008       ``ENTRY_PC``       RW   0         8:0 first bundle of every program
+0x00C       ``THREAD_EN``      RW   0         one bit a thread
+0x010       ``THREAD_STATE``   RO   0         three bits a thread, state codes of
+                                              the specification
+0x014       ``EPOCH``          RO   --        1:0 current epoch
+0x020       ``PERF_CTRL``      WO   --        write bit 0 to snapshot the counters
+0x024       ``PERF_CYCLES``    RO   0         core-gate-open cycles at the snapshot
+0x028       ``PERF_BUNDLES``   RO   0         bundles issued and not squashed
+0x02C       ``PERF_INSTRS``    RO   0         non-no-op instructions in them
+0x030       ``PERF_SQUASHES``  RO   0         bundles squashed
+0x034       ``MAP_DROPPED``    RO   0         dropped map responses, saturating
+0x040-0x07C ``LOOP_BOUND[n]``  RW   0         15:0 bound of entry n, n = 0 to 15
+0x100-0x114 ``BUNDLE_DATA[n]`` RW   0         word n of the staged bundle
+0x118       ``BUNDLE_WRITE``   WO   --        8:0 index; writes the staged bundle
+=========== ================== ==== ========= ===================================
 
 ``BUNDLE_DATA[0]`` holds bundle bits 31:0 and ``BUNDLE_DATA[5]`` bits 191:160.
 A write to ``BUNDLE_WRITE`` stores the staged bundle at the index and takes the

@@ -501,13 +501,13 @@ utilization to 57.9%.
 Clocks and power
 ----------------
 
-============= =========== ================ =========================
-Clock         Period      Setup uncertainty Hold uncertainty
-============= =========== ================ =========================
-``clk``       1.111 ns    33.3 ps (3%)     8 ps
-``cfg_clk``   5 ns        150 ps           8 ps
-``tap_tck``   10 ns       300 ps           8 ps
-============= =========== ================ =========================
+============= =========== ================== =========================
+Clock         Period      Setup uncertainty  Hold uncertainty
+============= =========== ================== =========================
+``clk``       1.111 ns    33.3 ps (3%)       8 ps
+``cfg_clk``   5 ns        150 ps             8 ps
+``tap_tck``   10 ns       300 ps             8 ps
+============= =========== ================== =========================
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 Clock insertion delay must stay within 350 ps and skew within 80 ps. Signals
