@@ -57,6 +57,8 @@ module jhansi_ppe #(
   logic         clk_core;
   logic         clk_twin;
   logic         core_rst;
+  logic         core_rst_held;
+  logic         cfg_rst_core_held;
   logic         cfg_rst_core;
   logic         cfg_rst;
   logic         tap_rst;
@@ -105,12 +107,13 @@ module jhansi_ppe #(
     .gclk    (clk_twin)
   );
 
-  // Tie the port gate open and keep the cell. The register port and CORE_CTRL
-  // then sit two gates deep like every other clk flop, and a write can set
-  // ENABLE again after it was cleared.
+  // Keep the port gate open in every mode. The register port and CORE_CTRL then
+  // sit two gates deep like every other clk flop, and a write can set ENABLE
+  // again after it was cleared. The enable is ~scan_en rather than a constant,
+  // because a timer passes no clock edge through this cell with a constant enable.
   jp_clock_gate u_port_gate (
     .clk     (clk),
-    .enable  (1'b1),
+    .enable  (~scan_en),
     .test_en (scan_en),
     .gclk    (clk_port)
   );
@@ -118,7 +121,7 @@ module jhansi_ppe #(
   // Clock the steady flops
   jp_clock_gate u_steady_leaf (
     .clk     (clk_port),
-    .enable  (1'b1),
+    .enable  (~scan_en),
     .test_en (scan_en),
     .gclk    (clk_steady)
   );
@@ -128,28 +131,32 @@ module jhansi_ppe #(
     .clk         (clk_steady),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
-    .rst         (core_rst)
+    .rst         (core_rst),
+    .rst_held    (core_rst_held)
   );
 
   jp_reset_sync u_port_reset_core (
     .clk         (clk_steady),
     .rst_n_async (cfg_rst_n),
     .test_mode   (test_mode),
-    .rst         (cfg_rst_core)
+    .rst         (cfg_rst_core),
+    .rst_held    (cfg_rst_core_held)
   );
 
   jp_reset_sync u_port_reset (
     .clk         (cfg_clk),
     .rst_n_async (cfg_rst_n),
     .test_mode   (test_mode),
-    .rst         (cfg_rst)
+    .rst         (cfg_rst),
+    .rst_held    ()
   );
 
   jp_reset_sync u_tap_reset (
     .clk         (tap_tck),
     .rst_n_async (tap_trst_n),
     .test_mode   (test_mode),
-    .rst         (tap_rst)
+    .rst         (tap_rst),
+    .rst_held    ()
   );
 
   // Hold every gate open for four cycles past the core reset
@@ -160,7 +167,8 @@ module jhansi_ppe #(
       release_delay <= {release_delay[2:0], 1'b0};
   end
 
-  assign gate_open = core_rst | release_delay[3];
+  // Take the registered reset, so that the ready outputs follow no reset input in test mode
+  assign gate_open = core_rst_held | release_delay[3];
 
   // Clear the epoch only when both resets are asserted
   assign epoch_clear = core_rst & cfg_rst_core;
@@ -175,7 +183,7 @@ module jhansi_ppe #(
 
   // Combine the root enables
   assign twin_enable = core_enable | core_enable_delayed | gate_open;
-  assign core_clock_en = core_busy | reg_access | bist_busy | gate_open;
+  assign core_clock_en = core_busy | reg_access | bist_busy | gate_open | cfg_rst_core_held;
 
   // Connect the register port
   jp_cfg_port #(
@@ -192,6 +200,7 @@ module jhansi_ppe #(
     .clk_port    (clk_port),
     .clk_steady  (clk_steady),
     .rst         (core_rst),
+    .port_rst    (cfg_rst_core),
     .gate_open   (gate_open),
     .test_en     (scan_en),
     .core_enable (core_enable),
@@ -248,6 +257,7 @@ module jhansi_ppe #(
     .clk_core      (clk_core),
     .clk_twin      (clk_twin),
     .rst           (core_rst),
+    .port_rst      (cfg_rst_core),
     .gate_open     (gate_open),
     .test_en       (scan_en),
     .core_enable   (core_enable),

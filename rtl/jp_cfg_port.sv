@@ -15,6 +15,7 @@ module jp_cfg_port #(
   input  logic        clk_port,
   input  logic        clk_steady,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        gate_open,
   input  logic        test_en,
   output logic        core_enable,
@@ -62,6 +63,7 @@ module jp_cfg_port #(
   access_state_t access_state;
   logic          access_request;
   logic          access_done;
+  logic          issue;
   logic          capture;
   target_t       reg_target;
   logic          local_access;
@@ -145,17 +147,19 @@ module jp_cfg_port #(
   // Synchronise the request level
   jp_sync u_request_sync (
     .clk (clk_steady),
-    .rst (rst),
+    .rst (port_rst),
     .d   (port_request),
     .q   (access_request)
   );
 
-  // Run the access in the core domain
+  // Run the access in the core domain. Only the register-port reset clears this
+  // half, so that an access done before a core reset is answered and never done
+  // again. A core reset holds off an access that has not been done yet.
   always_ff @(posedge clk_steady) begin
-    if (rst) begin
+    if (port_rst) begin
       access_state <= ACCESS_IDLE;
       access_done <= 1'b0;
-      reg_valid <= 1'b0;
+      issue <= 1'b0;
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
@@ -165,17 +169,19 @@ module jp_cfg_port #(
         ACCESS_OPEN: begin
           if (!access_request) begin
             access_state <= ACCESS_IDLE;
+          end else if (rst) begin
+            access_state <= ACCESS_OPEN;
           end else if (local_access) begin
             access_done <= 1'b1;
             access_state <= ACCESS_DONE;
           end else begin
-            reg_valid <= 1'b1;
+            issue <= 1'b1;
             access_state <= ACCESS_ISSUE;
           end
         end
         ACCESS_ISSUE: begin
-          reg_valid <= 1'b0;
-          access_state <= ACCESS_READ;
+          issue <= 1'b0;
+          access_state <= rst ? ACCESS_OPEN : ACCESS_READ;
         end
         ACCESS_READ: begin
           access_done <= 1'b1;
@@ -191,6 +197,9 @@ module jp_cfg_port #(
     end
   end
 
+  // Drop the bus pulse in a cycle of core reset, which then retries the access
+  assign reg_valid = issue & ~rst;
+
   // Mark the capture and local accesses
   assign capture = access_state == ACCESS_IDLE && access_request;
   assign local_access = reg_target != TARGET_BUS;
@@ -202,7 +211,7 @@ module jp_cfg_port #(
   always_ff @(posedge clk_steady) begin
     if (rst)
       core_enable <= 1'b0;
-    else if (access_state == ACCESS_OPEN && access_request && reg_target == TARGET_CTRL && reg_we)
+    else if (access_state == ACCESS_OPEN && access_request && reg_target == TARGET_CTRL && reg_we && !port_rst)
       core_enable <= reg_wdata[0];
   end
 
@@ -238,7 +247,7 @@ module jp_cfg_port #(
   // Hold the read data for the return crossing. It has no reset, so that an
   // access finished just before a core reset still returns its data.
   always_ff @(posedge field_clk) begin
-    if (access_state == ACCESS_OPEN && local_access)
+    if (access_state == ACCESS_OPEN && local_access && !rst)
       read_hold <= local_rdata;
     else if (access_state == ACCESS_READ)
       read_hold <= reg_rdata;

@@ -6,6 +6,7 @@ module jp_core #(
   input  logic         clk_core,
   input  logic         clk_twin,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         gate_open,
   input  logic         test_en,
   input  logic         core_enable,
@@ -338,7 +339,7 @@ module jp_core #(
   // Packet ports
   jp_ingress #(.THREADS(THREADS)) u_ingress (
     .clk_core(clk_core), .clk_twin(clk_twin), .rst(rst), .gate_open(gate_open), .test_en(test_en),
-    .core_enable(core_enable), .core_clock_en(core_clock_en),
+    .core_enable(core_enable),
     .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_data(pkt_data), .pkt_first(pkt_first),
     .pkt_last(pkt_last), .pkt_bytes(pkt_bytes), .pkt_id(pkt_id),
     .thread_state(thread_state), .thread_en(thread_en), .load_begin(load_begin),
@@ -371,7 +372,7 @@ module jp_core #(
 
   // Register map
   jp_core_regs #(.THREADS(THREADS)) u_core_regs (
-    .clk_core(clk_core), .rst(rst), .gate_open(gate_open), .test_en(test_en),
+    .clk_core(clk_core), .rst(rst), .port_rst(port_rst), .gate_open(gate_open), .test_en(test_en),
     .reg_valid(reg_valid), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_rdata(reg_rdata),
     .thread_state(thread_state), .epoch(epoch), .map_dropped(map_dropped), .bounds(bounds),
     .bundle_issued(d_pass), .bundle_instructions(d_count), .squashes(squashes),

@@ -5,6 +5,7 @@ module jp_core_regs #(
 ) (
   input  logic                      clk_core,
   input  logic                      rst,
+  input  logic                      port_rst,
   input  logic                      gate_open,
   input  logic                      test_en,
 
@@ -74,15 +75,13 @@ module jp_core_regs #(
   assign control_write = write & ((reg_addr == AddrEntryPc) | (reg_addr == AddrThreadEn) |
                                   (reg_addr == AddrBundleWrite));
 
-  jp_clock_gate u_gate_control (.clk(clk_core), .enable(control_write | bundle_done | gate_open),
+  jp_clock_gate u_gate_control (.clk(clk_core), .enable(control_write | bundle_done | gate_open | port_rst),
                                 .test_en(test_en), .gclk(clk_control));
 
   always_ff @(posedge clk_control) begin
     if (rst) begin
       entry_pc <= 9'd0;
       thread_en <= '0;
-      bundle_pending <= 1'b0;
-      bundle_index <= 9'd0;
     end else begin
       if (write && reg_addr == AddrEntryPc) begin
         entry_pc <= reg_wdata[8:0];
@@ -90,16 +89,25 @@ module jp_core_regs #(
       if (write && reg_addr == AddrThreadEn) begin
         thread_en <= reg_wdata[THREADS-1:0];
       end
-      if (write && reg_addr == AddrBundleWrite) begin
-        bundle_pending <= 1'b1;
-        bundle_index <= reg_wdata[8:0];
-      end else if (bundle_done) begin
-        bundle_pending <= 1'b0;
-      end
     end
   end
 
-  // Stage the bundle
+  // Finish a bundle write across a core reset. It belongs to the register port,
+  // whose reset alone abandons it, so that a write acknowledged before a core
+  // reset is neither lost nor done again.
+  always_ff @(posedge clk_control) begin
+    if (port_rst) begin
+      bundle_pending <= 1'b0;
+      bundle_index <= 9'd0;
+    end else if (write && reg_addr == AddrBundleWrite) begin
+      bundle_pending <= 1'b1;
+      bundle_index <= reg_wdata[8:0];
+    end else if (bundle_done) begin
+      bundle_pending <= 1'b0;
+    end
+  end
+
+  // Stage the bundle, kept across a core reset for a pending bundle write
   for (genvar w = 0; w < 6; w++) begin : g_stage
     logic here;
     logic clk_stage;
@@ -107,10 +115,10 @@ module jp_core_regs #(
 
     assign here = write & data_hit & (data_word == 3'(w));
 
-    jp_clock_gate u_gate (.clk(clk_core), .enable(here | gate_open), .test_en(test_en), .gclk(clk_stage));
+    jp_clock_gate u_gate (.clk(clk_core), .enable(here | port_rst), .test_en(test_en), .gclk(clk_stage));
 
     always_ff @(posedge clk_stage) begin
-      if (rst) begin
+      if (port_rst) begin
         value <= 32'd0;
       end else if (here) begin
         value <= reg_wdata;
@@ -130,9 +138,10 @@ module jp_core_regs #(
   logic        clk_bundles;
   logic        clk_squashes;
 
-  // Give the cycle counter a leaf gate with a constant enable, so that its clock has the
-  // same depth as every other flop's.
-  jp_clock_gate u_gate_cycles (.clk(clk_core), .enable(1'b1), .test_en(test_en), .gclk(clk_cycles));
+  // Give the cycle counter a leaf gate that is always open, so that its clock has the
+  // same depth as every other flop's. Its enable is ~test_en, not a constant, so
+  // that a timer passes the clock edge through it.
+  jp_clock_gate u_gate_cycles (.clk(clk_core), .enable(~test_en), .test_en(test_en), .gclk(clk_cycles));
 
   always_ff @(posedge clk_cycles) begin
     if (rst) begin

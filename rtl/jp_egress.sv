@@ -37,7 +37,6 @@ module jp_egress #(
 );
 
   // Keep each ended program's verdict
-  logic [THREADS-1:0]      pending;
   logic [THREADS-1:0][2:0] verdict;
   logic [THREADS-1:0][3:0] cause;
 
@@ -65,20 +64,17 @@ module jp_egress #(
   logic [1:0]       fill;
   logic             hold;
 
-  // Choose the next ended thread
-  logic [2:0] next_thread;
-  logic       start;
+  // Serve ended threads in the order that their programs ended, from a list of
+  // thread numbers, so that no thread waits behind more than THREADS - 1 packets
+  localparam int CW = $clog2(THREADS + 1);
 
-  always_comb begin
-    next_thread = 3'd0;
-    for (int t = THREADS - 1; t >= 0; t--) begin
-      if (pending[t]) begin
-        next_thread = 3'(t);
-      end
-    end
-  end
+  logic [THREADS-1:0][2:0] order;
+  logic [CW-1:0]           waiting;
+  logic [2:0]              next_thread;
+  logic                    start;
 
-  assign start = ~active & (|pending);
+  assign next_thread = order[0];
+  assign start = ~active & (waiting != '0);
 
   // Issue the descriptor, then the packet words
   logic room;
@@ -144,19 +140,13 @@ module jp_egress #(
       active <= 1'b0;
       words <= 1'b0;
       flight <= 1'b0;
-      pending <= '0;
+      waiting <= '0;
       head <= 2'd0;
       tail_slot <= 2'd0;
       fill <= 2'd0;
       hold <= 1'b0;
     end else begin
-      for (int t = 0; t < THREADS; t++) begin
-        if (finish && finish_thread == 3'(t)) begin
-          pending[t] <= 1'b1;
-        end else if (start && next_thread == 3'(t)) begin
-          pending[t] <= 1'b0;
-        end
-      end
+      waiting <= waiting + CW'(finish) - CW'(start);
 
       if (start) begin
         active <= 1'b1;
@@ -178,6 +168,17 @@ module jp_egress #(
       end
       fill <= fill + 2'(push) - 2'(pop);
       hold <= egr_valid & ~egr_ready;
+    end
+  end
+
+  // Shift the list at each start and append each ended thread
+  always_ff @(posedge clk_control) begin
+    for (int i = 0; i < THREADS; i++) begin
+      if (finish && CW'(i) == waiting - CW'(start)) begin
+        order[i] <= finish_thread;
+      end else if (start && i < THREADS - 1) begin
+        order[i] <= order[i + 1];
+      end
     end
   end
 
@@ -279,6 +280,6 @@ module jp_egress #(
     assign drain_done[t] = pop & egr_last & (head_thread == 3'(t));
   end
 
-  assign busy = flight | egr_valid | (core_enable & (active | (|pending)));
+  assign busy = flight | egr_valid | (core_enable & (active | (waiting != '0)));
 
 endmodule

@@ -9,7 +9,6 @@ module jp_ingress #(
   input  logic                      gate_open,
   input  logic                      test_en,
   input  logic                      core_enable,
-  input  logic                      core_clock_en,
 
   // packet input
   input  logic                      pkt_valid,
@@ -73,29 +72,42 @@ module jp_ingress #(
 
   assign free_any = |free;
 
-  // Accept a word into the queue
+  // Accept a word whenever the queue has room
   logic [1:0] held;
+  logic [1:0] held_next;
   logic       full;
   logic       write_slot;
   logic       read_slot;
   logic       push;
   logic       pop;
+  logic       ready_held;
+  logic       clk_ready;
 
   assign full = &held;
-  assign pkt_ready = core_clock_en & core_enable & ~rst & ~full & (~pkt_first | free_any);
   assign push = pkt_valid & pkt_ready;
 
-  // Claim the thread at acceptance
-  for (genvar t = 0; t < THREADS; t++) begin : g_begin
-    assign load_begin[t] = push & pkt_first & (free_thread == 3'(t));
+  // Drive pkt_ready from a register, so that it follows no input within the cycle.
+  // It rises a cycle after pkt_valid, when the twin clock has also raised
+  // valid_seen and so opened the core gate for the transfer.
+  jp_clock_gate u_gate_ready (.clk(clk_twin), .enable(pkt_valid | ready_held | gate_open), .test_en(test_en),
+                              .gclk(clk_ready));
+
+  always_ff @(posedge clk_ready) begin
+    if (rst) begin
+      ready_held <= 1'b0;
+    end else begin
+      ready_held <= pkt_valid & core_enable & ~&held_next;
+    end
   end
+
+  assign pkt_ready = ready_held & core_enable & ~gate_open;
 
   // Hold the accepted words
   logic [1:0][63:0] entry_data;
   logic [1:0]       entry_first;
   logic [1:0]       entry_last;
   logic [1:0][2:0]  entry_bytes;
-  logic [1:0][2:0]  entry_thread;
+  logic [1:0][7:0]  entry_id;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic        clk_entry;
@@ -103,7 +115,7 @@ module jp_ingress #(
     logic        first;
     logic        last;
     logic [2:0]  bytes;
-    logic [2:0]  thread;
+    logic [7:0]  identifier;
 
     jp_clock_gate u_gate (.clk(clk_core), .enable((push & (write_slot == 1'(e))) | gate_open),
                           .test_en(test_en), .gclk(clk_entry));
@@ -113,18 +125,22 @@ module jp_ingress #(
       first <= pkt_first;
       last <= pkt_last;
       bytes <= pkt_bytes;
-      thread <= free_thread;
+      identifier <= pkt_id;
     end
 
     assign entry_data[e] = data;
     assign entry_first[e] = first;
     assign entry_last[e] = last;
     assign entry_bytes[e] = bytes;
-    assign entry_thread[e] = thread;
+    assign entry_id[e] = identifier;
   end
 
   // Move the queue pointers
   logic clk_queue;
+
+  for (genvar e = 0; e < 2; e++) begin : g_held
+    assign held_next[e] = (held[e] & ~(pop & (read_slot == 1'(e)))) | (push & (write_slot == 1'(e)));
+  end
 
   jp_clock_gate u_gate_queue (.clk(clk_core), .enable(push | pop | gate_open), .test_en(test_en),
                               .gclk(clk_queue));
@@ -135,9 +151,7 @@ module jp_ingress #(
       write_slot <= 1'b0;
       read_slot <= 1'b0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        held[e] <= (held[e] & ~(pop & (read_slot == 1'(e)))) | (push & (write_slot == 1'(e)));
-      end
+      held <= held_next;
       if (push) begin
         write_slot <= ~write_slot;
       end
@@ -148,32 +162,41 @@ module jp_ingress #(
   end
 
   // Take the head word
+  logic       head_valid;
   logic       head_first;
   logic       head_last;
   logic [2:0] head_bytes;
-  logic [2:0] head_thread;
+  logic [7:0] head_id;
   logic       loading;
   logic [2:0] current;
   logic [6:0] count;
   logic       begin_packet;
   logic       continue_packet;
+  logic       drop_word;
   logic       cut_packet;
   logic       end_packet;
   logic [3:0] last_bytes;
   logic [9:0] cut_length;
   logic [9:0] end_length;
 
+  assign head_valid = held[read_slot];
   assign head_first = entry_first[read_slot];
   assign head_last = entry_last[read_slot];
   assign head_bytes = entry_bytes[read_slot];
-  assign head_thread = entry_thread[read_slot];
+  assign head_id = entry_id[read_slot];
 
-  // Leave the head waiting while a load or store takes the windows
-  assign pop = held[read_slot] & ~window_busy;
-  assign begin_packet = pop & head_first;
-  assign continue_packet = pop & ~head_first & loading;
-  assign cut_packet = begin_packet & loading;
+  // End a cut packet first, and claim a thread for a first word only when one
+  // is idle. The head waits while a load or store takes the windows.
+  assign cut_packet = head_valid & head_first & loading;
+  assign begin_packet = head_valid & head_first & ~loading & free_any & ~window_busy;
+  assign continue_packet = head_valid & ~head_first & loading & ~window_busy;
+  assign drop_word = head_valid & ~head_first & ~loading & ~window_busy;
+  assign pop = begin_packet | continue_packet | drop_word;
   assign end_packet = (begin_packet | continue_packet) & head_last;
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_begin
+    assign load_begin[t] = begin_packet & (free_thread == 3'(t));
+  end
 
   // Measure the packet
   assign last_bytes = (head_bytes == 3'd0) ? 4'd8 : {1'b0, head_bytes};
@@ -191,15 +214,15 @@ module jp_ingress #(
 
   // Write the word into the window
   assign window_we = begin_packet | (continue_packet & ~count[6]);
-  assign window_thread = begin_packet ? head_thread : current;
+  assign window_thread = begin_packet ? free_thread : current;
   assign window_word = begin_packet ? 6'd0 : count[5:0];
   assign window_data = entry_data[read_slot];
 
   // Follow the packet
   logic clk_state;
 
-  jp_clock_gate u_gate_state (.clk(clk_core), .enable(pop | (|program_start) | gate_open), .test_en(test_en),
-                              .gclk(clk_state));
+  jp_clock_gate u_gate_state (.clk(clk_core), .enable(pop | cut_packet | (|program_start) | gate_open),
+                              .test_en(test_en), .gclk(clk_state));
 
   always_ff @(posedge clk_state) begin
     if (rst) begin
@@ -211,7 +234,9 @@ module jp_ingress #(
         program_start[t] <= (cut_packet & (current == 3'(t))) |
                             (end_packet & (window_thread == 3'(t)));
       end
-      if (begin_packet) begin
+      if (cut_packet) begin
+        loading <= 1'b0;
+      end else if (begin_packet) begin
         loading <= ~head_last;
         count <= 7'd1;
       end else if (continue_packet) begin
@@ -225,7 +250,7 @@ module jp_ingress #(
 
   always_ff @(posedge clk_state) begin
     if (begin_packet) begin
-      current <= head_thread;
+      current <= free_thread;
     end
   end
 
@@ -252,19 +277,20 @@ module jp_ingress #(
       end
     end
 
-    // Take the identifier at acceptance, since the thread is claimed there
+    // Take the identifier from the queue head as the thread is claimed
     jp_clock_gate u_gate_identifier (.clk(clk_core), .enable(load_begin[t] | gate_open), .test_en(test_en),
                                      .gclk(clk_identifier));
 
     always_ff @(posedge clk_identifier) begin
-      identifier <= pkt_id;
+      identifier <= head_id;
     end
 
     assign length[t] = bytes;
     assign packet_id[t] = identifier;
   end
 
-  // Keep the core clock while a word is offered or held
-  assign busy = (valid_seen & core_enable & (free_any | loading)) | (|held) | (|program_start);
+  // Keep the core clock while a word is offered with room for it, or the head can move
+  assign busy = (valid_seen & core_enable & ~full) |
+                (head_valid & (~head_first | loading | free_any)) | (|program_start);
 
 endmodule

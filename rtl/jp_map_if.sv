@@ -107,7 +107,7 @@ module jp_map_if #(
   assign write = response & match & grant;
   assign drop = response & ~match;
   assign leave = write | drop;
-  assign map_rsp_ready = core_clock_en & core_enable & ~rst & (~response | leave);
+  assign map_rsp_ready = core_clock_en & core_enable & ~gate_open & (~response | leave);
   assign write_thread = response_thread;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_wake

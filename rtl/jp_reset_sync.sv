@@ -4,7 +4,8 @@ module jp_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_held
 );
 
   logic stage;
@@ -18,5 +19,8 @@ module jp_reset_sync (
 
   // Follow the input directly in scan test
   assign rst = test_mode ? ~rst_n_async : held;
+
+  // Give outputs the registered reset in every mode, so that no port follows a reset input
+  assign rst_held = held;
 
 endmodule
