@@ -54,11 +54,12 @@ check-clock-tree:
 # Activity runs: the bench alone gives the window, then the harness dumps it
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_RUNS := full_load one_thread idle
+POWER_PERIOD_NS := 1.111
 
 $(POWER_DIR)/%.bench.log: $(CHECKS_DIR)/cells/cells.f $(CHECK_NETLIST) $(CHECK_BENCH)
 	@mkdir -p $(POWER_DIR)
 	@echo "checks: $* on $(CHECK_NETLIST), two-state from a random start"
-	$(CHECK_SIM_RANDOM) $(CHECK_NETLIST) $(CHECK_BENCH) --top jhansi_ppe_tb +test=$* +period_ns=1.111 > $@.part 2>&1; \
+	$(CHECK_SIM_RANDOM) $(CHECK_NETLIST) $(CHECK_BENCH) --top jhansi_ppe_tb +test=$* +period_ns=$(POWER_PERIOD_NS) > $@.part 2>&1; \
 	  tail -n 3 $@.part
 	@grep -q '^BENCH PASS' $@.part || { echo "checks: FAIL, the $* run did not pass, see $@.part"; exit 1; }
 	@mv $@.part $@
@@ -68,7 +69,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.bench.log scripts/activity_harness.sv
 	test -n "$$from" -a -n "$$to" || { echo "checks: FAIL, $< gives no window"; exit 1; }; \
 	echo "checks: dumping $* from $$from to $$to ns"; \
 	$(CHECK_SIM_RANDOM) $(CHECK_NETLIST) $(CHECK_BENCH) scripts/activity_harness.sv --top activity_harness \
-	  +test=$* +period_ns=1.111 +dump_file=$@.part +dump_from_ns=$$from +dump_to_ns=$$to > $(POWER_DIR)/$*.dump.log 2>&1; \
+	  +test=$* +period_ns=$(POWER_PERIOD_NS) +dump_file=$@.part +dump_from_ns=$$from +dump_to_ns=$$to > $(POWER_DIR)/$*.dump.log 2>&1; \
 	grep '^ACTIVITY' $(POWER_DIR)/$*.dump.log; \
 	grep -q '^ACTIVITY dump to' $(POWER_DIR)/$*.dump.log || { echo "checks: FAIL, the $* dump did not finish"; exit 1; }; \
 	mv $@.part $@
@@ -86,6 +87,29 @@ $(POWER_DIR)/%.power.log: $(POWER_DIR)/%.activity.tcl scripts/power.tcl
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.log)
 	python3 scripts/check_power_ratios.py --power $^ --bench $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).bench.log)
+
+# Power reports of one routed database. Name the commit that built the
+# database when it is not the work tree's, e.g. POWER_COMMIT=6cf037b.
+POWER_REPORT_DIR := $(POWER_DIR)/reports
+POWER_DATABASE ?= $(abspath $(BUILD))/layout
+POWER_COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- $(POWER_SOURCES_OF_DATABASE)), with changes to the sources)
+POWER_SOURCES_OF_DATABASE = rtl constraints flow design.json tools/synth.tcl tools/synth.mk tools/layout.mk tools/backend.mk
+POWER_REPORTS = python3 scripts/power_reports.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
+	--database $(POWER_DATABASE) --commit "$(POWER_COMMIT)" --period-ns $(POWER_PERIOD_NS) \
+	--bench $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).bench.log)
+
+.PHONY: power-reports checks-fault-power-reports
+
+power-reports: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.log) scripts/power_reports.py
+	$(POWER_REPORTS) --power $(filter %.power.log,$^) --out $(POWER_REPORT_DIR)
+	@cat $(foreach run,$(POWER_RUNS) ratios,$(POWER_REPORT_DIR)/$(run).rpt)
+
+# An idle log that names another netlist than the other two runs
+checks-fault-power-reports: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.log)
+	@mkdir -p $(FAULT_DIR)
+	sed 's|^power: reading .*\.v$$|power: reading $(abspath $(FAULT_DIR))/other.v|' $(POWER_DIR)/idle.power.log > $(FAULT_DIR)/idle_other_netlist.power.log
+	$(POWER_REPORTS) --power $(POWER_DIR)/full_load.power.log $(POWER_DIR)/one_thread.power.log \
+	  $(FAULT_DIR)/idle_other_netlist.power.log --out $(FAULT_DIR)/power_reports $(CHECK_MUST_FAIL)
 
 check-sram-idle: $(POWER_DIR)/idle.vcd
 	python3 scripts/check_sram_idle.py $(CHECK_NETLIST) $< $(POWER_DIR)/idle.bench.log
