@@ -4,7 +4,8 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEWS_CORES = 4
 VIEWS_CORNERS = SS TT FF
-VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef .sdc $(VIEWS_CORNERS:%=_%.lib))
+VIEWS_MODES = func shift mbist
+VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef .sdc $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_MODES:%=_%.sdc))
 
 FINAL_DEF := $(LAYOUT_DIR)/$(TOP)_final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/$(TOP)_final.v
@@ -49,6 +50,21 @@ $(VIEWS_DIR)/$(TOP).sdc: $(LAYOUT_SDC) $(VIEWS_SDC_FILES)
 	@echo "views: functional constraints in one file"
 	@mkdir -p $(@D)
 	{ echo "# Jhansi-PPE functional constraints"; for file in $(VIEWS_SDC_FILES); do echo; cat $$file; done; } > $@
+
+# Each mode's constraints, written resolved by a timing session of its own,
+# so that they need neither the project's files nor a helper script
+VIEWS_MODE_SDC_func = constraints/clocks_func.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc
+VIEWS_MODE_SDC_shift = constraints/clocks_shift.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc
+VIEWS_MODE_SDC_mbist = constraints/clocks_mbist.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc
+
+$(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) flow/views_sdc.tcl $(wildcard constraints/*.sdc)
+	@echo "views: $* constraints with $(VIEWS_CORES) threads"
+	@mkdir -p $(@D)
+	$(VIEWS_FLOW) VIEWS_MODE=$* VIEWS_SDC_OUT=$(abspath $@) \
+		VIEWS_MODE_SDC='$(abspath $(VIEWS_MODE_SDC_$*))' \
+		VIEWS_LIBRARIES='$(VIEWS_LIBRARIES_SS) $$(ADDITIONAL_LIBS)' \
+		RUN_SCRIPT=$(abspath flow/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$* run
+	grep -q '^create_clock' $@
 
 # The timing models are written without the port drivers, since a model
 # counts the clock port's driving cell into every arc.
