@@ -374,8 +374,7 @@ core gate        a thread ready, a pipeline stage valid, a load outstanding,
                  the multiply/divide unit busy, a transfer on any port, a
                  register-port access or a BIST run
 twin gate        ``CORE_CTRL.ENABLE``, held one more cycle when it clears
-port gate        the inverse of ``scan_en``, with ``scan_en`` on its test
-                 enable, so always open; clocks the register-port crossing,
+port gate        always on; clocks the register-port crossing,
                  ``CORE_CTRL`` and the reset synchronisers
 ================ ==============================================================
 
@@ -389,13 +388,11 @@ flip-flops register ``pkt_valid`` and ``map_rsp_valid``, and the core gate opens
 one cycle later, so no transfer is lost.
 
 The port gate exists because a register-port write has to be able to set
-``CORE_CTRL.ENABLE`` again after software has cleared it, so its branch has the
-depth of the others and is never closed. Its enable is not tied high, because
-a static timer passes no clock edge through this cell while its enable is a
-constant, and the flip-flops behind it would go untimed during layout. The leaf
-gates of the register-port crossing and the cycle counter take the same
-enable. Before the twin gate closes, its last cycle drives every ready output
-low.
+``CORE_CTRL.ENABLE`` again after software has cleared it. Its enable is tied
+high and the cell is kept, so its branch has the depth of the others. The leaf
+gates of the reset synchronisers and the cycle counter are tied open in the
+same way. Before the twin gate closes, its last cycle drives every ready
+output low.
 
 Each macro's leaf gate is open only in a cycle in which the macro is read or
 written, in a BIST access or compare, in the cycle after its BIST select

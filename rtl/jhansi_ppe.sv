@@ -107,13 +107,12 @@ module jhansi_ppe #(
     .gclk    (clk_twin)
   );
 
-  // Keep the port gate open in every mode. The register port and CORE_CTRL then
-  // sit two gates deep like every other clk flop, and a write can set ENABLE
-  // again after it was cleared. The enable is ~scan_en rather than a constant,
-  // because a timer passes no clock edge through this cell with a constant enable.
+  // Tie the port gate open and keep the cell. The register port and CORE_CTRL
+  // then sit two gates deep like every other clk flop, and a write can set
+  // ENABLE again after it was cleared.
   jp_clock_gate u_port_gate (
     .clk     (clk),
-    .enable  (~scan_en),
+    .enable  (1'b1),
     .test_en (scan_en),
     .gclk    (clk_port)
   );
@@ -121,7 +120,7 @@ module jhansi_ppe #(
   // Clock the steady flops
   jp_clock_gate u_steady_leaf (
     .clk     (clk_port),
-    .enable  (~scan_en),
+    .enable  (1'b1),
     .test_en (scan_en),
     .gclk    (clk_steady)
   );

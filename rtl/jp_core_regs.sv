@@ -138,10 +138,9 @@ module jp_core_regs #(
   logic        clk_bundles;
   logic        clk_squashes;
 
-  // Give the cycle counter a leaf gate that is always open, so that its clock has the
-  // same depth as every other flop's. Its enable is ~test_en, not a constant, so
-  // that a timer passes the clock edge through it.
-  jp_clock_gate u_gate_cycles (.clk(clk_core), .enable(~test_en), .test_en(test_en), .gclk(clk_cycles));
+  // Give the cycle counter a leaf gate with a constant enable, so that its clock has the
+  // same depth as every other flop's.
+  jp_clock_gate u_gate_cycles (.clk(clk_core), .enable(1'b1), .test_en(test_en), .gclk(clk_cycles));
 
   always_ff @(posedge clk_cycles) begin
     if (rst) begin
