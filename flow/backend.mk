@@ -28,6 +28,8 @@ export CLOCK_INSERTION_TARGET = 350
 export BACKEND_SETUP_MARGIN = 10
 export BACKEND_HOLD_MARGIN = 5
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
+# Extra options of hold repair, which the layout tool's make include sets
+export HOLD_REPAIR_ARGS ?=
 export CLOCK_TIMING_REPORT = $(PROJECT_DIR)/build/backend/clock_tree.txt
 
 # Global route
@@ -60,8 +62,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Engineering change on the routed database
 # Scan shift is timed here with the constraints that sign-off gives the mode.
-# Hold is repaired to 2 ps in both modes, since the 5 ps of the earlier steps
-# took 850 buffers in shift.
+# Hold is repaired to 5 ps in both modes, since the sign-off command reads some
+# macro write pins up to 4 ps worse than the flow's extraction does. With ends
+# that meet the margin left alone that took 14 buffers.
 export ECO_ROUNDS = 2
-export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_MARGIN = 5
 export SHIFT_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,clocks_shift.sdc derates.sdc interfaces.sdc crossings.sdc)

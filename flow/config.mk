@@ -34,8 +34,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # Floorplan
 # The outline script turns this target into a die and core area of its own,
-# from the cell area with the flops at their scan size.
+# from the cell area with the flops at their scan size, and then keeps the die
+# that the specification's Floorplan section locks.
 export CORE_UTILIZATION = 54
+export OUTLINE_LOCKED_DIE = 154.224 154.710
 export CORE_MARGIN = 2.16
 export OUTLINE_MAX_ASPECT = 1.2
 export MACRO_PIN_CHANNEL = 10

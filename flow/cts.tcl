@@ -1,5 +1,8 @@
 # Jhansi-PPE timing after the clock tree
 
+# Order the scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # Route every clock net with double spacing
 assign_ndr -ndr clock_spacing -all_clocks
 
@@ -83,8 +86,10 @@ foreach bterm [$block getBTerms] {
   puts "Ports: buffered [$bterm getName]"
 }
 
-# Repair setup and hold
-repair_timing_helper -setup_margin $::env(BACKEND_SETUP_MARGIN) -hold_margin $::env(BACKEND_HOLD_MARGIN)
+# Repair setup, then hold
+# Repaired in one call, hold also took buffers at ends that met its margin.
+repair_timing_helper -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
+repair_timing_helper -hold -hold_margin $::env(BACKEND_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalize the repair
 detailed_placement

@@ -74,13 +74,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # The flow's earlier steps time the functional mode alone, and the chain
   # inputs reach their first flops with little to spare in shift.
   use_mode $::env(SHIFT_SDC_FILES)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
   use_mode $::env(BACKEND_SDC_FILE)
 
   # Repair slew, capacitance, setup and hold on the extracted wires
   repair_design
   repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
   detailed_placement
 
   # Remove the wires of every net whose pins changed or moved

@@ -9,6 +9,17 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set ::env(SETUP_SLACK_MARGIN) $::env(BACKEND_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(BACKEND_HOLD_MARGIN)
 
+# Repair setup, then hold
+# The stock step repairs both in one call, which pads hold ends that already
+# meet the margin, as after the tree. The step calls this helper by name.
+if {[info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    stock_repair_timing_helper -setup {*}$args
+    stock_repair_timing_helper -hold {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+  }
+}
+
 # Reserve less of M6
 # The first route overflowed by one track on 19 gcell edges, 17 of them on
 # M6 beside the north macro row, where the M6 mesh already takes its share.

@@ -75,6 +75,22 @@ set margin_y [expr {round($margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# Keep the locked die
+# The specification locks the outline, so a netlist that would size the die
+# differently keeps it and only changes the utilization.
+if {[info exists ::env(OUTLINE_LOCKED_DIE)] && $::env(OUTLINE_LOCKED_DIE) ne ""} {
+  lassign $::env(OUTLINE_LOCKED_DIE) locked_width locked_height
+  if {abs($locked_width - $die_width) > 0.001 || abs($locked_height - $die_height) > 0.001} {
+    puts [format "Outline: the netlist alone asks for %.3f x %.3f um, the locked die stays" $die_width $die_height]
+  }
+  set die_width $locked_width
+  set die_height $locked_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  puts [format "Outline: cells and macros fill %.1f%% of the locked core" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 # Hand the outline to the floorplan step
 unset -nocomplain ::env(CORE_UTILIZATION)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

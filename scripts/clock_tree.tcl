@@ -73,20 +73,26 @@ if {$spef_file ne "none"} {
   puts "clock tree: no SPEF and no placement, so wires count as pin loads only"
 }
 
-# Disconnect tied-high gate enables. The timer passes no rising edge through
-# a clock gate whose enable is constant 1, and the flops behind the port gate
-# would show no arrival at all.
+# Float the enables of clock gates held at 1
+# OpenROAD's timer drops a gate's only rising clock arc when its enable or test
+# enable is held at 1, by a tie cell or by case analysis (scan_en held at 0
+# makes ~scan_en a 1), and the flops behind it would show no arrival at all.
+# A floating pin is unknown to the timer, which keeps the arc.
+set floated 0
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
-  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-  set net [get_nets -quiet -of_objects $enable]
-  if {$net eq ""} continue
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    if {[string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
-      puts "clock tree: untying the enable of [get_full_name $gate]"
-      disconnect_pin [get_full_name $net] $enable
-    }
+  foreach pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA || lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    puts "clock tree: floating [get_full_name $pin], held at 1"
+    disconnect_pin [get_full_name $net] $pin
+    incr floated
   }
 }
+
+# Recompute the constants, which the timer keeps from before the change
+if {$floated} { sta::find_logic_constants }
+
 set_propagated_clock [all_clocks]
 
 # Gather the register and macro clock pins of the clock
