@@ -5,7 +5,7 @@ BACKEND_WORK = $(abspath $(BACKEND_DIR))/orfs
 BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/base
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/eco
 BACKEND_CORES = 8
-BACKEND_SETTINGS := $(addprefix flow/,config.mk backend.mk clock.tcl cts.tcl global_route.tcl)
+BACKEND_SETTINGS := $(addprefix flow/,config.mk backend.mk clock.tcl cts.tcl scan_restitch.tcl global_route.tcl)
 
 FINAL_GDS := $(LAYOUT_DIR)/$(TOP)_final.gds
 
@@ -18,6 +18,12 @@ BACKEND_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {$$(CTS_BUF_LIST)} \
 	-max_skew $$(CLOCK_SKEW_BOUND)
 
+# laypnr's hold repair pads ends that already meet the hold margin unless
+# told otherwise. With the scan chains ordered by clock leaf, the tree step
+# took 1,218 hold buffers in one call with setup, and 638 with setup first and
+# this option.
+BACKEND_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Every step starts from the saved database of the step before, so make
 # calls the flow's do- targets, which check no earlier stage.
 BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -29,7 +35,8 @@ BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	POWER_SOURCES_FILE=$(abspath $(POWER_SOURCES)) \
 	CLOCK_TIMING_REPORT=$(abspath $(BACKEND_DIR))/clock_tree.txt \
-	CTS_ARGS='$(BACKEND_CTS_ARGS)'
+	CTS_ARGS='$(BACKEND_CTS_ARGS)' \
+	HOLD_REPAIR_ARGS='$(BACKEND_HOLD_REPAIR_ARGS)'
 
 .PHONY: cts global-route route final eco gds backend-clean
 
@@ -88,3 +95,15 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.odb flow/export.tcl
 
 backend-clean:
 	rm -rf $(BACKEND_DIR)
+
+# Where the hold buffers of the tree step sit, and which corner and mode
+# needs them: a survey of 4_cts.odb, with and without the buffers
+HOLD_SURVEY_DIR = $(abspath $(BACKEND_DIR))/hold_buffers
+
+.PHONY: hold-buffers
+
+hold-buffers: $(BACKEND_RESULTS)/4_cts.odb scripts/hold_buffers.tcl scripts/hold_buffers.py
+	@echo "backend: hold buffer survey of 4_cts.odb"
+	$(BACKEND_FLOW) run RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) RUN_LOG_NAME_STEM=4_2_hold_buffers \
+		HOLD_DESIGN=4_cts HOLD_REPORT_DIR=$(HOLD_SURVEY_DIR)
+	python3 scripts/hold_buffers.py $(HOLD_SURVEY_DIR) | tee $(HOLD_SURVEY_DIR)/summary.txt

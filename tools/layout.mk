@@ -123,3 +123,77 @@ power-sources:
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# Paths from an input to an output, one timer session for each sign-off mode.
+# Name another DEF, such as the routed one, to check it instead.
+PORT_PATHS_DEF ?= $(PLACED_DEF)
+PORT_PATHS_MODES ?= func shift mbist
+PORT_PATHS_SHARED_SDC = constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc
+PORT_PATHS_DIR = $(LAYOUT_DIR)/port_paths
+PORT_PATHS_RUN = LAYOUT_DEF=$(abspath $(PORT_PATHS_DEF)) PORT_PATHS_CLOCKS="clk cfg_clk tap_tck" \
+	$(LAYOUT_EXE) -no_init -threads $(LAYOUT_CORES) -exit flow/port_paths.tcl
+
+.PHONY: port-paths port-paths-fault
+
+port-paths:
+	@mkdir -p $(PORT_PATHS_DIR)
+	@failed=0; \
+	for mode in $(PORT_PATHS_MODES); do \
+	  PORT_PATHS_MODE=$$mode PORT_PATHS_SDC="constraints/clocks_$$mode.sdc $(PORT_PATHS_SHARED_SDC)" \
+	    $(PORT_PATHS_RUN) > $(PORT_PATHS_DIR)/$$mode.log 2>&1 || failed=1; \
+	  grep '^in-to-out' $(PORT_PATHS_DIR)/$$mode.log; \
+	  grep -q '^in-to-out paths: \(none\|FAIL\)' $(PORT_PATHS_DIR)/$$mode.log \
+	    || echo "in-to-out paths: FAIL, the $$mode session ended early, see $(PORT_PATHS_DIR)/$$mode.log"; \
+	  grep -q '^in-to-out paths: none in '$$mode'$$' $(PORT_PATHS_DIR)/$$mode.log || failed=1; \
+	done; \
+	exit $$failed
+
+# A buffer planted from pkt_valid to a new output must make the check fail
+port-paths-fault:
+	@mkdir -p $(PORT_PATHS_DIR)
+	PORT_PATHS_PLANT=1 PORT_PATHS_MODE=func PORT_PATHS_SDC="constraints/clocks_func.sdc $(PORT_PATHS_SHARED_SDC)" \
+	  $(PORT_PATHS_RUN) > $(PORT_PATHS_DIR)/fault.log 2>&1 \
+	  && { echo "in-to-out paths: the planted path was NOT caught"; exit 1; } \
+	  || { grep '^in-to-out' $(PORT_PATHS_DIR)/fault.log; grep -q '^in-to-out path: func: pkt_valid -> planted_out' $(PORT_PATHS_DIR)/fault.log; }
+
+# Flops and latches that get no active clock edge, one timer session for each
+# sign-off mode, in the layout's own timer by default. OpenROAD's timer loses
+# the rising edge behind a clock gate whose enable or test enable is held at
+# 1 (see README.rst), so the fault target runs the same check there, where it
+# must fail.
+CLOCKED_DEF ?= $(PLACED_DEF)
+CLOCKED_TIMER ?= $(LAYOUT_EXE) -threads $(LAYOUT_CORES)
+CLOCKED_DIR = $(LAYOUT_DIR)/clocked_flops
+
+.PHONY: clocked-flops clocked-flops-fault
+
+clocked-flops:
+	@mkdir -p $(CLOCKED_DIR)
+	@failed=0; \
+	for mode in $(PORT_PATHS_MODES); do \
+	  LAYOUT_DEF=$(abspath $(CLOCKED_DEF)) CLOCKED_MODE=$$mode CLOCKED_REPORT=$(abspath $(CLOCKED_DIR))/$$mode.unconstrained.txt \
+	    CLOCKED_SDC="constraints/clocks_$$mode.sdc $(PORT_PATHS_SHARED_SDC)" \
+	    $(CLOCKED_TIMER) -no_init -exit flow/clocked_flops.tcl > $(CLOCKED_DIR)/$$mode.log 2>&1 || failed=1; \
+	  grep '^unclocked' $(CLOCKED_DIR)/$$mode.log; \
+	  grep -q '^unclocked flops: \(none\|FAIL\)' $(CLOCKED_DIR)/$$mode.log \
+	    || echo "unclocked flops: FAIL, the $$mode session ended early, see $(CLOCKED_DIR)/$$mode.log"; \
+	  grep -q '^unclocked flops: none in '$$mode'$$' $(CLOCKED_DIR)/$$mode.log || failed=1; \
+	done; \
+	exit $$failed
+
+clocked-flops-fault:
+	$(MAKE) --no-print-directory clocked-flops CLOCKED_TIMER=openroad CLOCKED_DIR=$(LAYOUT_DIR)/clocked_flops_openroad \
+	  && { echo "unclocked flops: the edges that OpenROAD loses were NOT caught"; exit 1; } \
+	  || echo "unclocked flops: caught, the check failed as it must"
+
+# The clock gate edge case: three flops behind gates whose enable is tied
+# high, free, or the inverse of the test enable, timed by laypnr, OpenROAD
+# and OpenSTA with the test enable held low, held high and free
+.PHONY: gate-edge-case
+
+gate-edge-case:
+	@for timer in laypnr openroad sta; do \
+	  echo "gate edge: $$timer"; \
+	  $$timer -no_init -exit scripts/icg_edge/icg_edge.tcl 2>&1 | grep '^gate edge: se' \
+	    || { echo "gate edge: FAIL, $$timer did not run the case"; exit 1; }; \
+	done
