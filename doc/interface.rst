@@ -175,9 +175,10 @@ next access may start once ``cfg_ack`` is low. From ``cfg_req`` to
 ``cfg_ack`` an access takes five to six ``cfg_clk`` cycles.
 
 Every access is performed exactly once. While the core is in reset, an access
-waits and is performed and answered after the reset ends. An access that the
-core had already performed when its reset began is answered with its data and
-is not performed again. While the register port is in reset, ``cfg_ack`` is
+that has not been performed waits, and is performed and answered after the
+reset ends. An access that the core had already performed when its reset began
+is answered with its data, also while the reset lasts, and is not performed
+again. While the register port is in reset, ``cfg_ack`` is
 low and ``cfg_req`` is ignored. An access abandoned by a register-port reset
 may or may not have been performed.
 
