@@ -157,9 +157,10 @@ come back in any order and at any time. A response whose tag names a thread of
 the current epoch that is parked on a map call is written to that thread's R0.
 Any other response is taken, dropped and counted in ``MAP_DROPPED``.
 ``map_rsp_ready`` is computed from registers. It is low while the core gate is
-closed, in a cycle in which the third write port is taken by a load or the
-multiply/divide unit, and while the core is in reset or in the four cycles
-after it.
+closed, while ``CORE_CTRL.ENABLE`` is 0, while a taken response waits for the
+third write port, which a load or the multiply/divide unit holds, and while
+the core is in reset or in the four cycles after it. It is high in every other
+cycle.
 
 No output of ``jhansi_ppe`` depends on an input within the same cycle, in any
 mode.
@@ -280,8 +281,9 @@ Two map responses for one thread            The first is written and wakes the
                                             thread; the second is dropped
 Map response from an older epoch            Dropped and counted
 Register-port access across a core reset    Performed once, before or after the
-                                            reset, and answered once the core
-                                            leaves reset
+                                            reset. Answered during the reset if
+                                            performed before it, else once the
+                                            core leaves reset
 Core reset and register-port reset          Allowed only at power-up or with no
 overlapping                                 map request of the core outstanding
 First word behind a packet that it cuts     Ends the cut packet, then waits at

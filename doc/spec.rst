@@ -232,7 +232,7 @@ written to R0 and wakes the thread. R1 to R9 keep their values.
 The tag is five bits: the epoch in bits 4:3 and the thread in bits 2:0. The
 epoch is cleared at power-up, while the core reset and the register-port reset
 are both asserted. It advances by one, modulo 4, at every release of the core
-reset. A register-port reset alone leaves it unchanged, so that a thread parked
+reset, so it reads 1 after the power-up reset. A register-port reset alone leaves it unchanged, so that a thread parked
 on a lookup is answered across it. A response whose tag names no thread of the
 current epoch that is parked on a map call is accepted, dropped and counted in
 ``MAP_DROPPED``. Responses may return in any order.
