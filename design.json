@@ -80,14 +80,14 @@
       "+test=one_thread",
       "+test=idle",
       "+test=hazards",
-      "+test=illegal",
-      "+test=loops",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=steered",
+      "+test=random",
+      "+test=resets",
       "+test=tap_mbist",
-      "+test=gating"
+      "+test=gating",
+      "+test=ingress_cut",
+      "+test=reset_access",
+      "+test=egress_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -117,8 +117,11 @@ compare, since the thread that takes a packet depends on timing.
 
 A steered case sends its packets to the enabled threads in turn, starting with
 the lowest. Before each packet you write ``THREAD_EN`` with that thread's bit
-alone, and you offer the next packet only when this one has been taken, so the
-thread takes it as soon as it is idle. The model assigns packets the same way,
+alone, and you offer the next packet only when its thread has claimed this one,
+so the thread takes it as soon as it is idle. A first word waits at the head of
+the ingress queue until a thread claims it, so a packet whose words have all
+been taken is not yet claimed. The testbench reads ``THREAD_STATE`` until the
+thread has left idle, or until the packet has left on egress. The model assigns packets the same way,
 and the generator checks that every enabled thread of a steered case takes a
 one-word packet and sees each identifier bit at 0 and at 1.
 
@@ -169,6 +172,11 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
 ``traffic``      0xF    41      24      510     403     1,700     2 to 30
 ``divide_alone`` 0x1    15      1       8       9       450       --
 ``load_use_*``   0x1    74      1       8       9       80, 50    --
+``cut_one``      0x1    5       5       76      81      190       --
+``cut_busy``     0xF    7       8       33      41      580       150 to 250
+``egress_order`` 0xF    6       32      2048    2080    2,200     spaced
+``stream``       0x1    2       1       120     1       120       --
+``reset_access`` 0x1    96      3       3       --      --        --
 ================ ====== ======= ======= ======= ======= ========= =========
 
 ``full_load``
@@ -249,6 +257,37 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
    One thread running a chain of eleven divides and remainders, each feeding
    the next, including division by zero and by an immediate of -1.
 
+``cut_one``, ``cut_busy``
+   Packets cut by a new ``pkt_first`` (DR-18). Their last word has no
+   ``pkt_last``, and the model runs them as packets of the words taken so far.
+   ``cut_one`` enables thread 0 alone and cuts a packet after three words and
+   another after one, then sends whole packets up to 512 bytes, so the first word
+   that cuts must wait at the queue head while its only thread is loading.
+   ``cut_busy`` parks three threads on lookups answered after 150 to 250 cycles,
+   gives the fourth a packet and cuts it after three words, so no thread is idle
+   when the cutting word arrives. Each program folds the packet's first word and
+   its length, or the lookup value, into the packet and leaves with TX or PASS.
+
+``egress_order``
+   32 packets of 512 bytes on four threads, each program about ten cycles long
+   around one lookup, leaving with PASS and the lookup value stored in the
+   packet (DR-20). The testbench answers the lookups in the order of the
+   requests, at least 24 cycles apart, so the programs end in a known order.
+
+``stream``
+   One packet of 120 words, whose length stops at 512, and a program that
+   leaves with DROP. Used for the twin gate.
+
+``reset_access``
+   Thirty triples of bundles from bundle 300: a bundle that sets DROP, a target
+   that sets REDIRECT, and EXIT. A packet through a triple leaves with REDIRECT
+   while its target has not been written, with TX once the testbench's bundle
+   is written there, and with DROP for a target of zeros. The three expected
+   packets, one for each outcome, are the case's expected egress, and
+   configuration word 8 holds the number of triples. The generator writes this
+   case itself, because the machine model has no notion of a bundle written
+   between two packets.
+
 ``load_use_next``, ``load_use_later``
    One bundle image at 384 holds two programs of 37 bundles that differ only
    in which register the bundle after each load reads, and each case starts
@@ -262,38 +301,59 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
 Testbench runs
 --------------
 
-===================== ================ =================================================
-Run                   Case             Checks
-===================== ================ =================================================
-Function              every case       Egress against the model, no hang
-Counters              every case       ``PERF_BUNDLES`` plus ``PERF_SQUASHES`` within
-                                       ``PERF_CYCLES``, exact totals where the case
-                                       gives them
-Full load             ``full_load``    ``FIGURE instructions_per_ns``, lost issue
-                                       cycles are zero, clock at exactly 1.111 ns (DR-10)
-Load-to-use           ``hazards``,     ``FIGURE load_to_use_cycles``, at most 3
-                      ``load_use_*``   (DR-1, DR-16)
-One thread            ``one_thread``   Activity for the one-thread power ratio
-Idle                  ``idle``         Activity for the idle ratio, core gate closes,
-                                       no SRAM enable toggles (DR-8)
-Gate wake             ``traffic``      A packet and a map response arriving in the first
-                                       cycle after the core gate closes are taken (DR-8)
-Core reset            ``traffic``      Reset with a lookup outstanding, a packet half
-                                       received and one half sent, the old response
-                                       first; later packets against the model (DR-5)
-Register-port reset   ``traffic``      Core runs on, epoch kept, access abandoned
-TAP and BIST          ``divide_alone`` IDCODE and BYPASS scans through Pause-DR and
-                                       Pause-IR, BIST clean and with the fault,
-                                       done clear right after each start, a clean
-                                       run started during a faulty one passes, TAP
-                                       reset during a run
-Three threads         all but          ``THREADS`` = 3 build, outside sign-off (DR-1)
-                      ``full_load``,
-                      ``idle``,
-                      ``illegal``
-Map delays            ``hazards``,     Responses from 1 to 60 cycles and out of order
-                      ``random2``      (DR-3)
-===================== ================ =================================================
+The sign-off runs are listed in ``design.json``. A sign-off bench may have
+twelve runs at most, so some runs go through several cases in turn.
+
+================== =================== ==================================================
+Run                Case                Checks
+================== =================== ==================================================
+``full_load``      ``full_load``       ``FIGURE instructions_per_ns``, lost issue cycles
+                                       are zero, clock at exactly 1.111 ns (DR-10)
+``one_thread``     ``one_thread``      Activity for the one-thread power ratio, and
+                                       with the probes no edge on the clocks of
+                                       stacks 1 to 3
+``idle``           ``idle``            Activity for the idle ratio, core gate closes,
+                                       outputs still, and with the probes no edge on
+                                       any macro clock while every thread is parked
+                                       (DR-8)
+``hazards``        ``hazards``,        ``FIGURE load_to_use_cycles``, at most 3 (DR-1,
+                   ``load_use_*``      DR-16), map delays of 1 to 60 cycles
+``steered``        ``illegal``,        Egress against the model, thread field included
+                   ``loops``
+``random``         ``random1``,        Egress against the model with 20% stalls on every
+                   ``random2``         port, map responses out of order
+``resets``         ``traffic``         Core reset with a lookup outstanding, a packet
+                                       half received and one half sent, the old response
+                                       dropped and counted (DR-5, DR-21); register-port
+                                       reset with a thread parked on a lookup, the
+                                       response written after it (DR-21)
+``tap_mbist``      ``divide_alone``    IDCODE and BYPASS scans through Pause-DR and
+                                       Pause-IR, BIST clean and with the injected fault,
+                                       with the probes a stuck bit planted in each
+                                       macro in turn and reported with its number,
+                                       ``MBIST_STAT`` 0 in
+                                       every field during each run, a clean run started
+                                       during a faulty one, TAP reset during a run
+``gating``         ``divide_alone``,   A packet and a map response in the first cycle
+                   ``traffic``,        after the core gate closes are taken (DR-8),
+                   ``stream``          ``CORE_CTRL.ENABLE`` off and on, and with the
+                                       probes the twin clock's last edge one cycle
+                                       after the clearing edge
+``ingress_cut``    ``cut_one``,        Cut packets against the model, no hang, every
+                   ``cut_busy``        input glitched within each cycle (DR-18)
+``reset_access``   ``reset_access``    A core reset at each of 30 cycle offsets across a
+                                       ``BUNDLE_WRITE``, a ``THREAD_EN`` write, a
+                                       ``CORE_CTRL`` write and a read (DR-19)
+``egress_order``   ``egress_order``    Packets leave in the order in which their programs
+                                       ended, each behind at most 3 other packets and 195
+                                       words (DR-20)
+================== =================== ==================================================
+
+Every run checks egress against the model, the counters
+(``PERF_BUNDLES`` plus ``PERF_SQUASHES`` within ``PERF_CYCLES``, exact totals
+where the case gives them) and the checks of every cycle below. The runs
+``+test=illegal``, ``+test=loops``, ``+test=random +seed=N``,
+``+test=core_reset`` and ``+test=cfg_reset`` still run one part alone.
 
 The hazards run goes on to the two load-to-use cases on one thread. For each
 you count the cycles from the packet's last ingress word to its egress
@@ -310,6 +370,149 @@ above 3.
 After a reset in mid-traffic, compare only the packets whose ingress began
 after the reset. Their results do not depend on the cut packets, because every
 program writes what it reads.
+
+Checks in every cycle
+---------------------
+
+These checks run in every run once the power-up reset is over:
+
+* No core output changes between just before the falling edge of ``clk``,
+  where the testbench drives its inputs, and just after it. In
+  ``ingress_cut`` the testbench also inverts every input of ``clk`` for 0.1 ns
+  in each low phase and puts it back, and no core output may follow.
+* ``pkt_ready`` is high only in a cycle after one with ``pkt_valid`` high.
+  ``pkt_ready`` and ``map_rsp_ready`` are low in the first four cycles after
+  ``rst_n`` rises, on top of the check that no port moves in reset.
+* With the probes, the clock of the stack of a thread that has not been
+  enabled since the last core reset has no edge, from 16 cycles after the
+  reset until a BIST run starts.
+* The core and register-port resets never overlap while a map request is
+  outstanding, after the power-up reset. This is a check of the testbench's
+  own stimulus, since the specification forbids the overlap.
+* With the probes, on the RTL, the register port's held access (target,
+  write enable, address and write data on ``cfg_clk``) stands still while its
+  request is crossing.
+
+Probes
+------
+
+The sign-off bench may not reach inside the design, and its check counts a
+``bind`` as reaching inside. The checks that need a gated clock or a faulty
+macro therefore live in ``tb/jhansi_ppe_probes.sv`` and in the parts of the
+testbench under ``JP_PROBES``, which the sign-off build leaves out. You build
+the testbench with them as below, from the repository root, and run the same
+plusargs:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+     +define+JP_PROBES --Mdir /tmp/jp_probes --top-module jhansi_ppe_tb -o bench \
+     $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+     tb/jhansi_ppe_probes.sv tb/jhansi_ppe_tb.sv \
+     $(for f in rtl/models/*.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; do echo -v $f; done)
+   /tmp/jp_probes/bench +test=tap_mbist +period_ns=1.111
+
+With the probes, ``tap_mbist`` plants the stuck bits, ``one_thread`` and every
+other run check the stack clocks, ``idle`` checks the macro clocks, and
+``gating`` adds the twin gate. Without them, ``gating`` watches the core gate
+through ``map_rsp_ready``, which must be low while the gate is closed.
+
+The probes bind to the modules that keep their names in a netlist: the four
+macro models and the clock-gate cell. A macro's probe counts its clock edges and takes the macro's number from
+its instance path. While the testbench plants a fault in that macro, the probe
+clears one bit of word 5 at each falling edge of its clock, which acts as a
+cell stuck at 0. A clock-gate probe counts the edges of the core gate and the
+twin gate and keeps the time of the twin clock's last edge. A run that needs a
+probe fails when it is not bound. The register-port probe binds to
+``jp_cfg_port``, which only the RTL has, and a run on a netlist prints that it
+is not bound.
+
+The end of a program shows at no port, so ``egress_order`` takes the map
+response that wakes each program as its end. The responses are at least 24
+cycles apart and the program runs for about ten cycles after its response, so
+the order of the responses is the order of the ends. The testbench counts the
+packets and words of others from 16 cycles after the response, which can only
+undercount them.
+
+The core reset sweep of ``reset_access`` starts each access with ``cfg_req``
+and asserts ``rst_n`` 0 to 29 core cycles later, for 10 cycles. The access's
+phase against ``clk`` drifts from one access to the next, because the two
+clocks are not related. The checks are these:
+
+============== ==============================================================
+Access         Check
+============== ==============================================================
+BUNDLE_WRITE   A packet through the triple leaves with TX, as the model gives
+               for the staged bundle. DROP means that cleared staging was
+               written, REDIRECT that the write was never performed.
+               ``BUNDLE_DATA`` still holds the staged bundle after the resets.
+THREAD_EN      Two first words wait in the queue with no thread enabled. A
+write          word taken before the reset's release shows that the write was
+               performed before the reset, and ``THREAD_EN`` must then read 0
+               after it. Otherwise it reads 0 or 1.
+CORE_CTRL      A word offered while ``ENABLE`` is 0 is taken only once the
+write          write is performed. If it is taken before the release,
+               ``CORE_CTRL`` must read 0 after the reset.
+read           ``THREAD_EN`` reads 0x5, its value before the reset, or 0
+============== ==============================================================
+
+An access must also not be answered while the core is in reset.
+
+Runs of bad inputs
+------------------
+
+Each check was seen to fail on the input below, but those marked as not run yet. The RTL before its fixes of
+DR-18 to DR-20 is the parent of the commit that fixed them.
+
+=========================== ===============================================
+Check                       Bad input
+=========================== ===============================================
+Outputs within the cycle,   The RTL before the fixes, whose ``pkt_ready``
+``pkt_ready`` after         follows ``pkt_first``: every run fails
+``pkt_valid``
+Cut packet, no hang         The same RTL: ``cut_one`` stops at its time-out
+                            with three words taken
+Egress order and wait       The same RTL: ``egress_order`` fails, threads 0
+                            and 1 leave ahead of thread 3
+THREAD_EN write across a    The same RTL: ``reset_access`` finds the write
+core reset                  performed again after the reset at offsets 6 to 8
+Bundle write across a core  The same RTL, which clears ``BUNDLE_DATA`` in a
+reset                       core reset: all 30 bundles store cleared staging
+Answer during a core reset  The same RTL, at 27 offsets
+Reset overlap               ``+test=core_reset +bad=overlap``, which asserts
+                            the register-port reset over the core reset with
+                            a lookup held
+Stuck bit in each macro,    The sign-off's mutants of the odd window's
+``MBIST_STAT`` during a     compare and of the TAP's fail bit; not run yet
+run
+Stack clock, twin clock     The sign-off's mutants of stack 3's select
+                            change and of the twin gate's delayed enable;
+                            not run yet
+Held access                 ``+test=resets +bad=held`` on a copy of the RTL
+                            whose held fields follow the inputs, as below;
+                            not run yet, so this check is not yet shown to
+                            fail
+=========================== ===============================================
+
+The RTL before the fixes is that of the parent of commit 4ccdcc2. To run the
+current testbench on it, make a scratch clone at that commit, copy ``tb/``,
+``tests/`` and ``design.json`` into it, and run the bench there:
+
+.. code-block:: sh
+
+   make BUILD=/tmp/jp_before sim-run RUN="test=ingress_cut"
+
+The overlap runs on any RTL:
+
+.. code-block:: sh
+
+   make BUILD=/tmp/jp_bad sim-run RUN="test=core_reset bad=overlap"
+
+For the held access, edit the scratch copy's ``rtl/jp_cfg_port.sv`` so that the
+block under "Hold the access for the crossing" takes the inputs in every cycle
+(``if (1'b1)``), and run ``RUN="test=resets bad=held"``. The testbench then changes ``cfg_addr`` and ``cfg_wdata`` while
+``cfg_req`` is held, which a sender must not do, and the probe reports the
+held access changing.
 
 Three-thread build
 ------------------
@@ -364,37 +567,77 @@ and the generated cases avoid the choice where the RTL might take another.
 * When slot 2 faults (an address or a zero-count LOOP), slots 0 and 1 of that
   bundle do not take effect. No case can observe this.
 * An illegal bundle sends no map request. No case can observe this either.
-* A start of the memory BIST during a run starts a new run, and
-  ``MBIST_STAT`` reads done 0 until the newest run ends. What the fail bit
-  reads before then is not checked.
+* ``pkt_ready`` is high only in a cycle after one with ``pkt_valid`` high.
+  The interface specification lists the conditions under which it is high,
+  and the testbench takes that list as complete.
+* A register access across a core reset is answered only once the core has
+  left reset, as the table "Where requests meet" gives, also when it was
+  performed before the reset.
 
 Known weaknesses
 ----------------
 
-The whole sign-off run on route-2 drew 30 mutants over all modules and 20 in
-control logic, and the bench caught 27 and 18. These survived:
+The sign-off's mutant draw on the RTL before the fixes of DR-18 to DR-20 left
+five survivors. Each has a test now. Three of the tests need the probes, so the
+sign-off's mutant check, which runs the sign-off build, still counts those
+mutants as survivors. The mutant check has not been run again on the fixed RTL.
 
 ===================================== ==========================================
-Mutant                                Why no run catches it
+Mutant                                Test
 ===================================== ==========================================
-The register port's field capture     The held fields change only when a new
-stuck open                            access is taken, which cannot happen while
-                                      the core side is in the states the mutant
-                                      adds, so no port shows it.
-The BIST compare of the odd window    The bench can plant a fault only in macro
-wrapper stuck idle                    0, through the inject bit, so a lost
-                                      compare in another wrapper shows only
-                                      with a faulty macro. The project's own
-                                      BIST check on the final netlist plants a
-                                      stuck bit in a stack macro, but not in
-                                      every macro.
-The TAP's fail bit during a run       The specification leaves the fail bit
-                                      undefined until the newest run ends.
-A stack wrapper's BIST select change  Only a clock-gate enable changes, so only
-enable; the twin gate's delayed       power moves.
-enable stuck at 1
+The copy of the register port's held  Survives, equivalent at the specified
+access into the core half, taken in   clocks (below). The held-access probe
+every cycle of its gate (``capture``  watches the ``cfg_clk`` side, which this
+stuck at 1)                           mutant does not change.
+The BIST compare of the odd window    With the probes, ``tap_mbist`` plants a
+wrapper stuck idle                    stuck bit in macro 9 and expects 9 in
+                                      ``MBIST_STAT``.
+The TAP's fail bit taken while a      ``tap_mbist`` reads ``MBIST_STAT`` during
+newer start waits                     the clean run started after a faulty one
+                                      and expects 0.
+Stack 3's BIST select change enable   With the probes, ``one_thread`` expects
+inverted                              no edge on the clock of stack 3.
+The twin gate's delayed enable stuck  With the probes, ``gating`` expects the
+at 1                                  twin clock's last edge one cycle after the
+                                      clearing edge.
 ===================================== ==========================================
+
+The copy mutant is equivalent at the specified clocks. The held access changes
+only when the ``cfg_clk`` side takes a new access, which needs the done level
+of the last access to be low. The core half lowers it only from its done state,
+once the request has fallen, after the copied fields were last used. A
+register-port reset may instead take the ``cfg_clk`` side back to idle early,
+but it holds the request low for at least one ``cfg_clk`` cycle (5 ns), so the
+request synchroniser of the core half (two ``clk`` cycles of 1.111 ns) sees it
+fall, and the core half is back in idle, where the copy is not used, before a
+new request reaches it. The copy taken in every open cycle of the gate
+therefore equals the copy taken at capture whenever it is used. The proof
+needs the clock ratio, which the sign-off's prover does not have.
+
+On the fixed RTL, every sign-off run passes but ``reset_access``, which finds
+27 accesses answered while the core is in reset: the ``BUNDLE_WRITE`` and the
+``THREAD_EN`` write with the reset 15 to 21 cycles after ``cfg_req``, and the
+``CORE_CTRL`` write at 11 to 14 cycles. The interface specification says only
+that such an access is answered with its data, and its table of meetings that
+it is answered once the core leaves reset. The run stays in as a listed miss
+until the two agree. No access was performed twice, and every bundle write
+stored the staged bundle.
+
+A read across a core reset has no effect but its data, so a read performed
+before the reset and again after it cannot be told from one performed after
+it. ``reset_access`` checks only that the data is the value before or after
+the reset. The ``THREAD_EN`` and ``CORE_CTRL`` sweeps show a double write
+only at offsets where the ingress word reaches the port before the reset
+acts.
+
+``egress_order`` takes a program's end from the map response that wakes it,
+so its counts of packets and words start up to 16 cycles late and can miss an
+excess of a few words. The machine model runs a cut packet as a whole packet
+of the words taken, and its cycle estimate does not model a first word waiting
+at the queue head.
 
 A reset in mid-traffic is checked against the model only for packets whose
 ingress began after the reset. Nothing forces a load or store to hold the
 window while the ingress queue is full; the random cases reach it by chance.
+The register-port probe binds only to the RTL, so the netlist runs of the
+sign-off go without it.

@@ -15,6 +15,12 @@ module jhansi_ppe_tb;
   localparam longint RUN_CYCLES = 49500;
   localparam int LOAD_USE_PAIRS = 14;
   localparam int SPECIFIED_LOAD_TO_USE = 3;
+  localparam int RELEASE_HOLD = 4;
+  localparam int MAP_SPACING = 24;
+  localparam int END_MARGIN = 16;
+  localparam int EGRESS_WAIT_PACKETS = 3;
+  localparam int EGRESS_WAIT_WORDS = 195;
+  localparam int SWEEP_RESET_CYCLES = 10;
 
   // Register map
   localparam logic [31:0] ADDR_ID = 32'h000;
@@ -94,6 +100,8 @@ module jhansi_ppe_tb;
   // Run settings
   int threads;
   string test_name;
+  event test_start;
+  event test_end;
   string case_root;
   string case_name;
   int unsigned seed;
@@ -203,23 +211,85 @@ module jhansi_ppe_tb;
   logic [127:0] map_held_request;
   bit map_held;
 
-  // Gate watch
+  // Gate watch, from the core gate's probe
   bit gate_watch;
   bit gate_seen_open;
   longint gate_close_cycle;
+  longint core_edges_seen;
+  int core_gate_quiet;
+
+  // Output checks within the cycle
+  bit wiggle_inputs;
+  bit valid_before;
+  int release_cycles;
+
+  // Ingress abandoned across a core reset
+  bit ingress_abort;
+
+  // Egress captured for a directed test instead of matched
+  bit egress_capture;
+  logic [71:0] captured_packet [$];
+  int captured_packets;
+
+  // Egress order against program ends, seen as the map response that wakes each program
+  typedef struct {
+    int     thread;
+    longint response_cycle;
+    bit     counted;
+    longint packets_at_end;
+    longint words_at_end;
+  } program_end_t;
+  bit egress_alternate;
+  bit egress_order_checks;
+  bit map_spaced;
+  longint map_next_answer;
+  program_end_t program_ends [$];
+  longint egress_words_total;
+  longint egress_descriptors_total;
+  longint worst_packets_ahead;
+  longint worst_words_ahead;
+
+  // Thread enables since the last core reset, for the stack clock check
+  bit thread_ever_enabled [8];
+  bit stack_quiet [8];
+  longint stack_edges_seen [8];
+  bit bist_started;
+  longint quiet_from_cycle;
+
+  // Register-port acknowledge and reset overlap
+  realtime cfg_ack_rise_time;
+  bit powered_up;
+  bit overlap_reported;
+  string bad_input;
 
   // Reporting
   function automatic void note(string text);
     $display("[%6d] %s", cycle, text);
   endfunction
 
+  // Report every kind of error a few times, the kind being the text without its numbers
+  int error_kinds [string];
+
+  function automatic string error_kind(string text);
+    string kind;
+    kind = "";
+    for (int i = 0; i < text.len(); i++) if (text[i] < "0" || text[i] > "9") kind = {kind, text.substr(i, i)};
+    return kind;
+  endfunction
+
   function automatic void fail(string text);
+    string kind;
     errors++;
-    if (errors <= MAX_REPORTED) $display("[%6d] ERROR %s", cycle, text);
+    kind = error_kind(text);
+    if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (errors <= MAX_REPORTED || (error_kinds[kind] <= 3 && error_kinds.num() <= MAX_REPORTED))
+      $display("[%6d] ERROR %s", cycle, text);
   endfunction
 
   function automatic void fatal(string text);
     fail(text);
+    foreach (error_kinds[kind]) $display("errors of kind '%s': %0d", kind, error_kinds[kind]);
     $display("[%6d] run stopped after %0d errors", cycle, errors);
     $display("BENCH FAIL");
     $finish;
@@ -263,6 +333,8 @@ module jhansi_ppe_tb;
     if (cycle > RUN_CYCLES) fatal("watchdog: the run passed its cycle limit");
 
     // Track the core reset
+    if (rst_n && core_reset_cycles > 0) release_cycles = 0;
+    else if (rst_n) release_cycles++;
     if (rst_n) core_reset_cycles = 0;
     else core_reset_cycles++;
     if (core_reset_cycles == RESET_ACTED) core_reset_acted();
@@ -291,6 +363,38 @@ module jhansi_ppe_tb;
       if (!bench_enabled && ((pkt_valid && pkt_ready) || (egr_valid && egr_ready) ||
                              (map_req_valid && map_req_ready) || (map_rsp_valid && map_rsp_ready)))
         fail("a port transfers while CORE_CTRL.ENABLE is 0");
+
+      // Check that pkt_ready follows pkt_valid of the cycle before, and that the ready outputs stay low after a reset
+      if (pkt_ready && !valid_before) fail("pkt_ready is high in a cycle after one with pkt_valid low");
+      if ((pkt_ready || map_rsp_ready) && rst_n && release_cycles < RELEASE_HOLD)
+        fail($sformatf("a ready output is high %0d cycles after rst_n rose", release_cycles + 1));
+
+`ifdef JP_PROBES
+      // Check the stacks of threads that have had no packet since the reset
+      for (int t = 0; t < threads; t++) begin
+        if (stack_quiet[t] && !thread_ever_enabled[t] && !bist_started && cycle > quiet_from_cycle && rst_n && release_cycles > 16 &&
+            jp_probe::macro_edges[4 + t] != stack_edges_seen[t])
+          fail($sformatf("stack %0d clock has an edge while thread %0d and the BIST are idle", t, t));
+        stack_edges_seen[t] = jp_probe::macro_edges[4 + t];
+      end
+`endif
+    end
+    valid_before = pkt_valid;
+
+    // Flag the core and register-port resets overlapping while a lookup is outstanding
+    if (powered_up && !rst_n && !cfg_rst_n && (map_pending.size() > 0 || map_rsp_valid) && !overlap_reported) begin
+      overlap_reported = 1'b1;
+      fail($sformatf("core and register-port resets overlap with %0d map responses outstanding",
+                     map_pending.size() + int'(map_rsp_valid)));
+    end
+
+    // Count egress words from each program's end
+    foreach (program_ends[i]) begin
+      if (!program_ends[i].counted && cycle >= program_ends[i].response_cycle + END_MARGIN) begin
+        program_ends[i].counted = 1'b1;
+        program_ends[i].packets_at_end = egress_descriptors_total;
+        program_ends[i].words_at_end = egress_words_total;
+      end
     end
     egress_held = rst_n && egr_valid && !egr_ready;
     egress_held_word = egress_word;
@@ -318,6 +422,46 @@ module jhansi_ppe_tb;
       map_responses++;
       if (map_first_take == 0) map_first_take = cycle;
       if (map_rsp_tag[4:3] != epoch) map_old_taken++;
+      map_next_answer = cycle + MAP_SPACING;
+      if (egress_order_checks) program_ends.push_back('{int'(map_rsp_tag[2:0]), cycle, 1'b0, 0, 0});
+    end
+  end
+
+  // Check that no core output follows an input within the cycle: sample before the inputs
+  // change on the falling edge, after they change, and around a glitch of every input
+  function automatic logic [211:0] core_outputs();
+    return {pkt_ready, egr_valid, egr_data, egr_first, egr_last, egr_bytes, map_req_valid, map_req_data, map_rsp_ready};
+  endfunction
+
+  always @(posedge clk) begin
+    logic [211:0] settled;
+    logic [211:0] driven;
+    logic [211:0] glitched;
+    logic [84:0] packet_inputs;
+    logic [72:0] map_inputs;
+    logic [1:0] ready_inputs;
+
+    if (core_checks) begin
+      #(clk_high_ns - 0.05);
+      settled = core_outputs();
+      @(negedge clk);
+      #0.05;
+      driven = core_outputs();
+      if (driven !== settled) fail("a core output changed with the inputs, within the cycle");
+      if (wiggle_inputs) begin
+        packet_inputs = {pkt_valid, pkt_first, pkt_last, pkt_bytes, pkt_id, pkt_data, 7'h0};
+        map_inputs = {map_rsp_valid, map_rsp_data, map_rsp_tag, 3'h0};
+        ready_inputs = {egr_ready, map_req_ready};
+        {pkt_valid, pkt_first, pkt_last, pkt_bytes, pkt_id, pkt_data} = ~packet_inputs[84:7];
+        {map_rsp_valid, map_rsp_data, map_rsp_tag} = ~map_inputs[72:3];
+        {egr_ready, map_req_ready} = ~ready_inputs;
+        #0.1;
+        glitched = core_outputs();
+        {pkt_valid, pkt_first, pkt_last, pkt_bytes, pkt_id, pkt_data} = packet_inputs[84:7];
+        {map_rsp_valid, map_rsp_data, map_rsp_tag} = map_inputs[72:3];
+        {egr_ready, map_req_ready} = ready_inputs;
+        if (glitched !== settled) fail("a core output followed a glitch of the inputs within the cycle");
+      end
     end
   end
 
@@ -326,15 +470,34 @@ module jhansi_ppe_tb;
     bit gate_closed;
     int due [$];
 
-    // Watch for the core gate closing, seen as pkt_ready falling
+    // Watch for the core gate closing, seen as no edge of its clock at the last rising edge, or
+    // without the probes as map_rsp_ready low, which it must be while the gate is closed
     gate_closed = 1'b0;
+`ifdef JP_PROBES
+    if (jp_probe::core_gate_edges != core_edges_seen) core_gate_quiet = 0;
+    else core_gate_quiet++;
+    core_edges_seen = jp_probe::core_gate_edges;
+`else
+    if (map_rsp_ready) core_gate_quiet = 0;
+    else core_gate_quiet++;
+`endif
     if (gate_watch) begin
-      if (pkt_ready) gate_seen_open = 1'b1;
+      if (core_gate_quiet == 0) gate_seen_open = 1'b1;
       else if (gate_seen_open) begin
         gate_closed = 1'b1;
         gate_watch = 1'b0;
         gate_close_cycle = cycle;
       end
+    end
+
+    // Withdraw the word on offer when a core reset abandons the packet
+    if (ingress_abort) begin
+      ingress_abort = 1'b0;
+      pkt_valid = 1'b0;
+      ingress_took = 1'b0;
+      ingress_queue = {};
+      ingress_word = 0;
+      ingress_last = -1;
     end
 
     // Offer ingress words
@@ -374,6 +537,8 @@ module jhansi_ppe_tb;
       if (gate_closed && map_release_on_close) begin
         pick = 0;
         map_release_on_close = 1'b0;
+      end else if (map_answer_enable && map_spaced) begin
+        if (map_pending[0].due <= cycle && cycle >= map_next_answer) pick = 0;
       end else if (map_answer_enable) begin
         due = {};
         foreach (map_pending[i]) if (map_pending[i].due <= cycle) due.push_back(i);
@@ -393,7 +558,8 @@ module jhansi_ppe_tb;
       egress_paused = 1'b1;
       egress_pause_armed = 1'b0;
     end
-    egr_ready = !egress_paused && (stall_percent == 0 || $urandom_range(99) >= stall_percent);
+    if (egress_alternate) egr_ready = cycle[0];
+    else egr_ready = !egress_paused && (stall_percent == 0 || $urandom_range(99) >= stall_percent);
   end
 
   // Register-port monitor
@@ -404,6 +570,7 @@ module jhansi_ppe_tb;
   always @(posedge cfg_clk) begin
     if (cfg_rst_n) cfg_reset_cycles = 0;
     else cfg_reset_cycles++;
+    if (cfg_ack && !cfg_ack_before) cfg_ack_rise_time = $realtime;
     if (cfg_checks) begin
       if ($isunknown(cfg_ack) || (cfg_ack && $isunknown(cfg_rdata))) fail("register-port output is unknown");
       if (cfg_reset_cycles > 3 && cfg_ack) fail("cfg_ack is high while the register port is in reset");
@@ -439,15 +606,20 @@ module jhansi_ppe_tb;
     egress_packet = {};
     egress_paused = 1'b0;
     egress_pause_armed = 1'b0;
-    foreach (staged[w]) staged[w] = '0;
     foreach (bound_shadow[n]) bound_shadow[n] = '0;
     bench_enabled = 1'b0;
     counts_known = 1'b0;
+    foreach (thread_ever_enabled[t]) thread_ever_enabled[t] = 1'b0;
+    bist_started = 1'b0;
+    quiet_from_cycle = cycle + RESET_ACTED + 64;
   endfunction
 
   // Collect egress words into packets
   function automatic void take_egress_word(logic [71:0] word);
+    if (word[68] && egress_order_checks) check_egress_order(int'(word[34:32]), int'(word[15:8]));
+    egress_words_total++;
     if (word[68]) begin
+      egress_descriptors_total++;
       egress_descriptor_cycle = cycle;
       if (egress_open) fail($sformatf("egress descriptor after an unfinished packet of %0d words", egress_packet.size()));
       egress_open = 1'b1;
@@ -460,8 +632,41 @@ module jhansi_ppe_tb;
     egress_packet.push_back(word);
     if (word[67]) begin
       egress_open = 1'b0;
-      finish_egress_packet();
+      if (egress_capture) begin
+        captured_packet = egress_packet;
+        captured_packets++;
+        egress_packets++;
+      end else begin
+        finish_egress_packet();
+      end
     end
+  endfunction
+
+  // Check a descriptor against the programs that ended before it
+  function automatic void check_egress_order(int thread, int id);
+    int index;
+    longint packets_ahead;
+    longint words_ahead;
+    index = -1;
+    foreach (program_ends[i]) if (index < 0 && program_ends[i].thread == thread) index = i;
+    if (index < 0) begin
+      fail($sformatf("packet 0x%02h of thread %0d left with no program end seen", id, thread));
+      return;
+    end
+    if (index > 0)
+      fail($sformatf("packet 0x%02h of thread %0d left ahead of thread %0d, whose program ended %0d cycles earlier",
+                     id, thread, program_ends[0].thread,
+                     program_ends[index].response_cycle - program_ends[0].response_cycle));
+    if (program_ends[index].counted) begin
+      packets_ahead = egress_descriptors_total - program_ends[index].packets_at_end;
+      words_ahead = egress_words_total - program_ends[index].words_at_end;
+      if (packets_ahead > worst_packets_ahead) worst_packets_ahead = packets_ahead;
+      if (words_ahead > worst_words_ahead) worst_words_ahead = words_ahead;
+      if (packets_ahead > EGRESS_WAIT_PACKETS || words_ahead > EGRESS_WAIT_WORDS)
+        fail($sformatf("packet 0x%02h of thread %0d waited behind %0d packets and %0d words after its program ended",
+                       id, thread, packets_ahead, words_ahead));
+    end
+    program_ends.delete(index);
   endfunction
 
   // Check an egress packet's form and match it to the model
@@ -600,11 +805,15 @@ module jhansi_ppe_tb;
     cfg_wdata = wdata;
     cfg_req = 1'b1;
 
-    // Wait for the acknowledge
+    // Wait for the acknowledge. A bad input changes the access while cfg_req is held.
     waited = 0;
     do begin
       @(negedge cfg_clk);
       waited++;
+      if (bad_input == "held" && waited == 2) begin
+        cfg_addr = cfg_addr ^ 32'h4;
+        cfg_wdata = ~cfg_wdata;
+      end
     end while (cfg_ack !== 1'b1 && waited < CFG_TIMEOUT);
     if (waited >= CFG_TIMEOUT) fatal($sformatf("register access at 0x%03h got no cfg_ack", address));
     rdata = cfg_rdata;
@@ -633,6 +842,12 @@ module jhansi_ppe_tb;
     logic [31:0] value;
     cfg_read(address, value);
     if (value !== expected) fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value, expected));
+  endtask
+
+  // Write THREAD_EN, marking each enabled thread before the write can take effect
+  task automatic write_thread_enable(input logic [31:0] value);
+    for (int t = 0; t < threads; t++) if (value[t]) thread_ever_enabled[t] = 1'b1;
+    cfg_write(ADDR_THREAD_EN, value);
   endtask
 
   task automatic set_enable(input bit enable);
@@ -886,7 +1101,7 @@ module jhansi_ppe_tb;
       end
     end
     cfg_write(ADDR_ENTRY_PC, case_config[0]);
-    cfg_write(ADDR_THREAD_EN, case_config[1]);
+    write_thread_enable(case_config[1]);
     cfg_expect(ADDR_ENTRY_PC, case_config[0] & 32'h1FF, "ENTRY_PC");
     cfg_expect(ADDR_THREAD_EN, case_config[1] & ((32'h1 << threads) - 1), "THREAD_EN");
   endtask
@@ -986,6 +1201,9 @@ module jhansi_ppe_tb;
     core_checks = 1'b1;
     cfg_checks = 1'b1;
     tap_checks = 1'b1;
+    powered_up = 1'b1;
+    foreach (stack_quiet[t]) stack_quiet[t] = 1'b1;
+    quiet_from_cycle = cycle;
     counts_known = 1'b1;
     expected_bundles = 0;
     expected_instrs = 0;
@@ -1011,13 +1229,28 @@ module jhansi_ppe_tb;
 
     for (int t = 0; t < threads; t++) if (case_config[1][t]) enabled.push_back(t);
     for (int p = 0; p < packet_count; p++) begin
-      cfg_write(ADDR_THREAD_EN, 32'h1 << enabled[p % enabled.size()]);
-      queue_packets(p, p);
+      int thread;
+      longint left_before;
+      logic [31:0] states;
+      thread = enabled[p % enabled.size()];
+      write_thread_enable(32'h1 << thread);
       start = cycle;
+      do begin
+        read_states(states);
+        if (cycle - start > limit) fatal($sformatf("thread %0d never became idle for packet %0d", thread, p));
+      end while (states[3 * thread +: 3] != STATE_IDLE);
+      left_before = egress_packets;
+      queue_packets(p, p);
       while (ingress_queue.size() > 0 || ingress_word <= ingress_last) begin
         @(posedge clk);
-        if (cycle - start > limit) fatal($sformatf("packet %0d never went into thread %0d", p, enabled[p % enabled.size()]));
+        if (cycle - start > limit) fatal($sformatf("packet %0d never went into thread %0d", p, thread));
       end
+
+      // Wait for the idle thread to claim the packet at the queue head, or for the packet to leave
+      do begin
+        read_states(states);
+        if (cycle - start > limit) fatal($sformatf("packet %0d never claimed by thread %0d", p, thread));
+      end while (states[3 * thread +: 3] == STATE_IDLE && egress_packets == left_before);
       if ((p + 1) % 16 == 0 || p == packet_count - 1)
         note($sformatf("%0d of %0d packets steered, %0d out", p + 1, packet_count, matched_groups));
     end
@@ -1069,11 +1302,17 @@ module jhansi_ppe_tb;
   task automatic finish_run();
     wait_cycles(8);
     check_counters();
+`ifdef JP_PROBES
+    if (jp_probe::port_probes_bound == 0) note("register-port hold check not bound: no jp_cfg_port module in this design");
+    if (jp_probe::held_changes != 0)
+      fail($sformatf("the register port's held access changed %0d times while its request was crossing", jp_probe::held_changes));
+`endif
     if (egress_open) fail("an egress packet is still open at the end");
     if (!lookups_unanswered && (map_pending.size() > 0 || map_rsp_valid)) fail($sformatf("%0d map responses were never taken", map_pending.size() + int'(map_rsp_valid)));
     note($sformatf("%0d register accesses, %0d egress packets, %0d map requests, %0d map responses",
                    cfg_accesses, egress_packets, map_requests, map_responses));
     $display("FIGURE cycles %0d", cycle);
+    foreach (error_kinds[kind]) $display("errors of kind '%s': %0d", kind, error_kinds[kind]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -1175,6 +1414,7 @@ module jhansi_ppe_tb;
     perf_t closing;
     logic [31:0] states;
     logic [255:0] outputs;
+    longint macro_edges [10];
     longint start;
     longint opened;
 
@@ -1201,6 +1441,11 @@ module jhansi_ppe_tb;
     $display("FIGURE window_start_ns %0.3f", edge_time);
     outputs = idle_outputs();
     if (pkt_ready || map_rsp_ready || egr_valid || map_req_valid) fail("a port is active at idle");
+`ifdef JP_PROBES
+    if (jp_probe::macros_bound != threads + 6)
+      fatal($sformatf("%0d macro probes bound, expected %0d", jp_probe::macros_bound, threads + 6));
+    macro_edges = jp_probe::macro_edges;
+`endif
     for (int i = 0; i < QUIET_CYCLES; i++) begin
       @(posedge clk);
       if (idle_outputs() != outputs) begin
@@ -1208,6 +1453,11 @@ module jhansi_ppe_tb;
         break;
       end
     end
+`ifdef JP_PROBES
+    foreach (macro_edges[m])
+      if (jp_probe::macro_edges[m] != macro_edges[m])
+        fail($sformatf("macro %0d clock had %0d edges while every thread was parked", m, jp_probe::macro_edges[m] - macro_edges[m]));
+`endif
     $display("FIGURE window_end_ns %0.3f", edge_time);
     snapshot(closing);
     opened = longint'(closing.cycles - opening.cycles);
@@ -1290,6 +1540,10 @@ module jhansi_ppe_tb;
     epoch_before = epoch;
 
     // Assert the core reset and offer the packet's tail across it
+    if (bad_input == "overlap") begin
+      cfg_rst_n = 1'b0;
+      note("register-port reset asserted, overlapping the core reset, as a bad input");
+    end
     #0.37 rst_n = 1'b0;
     note("core reset asserted");
     ingress_pause_word = -1;
@@ -1308,6 +1562,7 @@ module jhansi_ppe_tb;
     join_none
     wait_cycles(24);
     if (answered) fail("a register access was answered while the core was in reset");
+    if (bad_input == "overlap") cfg_rst_n = 1'b1;
     #0.43 rst_n = 1'b1;
     release_time = $realtime;
     note("core reset released");
@@ -1387,6 +1642,7 @@ module jhansi_ppe_tb;
     cfg_req = 1'b1;
     repeat (2) @(negedge cfg_clk);
     #0.8 cfg_rst_n = 1'b0;
+    foreach (staged[w]) staged[w] = '0;
     note("register-port reset asserted");
     @(negedge cfg_clk);
     cfg_req = 1'b0;
@@ -1410,6 +1666,7 @@ module jhansi_ppe_tb;
   task automatic mbist_start(input bit inject, input int pause_after);
     logic [31:0] unused;
     logic [3:0] captured;
+    bist_started = 1'b1;
     tap_ir_paused(IR_MBIST_CTRL, pause_after, captured);
     if (captured !== 4'b0001) fail($sformatf("instruction register captured %4b, not 0001", captured));
     tap_dr_paused(4, {30'h0, inject, 1'b1}, pause_after, unused);
@@ -1420,9 +1677,10 @@ module jhansi_ppe_tb;
     start = cycle;
     tap_instruction(IR_MBIST_STAT);
     tap_dr(16, 32'h0, status);
-    if (status[0]) fail($sformatf("MBIST_STAT reads done 0x%04h right after a start", status[15:0]));
+    if (status[15:0] != 0) fail($sformatf("MBIST_STAT reads 0x%04h right after a start, not 0", status[15:0]));
     do begin
       tap_dr(16, 32'h0, status);
+      if (!status[0] && status[15:0] != 0) fail($sformatf("MBIST_STAT reads 0x%04h during a run, not 0", status[15:0]));
       if (cycle - start > 12000) fatal($sformatf("memory BIST never finished, status 0x%04h", status[15:0]));
     end while (!status[0]);
     note($sformatf("memory BIST done in about %0d cycles, status 0x%04h", cycle - start, status[15:0]));
@@ -1468,6 +1726,21 @@ module jhansi_ppe_tb;
     if (!value[1]) fail("memory BIST missed the injected fault");
     else if (value[5:2] != 0) fail($sformatf("injected fault reported in macro %0d, not 0", value[5:2]));
     else note("injected fault reported in macro 0");
+
+`ifdef JP_PROBES
+    // Plant a stuck bit in each macro in turn, and expect its number
+    if (jp_probe::macros_bound != threads + 6)
+      fatal($sformatf("%0d macro probes bound, expected %0d", jp_probe::macros_bound, threads + 6));
+    for (int macro = 0; macro < 10; macro++) begin
+      if (macro >= 4 + threads && macro < 8) continue;
+      jp_probe::planted_macro = macro;
+      mbist_run(1'b0, 0, value);
+      jp_probe::planted_macro = -1;
+      if (!value[1]) fail($sformatf("memory BIST missed the stuck bit planted in macro %0d", macro));
+      else if (value[5:2] != 4'(macro)) fail($sformatf("stuck bit planted in macro %0d reported in macro %0d", macro, value[5:2]));
+      else note($sformatf("stuck bit planted in macro %0d reported there", macro));
+    end
+`endif
 
     // Start a clean run while a run with the fault is under way
     mbist_start(1'b1, 0);
@@ -1538,8 +1811,11 @@ module jhansi_ppe_tb;
     ingress_hold = 1'b1;
     queue_packets(next, next);
     next++;
+`ifdef JP_PROBES
+    if (jp_probe::core_gate_bound != 1) fatal($sformatf("%0d core gate probes bound, expected 1", jp_probe::core_gate_bound));
+`endif
     start = cycle;
-    while (pkt_ready) begin
+    while (core_gate_quiet < 4) begin
       wait_cycles(1);
       if (cycle - start > 2000) fatal("core gate never closed with the busy threads parked");
     end
@@ -1556,7 +1832,7 @@ module jhansi_ppe_tb;
     start = cycle;
     while (gate_watch) begin
       wait_cycles(1);
-      if (cycle - start > 2000) fatal("pkt_ready never rose and fell around a register access");
+      if (cycle - start > 2000) fatal("core gate never opened and closed around a register access");
     end
     closed_at = gate_close_cycle;
     wait_cycles(16);
@@ -1587,6 +1863,269 @@ module jhansi_ppe_tb;
     note("CORE_CTRL.ENABLE set again");
     wait_traffic(25000, "traffic after CORE_CTRL.ENABLE");
     count_case();
+`ifdef JP_PROBES
+    test_twin_gate();
+`endif
+  endtask
+
+`ifdef JP_PROBES
+  // Twin gate: stream a long packet, clear CORE_CTRL.ENABLE and find its clearing edge as the
+  // first cycle of pkt_ready low; the twin clock's last edge must come one cycle later
+  task automatic test_twin_gate();
+    longint start;
+    longint taken_before;
+    longint twin_before;
+    realtime cleared_edge;
+    realtime expected_edge;
+    bit seen;
+
+    if (jp_probe::twin_gate_bound != 1) fatal($sformatf("%0d twin gate probes bound, expected 1", jp_probe::twin_gate_bound));
+    load_case("stream");
+    load_program();
+    map_answer_enable = 1'b1;
+    set_enable(1'b1);
+    queue_packets(0, packet_count - 1);
+    start = cycle;
+    while (ingress_word < packet_start[0] + 80) begin
+      @(posedge clk);
+      if (cycle - start > 2000) fatal("the long packet did not stream");
+    end
+
+    // Clear ENABLE while the packet streams. pkt_ready stays low from the clearing edge on, so
+    // that edge ends the last cycle of pkt_ready high.
+    taken_before = ingress_taken;
+    seen = 1'b0;
+    fork
+      set_enable(1'b0);
+      begin
+        start = cycle;
+        while (cycle - start < 200) begin
+          @(posedge clk);
+          if (pkt_valid && pkt_ready) begin
+            seen = 1'b1;
+            cleared_edge = $realtime;
+          end
+        end
+      end
+    join
+    if (!seen) fatal("pkt_ready never high while CORE_CTRL.ENABLE was being cleared");
+    expected_edge = cleared_edge + clk_period_ps / 1000.0;
+    twin_before = jp_probe::twin_gate_edges;
+    wait_cycles(200);
+    note($sformatf("ENABLE cleared at the edge at %0.3f ns, twin clock's last edge at %0.3f ns",
+                   cleared_edge, jp_probe::twin_last_edge));
+    if (jp_probe::twin_last_edge > expected_edge + 0.01 || jp_probe::twin_last_edge < expected_edge - 0.01)
+      fail($sformatf("twin clock's last edge at %0.3f ns, not one cycle after the clearing edge at %0.3f ns",
+                     jp_probe::twin_last_edge, cleared_edge));
+    if (jp_probe::twin_gate_edges != twin_before)
+      fail($sformatf("twin clock had %0d edges while CORE_CTRL.ENABLE was 0", jp_probe::twin_gate_edges - twin_before));
+
+    // Let the packet finish
+    set_enable(1'b1);
+    wait_traffic(4000, "long packet after the twin gate");
+    count_case();
+  endtask
+`endif
+
+
+  // Packets cut by a new first word, on one thread and with every thread busy
+  task automatic test_ingress_cut();
+    wiggle_inputs = 1'b1;
+    run_case("cut_one", 6000);
+    run_case("cut_busy", 8000);
+    wiggle_inputs = 1'b0;
+  endtask
+
+  // Egress held back: ready every other cycle, programs ending in a known order
+  task automatic test_egress_order();
+    load_case("egress_order");
+    load_program();
+    map_answer_enable = 1'b1;
+    map_spaced = 1'b1;
+    map_next_answer = 0;
+    egress_alternate = 1'b1;
+    egress_order_checks = 1'b1;
+    program_ends = {};
+    set_enable(1'b1);
+    queue_packets(0, packet_count - 1);
+    wait_traffic(20000, "egress_order");
+    note($sformatf("after its program ended, a packet waited behind at most %0d packets and %0d words",
+                   worst_packets_ahead, worst_words_ahead));
+    if (program_ends.size() != 0) fail($sformatf("%0d program ends with no packet out", program_ends.size()));
+    egress_order_checks = 1'b0;
+    egress_alternate = 1'b0;
+    map_spaced = 1'b0;
+    count_case();
+  endtask
+
+  // One register access with a core reset asserted a given number of cycles after cfg_req rises.
+  // A marker is any ingress word taken between the request and the reset's release, which only
+  // an access performed before the reset can have allowed.
+  int answered_in_reset;
+
+  task automatic access_across_reset(input bit write, input logic [31:0] address, input logic [31:0] wdata,
+                                     input int offset, output logic [31:0] rdata, output bit marker);
+    longint taken_before;
+    realtime reset_time;
+    realtime release_time;
+    taken_before = ingress_taken;
+    marker = 1'b0;
+    fork
+      cfg_access(write, address, wdata, rdata);
+      begin
+        wait (cfg_req === 1'b1);
+        taken_before = ingress_taken;
+        repeat (offset) @(posedge clk);
+        #0.37 rst_n = 1'b0;
+        reset_time = $realtime;
+        wait_cycles(2);
+        marker = ingress_taken != taken_before;
+        ingress_abort = 1'b1;
+        wait_cycles(SWEEP_RESET_CYCLES - 2);
+        marker |= ingress_taken != taken_before;
+        #0.43 rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    // An access performed before the reset may be answered while it lasts, so count these
+    if (cfg_ack_rise_time > reset_time && cfg_ack_rise_time < release_time) answered_in_reset++;
+    wait_cycles(16);
+  endtask
+
+  // Compare a captured egress packet with the expected groups, identifier and thread masked
+  function automatic int captured_outcome();
+    for (int g = 0; g < group_count; g++) begin
+      bit same;
+      same = group_end[g] - group_start[g] + 1 == captured_packet.size();
+      for (int k = 0; same && k < captured_packet.size(); k++) begin
+        logic [71:0] mask;
+        mask = '1;
+        if (k == 0) begin
+          mask[15:8] = 8'h0;
+          mask[34:32] = 3'h0;
+        end
+        if (((captured_packet[k] ^ expect_words[group_start[g] + k]) & mask) != 0) same = 1'b0;
+      end
+      if (same) return g;
+    end
+    return -1;
+  endfunction
+
+  // Core reset at each cycle offset across a BUNDLE_WRITE, a THREAD_EN write, a CORE_CTRL write and a read
+  task automatic test_reset_access();
+    logic [191:0] bundle;
+    logic [31:0] value;
+    bit marker;
+    int triples;
+    int entry;
+    int outcome;
+    int written;
+    int marked;
+    longint start;
+
+    answered_in_reset = 0;
+    load_case("reset_access");
+    load_program();
+    triples = int'(case_config[8]);
+    entry = int'(case_config[0]);
+    bundle = program_image[entry + 1 + 3 * triples];
+    egress_capture = 1'b1;
+
+    // Write the TX bundle into each triple's target across a reset, staged once because BUNDLE_DATA survives a core reset
+    for (int w = 0; w < 6; w++) begin
+      cfg_write(ADDR_BUNDLE_DATA + 32'(4 * w), bundle[32 * w +: 32]);
+      staged[w] = bundle[32 * w +: 32];
+    end
+    for (int k = 0; k < triples; k++) begin
+      access_across_reset(1'b1, ADDR_BUNDLE_WRITE, 32'(entry + 1 + 3 * k), k, value, marker);
+      store_known[entry + 1 + 3 * k] = 1'b0;
+    end
+    for (int w = 0; w < 6; w++) cfg_expect(ADDR_BUNDLE_DATA + 32'(4 * w), bundle[32 * w +: 32], "BUNDLE_DATA after the core resets");
+    note($sformatf("%0d bundle writes made across a core reset", triples));
+
+    // Run a packet through each triple: TX once written, DROP if written from cleared staging, REDIRECT if never written
+    written = 0;
+    set_enable(1'b1);
+    write_thread_enable(32'h1);
+    for (int k = 0; k < triples; k++) begin
+      cfg_write(ADDR_ENTRY_PC, 32'(entry + 3 * k));
+      captured_packets = 0;
+      ingress_queue.push_back('{packet_start[0], packet_end[0]});
+      start = cycle;
+      while (captured_packets == 0) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fatal($sformatf("no packet out of triple %0d", k));
+      end
+      outcome = captured_outcome();
+      if (outcome == 0) written++;
+      if (outcome < 0) fail($sformatf("bundle written at reset offset %0d: the packet matches no outcome of the model", k));
+      else if (outcome == 1) fail($sformatf("bundle write at reset offset %0d stored cleared staging", k));
+      else if (outcome == 2) fail($sformatf("bundle write at reset offset %0d was never performed", k));
+    end
+    note($sformatf("bundle writes: %0d of %0d store the staged bundle", written, triples));
+
+    // THREAD_EN write: a first word waits for a thread, so a word taken marks the write as performed
+    marked = 0;
+    for (int k = 0; k < triples; k++) begin
+      cfg_write(ADDR_ENTRY_PC, 32'(entry));
+      set_enable(1'b1);
+      write_thread_enable(32'h0);
+      queue_packets(0, packet_count - 1);
+      wait_cycles(24);
+      thread_ever_enabled[0] = 1'b1;
+      access_across_reset(1'b1, ADDR_THREAD_EN, 32'h1, k, value, marker);
+      cfg_read(ADDR_THREAD_EN, value);
+      if (marker) marked++;
+      if (marker && value !== 32'h0)
+        fail($sformatf("THREAD_EN write performed before the reset at offset %0d reads 0x%08h after it, so it was performed again",
+                       k, value));
+      else if (value !== 32'h0 && value !== 32'h1)
+        fail($sformatf("THREAD_EN reads 0x%08h after a write across a reset at offset %0d", value, k));
+    end
+    note($sformatf("THREAD_EN writes: %0d of %0d shown performed before the reset", marked, triples));
+
+    // CORE_CTRL write: a word offered while ENABLE is 0 is taken only once the write is performed
+    marked = 0;
+    for (int k = 0; k < triples; k++) begin
+      cfg_write(ADDR_ENTRY_PC, 32'(entry));
+      write_thread_enable(32'h1);
+      cfg_expect(ADDR_CORE_CTRL, 32'h0, "CORE_CTRL before the write");
+      queue_packets(0, 0);
+      wait_cycles(8);
+      bench_enabled = 1'b1;
+      access_across_reset(1'b1, ADDR_CORE_CTRL, 32'h1, k, value, marker);
+      cfg_read(ADDR_CORE_CTRL, value);
+      if (marker) marked++;
+      if (marker && value !== 32'h0)
+        fail($sformatf("CORE_CTRL write performed before the reset at offset %0d reads 0x%08h after it, so it was performed again",
+                       k, value));
+      else if (value !== 32'h0 && value !== 32'h1)
+        fail($sformatf("CORE_CTRL reads 0x%08h after a write across a reset at offset %0d", value, k));
+      if (value[0]) set_enable(1'b0);
+      bench_enabled = 1'b0;
+    end
+    note($sformatf("CORE_CTRL writes: %0d of %0d shown performed before the reset", marked, triples));
+
+    // Read: the data is THREAD_EN before the reset or after it
+    marked = 0;
+    for (int k = 0; k < triples; k++) begin
+      write_thread_enable(32'h5);
+      access_across_reset(1'b0, ADDR_THREAD_EN, 32'h0, k, value, marker);
+      if (value === 32'h5) marked++;
+      else if (value !== 32'h0) fail($sformatf("THREAD_EN read across a reset at offset %0d gives 0x%08h", value, k));
+    end
+    note($sformatf("reads: %0d of %0d performed before the reset", marked, triples));
+    note($sformatf("%0d of %0d accesses answered while the core was in reset", answered_in_reset, 4 * triples));
+
+    egress_capture = 1'b0;
+    cfg_read(ADDR_EPOCH, value);
+    epoch = value[1:0];
+  endtask
+
+  // Both reset sequences alone with a lookup outstanding
+  task automatic test_resets();
+    test_core_reset();
+    test_cfg_reset();
   endtask
 
   // Run selection
@@ -1645,6 +2184,31 @@ module jhansi_ppe_tb;
     gate_watch = 1'b0;
     gate_seen_open = 1'b0;
     gate_close_cycle = 0;
+    core_edges_seen = 0;
+    core_gate_quiet = 0;
+    wiggle_inputs = 1'b0;
+    valid_before = 1'b0;
+    release_cycles = 0;
+    ingress_abort = 1'b0;
+    egress_capture = 1'b0;
+    captured_packets = 0;
+    egress_alternate = 1'b0;
+    egress_order_checks = 1'b0;
+    map_spaced = 1'b0;
+    map_next_answer = 0;
+    program_ends = {};
+    egress_words_total = 0;
+    egress_descriptors_total = 0;
+    worst_packets_ahead = 0;
+    worst_words_ahead = 0;
+    foreach (thread_ever_enabled[t]) thread_ever_enabled[t] = 1'b0;
+    foreach (stack_quiet[t]) stack_quiet[t] = 1'b0;
+    foreach (stack_edges_seen[t]) stack_edges_seen[t] = 0;
+    bist_started = 1'b0;
+    quiet_from_cycle = 0;
+    cfg_ack_rise_time = 0.0;
+    powered_up = 1'b0;
+    overlap_reported = 1'b0;
     group_count = 0;
     matched_groups = 0;
     packet_count = 0;
@@ -1663,27 +2227,154 @@ module jhansi_ppe_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    bad_input = "";
+    void'($value$plusargs("bad=%s", bad_input));
     stall_percent = test_name == "random" ? 20 : 0;
     $display("[%6d] run %s, seed %0d, %0d threads, clock %0d ps (%0.3f + %0.3f ns)", 0, test_name, seed, threads,
              clk_period_ps, clk_high_ns, clk_low_ns);
 
     power_up();
     check_registers();
-    case (test_name)
-      "full_load": test_full_load();
-      "one_thread": test_one_thread();
-      "idle": test_idle();
-      "hazards": test_hazards();
-      "illegal": test_compare("illegal");
-      "loops": test_compare("loops");
-      "random": test_compare($sformatf("random%0d", seed));
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "tap_mbist": test_tap_mbist();
-      "gating": test_gating();
-      default: fatal($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"full_load", "one_thread", "idle", "hazards", "illegal", "loops", "steered", "random", "core_reset", "cfg_reset", "resets", "tap_mbist", "gating", "ingress_cut", "reset_access", "egress_order"})) fatal($sformatf("unknown test %s", test_name));
+    -> test_start;
+    @(test_end);
     finish_run();
+  end
+
+  // Run each test in a process of its own. One process holding every test
+  // compiled into a single function, which took the simulator's C++ compiler
+  // over half an hour.
+  initial begin
+    @(test_start);
+    if (test_name == "full_load") begin
+      test_full_load();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "one_thread") begin
+      test_one_thread();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "idle") begin
+      test_idle();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "hazards") begin
+      test_hazards();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "illegal") begin
+      test_compare("illegal");
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "loops") begin
+      test_compare("loops");
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "steered") begin
+      test_compare("illegal");
+      test_compare("loops");
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "random") begin
+      if ($test$plusargs("seed=")) test_compare($sformatf("random%0d", seed));
+      else begin
+        test_compare("random1");
+        test_compare("random2");
+      end
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "tap_mbist") begin
+      test_tap_mbist();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "gating") begin
+      test_gating();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "ingress_cut") begin
+      test_ingress_cut();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "reset_access") begin
+      test_reset_access();
+      -> test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "egress_order") begin
+      test_egress_order();
+      -> test_end;
+    end
   end
 
 endmodule

@@ -23,7 +23,7 @@ FLAG_STEERED = 0x4
 FLAG_COUNTS = 0x8
 
 # Cases laid out for four threads
-FOUR_THREAD_CASES = {"full_load", "idle", "illegal"}
+FOUR_THREAD_CASES = {"full_load", "idle", "illegal", "cut_busy", "egress_order"}
 
 
 @dataclass
@@ -37,6 +37,7 @@ class Case:
     map_delay: tuple = (1, 1)
     flags: int = 0
     illegal_pcs: set = field(default_factory=set)
+    cut: set = field(default_factory=set)
     estimated_cycles: int = 0
 
 
@@ -1082,6 +1083,141 @@ def divide_alone_case():
     return Case("divide_alone", program, [(0x55, bytes(data))], [0] * 16, 0, 0x1, (1, 1), FLAG_THREAD)
 
 
+# Packets cut by a new first word
+
+CUT_PROGRAM = """
+    mov r6, 0       | mov r3, r1     |
+    mov r0, 3       | xor r3, 0x5a   | ldxdw r2, [r6+0]
+    add r2, r3      |                |
+                    |                | stxdw [r6+0], r2
+                    |                | exit
+"""
+
+CUT_LOOKUP_PROGRAM = """
+    mov r6, 0       | mov r1, 5      |
+                    |                | ldxdw r2, [r6+0]
+                    |                | call 3
+    mov r3, r0      |                | ldxdw r4, [r6+0]
+    xor r4, r3      | mov r0, 2      |
+                    |                | stxdw [r6+0], r4
+                    |                | exit
+"""
+
+
+def cut_one_case():
+    rng = random.Random(111)
+    packets = [
+        (0x61, random_packet(rng, 24)),
+        (0x62, random_packet(rng, 40)),
+        (0x63, random_packet(rng, 8)),
+        (0x64, random_packet(rng, 24)),
+        (0x65, random_packet(rng, 512)),
+    ]
+    return Case("cut_one", Program(0).text(CUT_PROGRAM), packets, [0] * 16, 0, 0x1, (1, 1),
+                FLAG_THREAD, cut={0, 2})
+
+
+def cut_busy_case():
+    rng = random.Random(112)
+    packets = [(0x70 + i, random_packet(rng, 16)) for i in range(3)]
+    packets += [
+        (0x73, random_packet(rng, 24)),
+        (0x74, random_packet(rng, 64)),
+        (0x75, random_packet(rng, 24)),
+        (0x76, random_packet(rng, 8)),
+        (0x77, random_packet(rng, 96)),
+    ]
+    return Case("cut_busy", Program(0).text(CUT_LOOKUP_PROGRAM), packets, [0] * 16, 0, 0xF, (150, 250),
+                0, cut={3, 5})
+
+
+# Egress held back behind four threads with short programs
+
+def egress_order_case():
+    rng = random.Random(113)
+    program = Program(0).text("""
+        mov r6, 0       | mov r1, 9      |
+                        |                | ldxdw r2, [r6+0]
+                        |                | call 7
+                        |                | stxdw [r6+8], r0
+        mov r0, 2       |                |
+                        |                | exit
+    """)
+    packets = [(0x40 + i, random_packet(rng, 512)) for i in range(32)]
+    return Case("egress_order", program, packets, [0] * 16, 0, 0xF, (2, 2), 0)
+
+
+# Bundle writes across a core reset
+
+RESET_TRIPLES = 30
+RESET_BASE = 301
+
+
+def reset_access_case(root):
+    """Triples of bundles, each DROP, the target, then EXIT, at RESET_BASE - 1 + 3k.
+
+    The targets hold REDIRECT, so a packet through an unwritten target leaves with
+    REDIRECT. Triple RESET_TRIPLES holds the bundle that the testbench writes (TX), and
+    triple RESET_TRIPLES + 1 a target of zeros, as a write of cleared staging leaves it.
+    """
+    rng = random.Random(114)
+    program = Program(RESET_BASE - 1)
+    for triple in range(RESET_TRIPLES + 2):
+        target = "mov r0, 4"
+        if triple == RESET_TRIPLES:
+            target = "mov r0, 3"
+        program.bundle("mov r0, 1", "mov r6, 0", "")
+        if triple == RESET_TRIPLES + 1:
+            program.bundle()
+        else:
+            program.bundle(target, "", "")
+        program.bundle("", "", "exit")
+    image = program.image()
+    image[RESET_BASE + 3 * (RESET_TRIPLES + 1)] = 0
+
+    # Run one packet through each of the three outcomes
+    data = random_packet(rng, 8)
+    outcomes = []
+    for packet_id, triple in ((0x01, RESET_TRIPLES), (0x02, RESET_TRIPLES + 1), (0x03, 0)):
+        core = Core(image, [0] * 16, RESET_BASE - 1 + 3 * triple, THREADS)
+        outcomes.append(core.run_packet(0, packet_id, data))
+    words = [(0, 1, 1, 0, packet_id, int.from_bytes(data, "little")) for packet_id in (0x01, 0x02, 0x03)]
+    expected = [word for outcome in outcomes for word in outcome.egress_words()]
+    config = [RESET_BASE - 1, 0x1, len(words), len(words), len(expected), 1, 1, FLAG_THREAD,
+              RESET_TRIPLES, 0]
+
+    directory = root / "reset_access"
+    directory.mkdir(parents=True, exist_ok=True)
+    hex_file(directory / "program.hex", 48, image)
+    hex_file(directory / "loops.hex", 4, [0] * 16)
+    hex_file(directory / "config.hex", 8, config)
+    hex_file(directory / "packets.hex", 20,
+             [first << 76 | last << 75 | size << 72 | packet_id << 64 | value
+              for _, first, last, size, packet_id, value in words])
+    hex_file(directory / "expect.hex", 18,
+             [first << 68 | last << 67 | size << 64 | value for first, last, size, value in expected])
+    names = ", ".join(VERDICT_NAMES[outcome.verdict] for outcome in outcomes)
+    print(f"reset_access: {RESET_TRIPLES} triples from bundle {RESET_BASE - 1}, outcomes written, zeros, "
+          f"unwritten: {names}")
+    wanted = ["TX", "DROP", "REDIRECT"]
+    if [VERDICT_NAMES[outcome.verdict] for outcome in outcomes] != wanted:
+        print(f"  FAIL the outcomes are {names}, not {', '.join(wanted)}")
+        return False
+    return True
+
+
+# Long packet for the twin gate
+
+def stream_case():
+    rng = random.Random(115)
+    program = Program(0).text("""
+        mov r0, 1       |                |
+                        |                | exit
+    """)
+    return Case("stream", program, [(0x7E, random_packet(rng, 8 * 120))], [0] * 16, 0, 0x1, (1, 1),
+                FLAG_THREAD)
+
+
 # Output
 
 def hex_file(path, width, values):
@@ -1184,6 +1320,11 @@ def build(case, root=CASES, threads=THREADS):
             issues.append("a packet left thread 0")
 
     words = ingress_words(case.packets)
+    for number, (index, first, last, size, packet_id, data) in enumerate(words):
+        if last and index in case.cut:
+            if len(case.packets[index][1]) % 8 or index + 1 == len(case.packets):
+                issues.append(f"packet {index} can't be cut: not whole words, or nothing follows it")
+            words[number] = (index, first, 0, 0, packet_id, data)
     expected = [word for outcome in outcomes for word in outcome.egress_words()]
     # Bundle and instruction totals, when every program that ends leaves by EXIT
     flags = case.flags
@@ -1233,6 +1374,10 @@ def all_cases():
         random_case("random2", 2, 470, 54, 24, 0xB, (1, 60), True),
         traffic_case(),
         divide_alone_case(),
+        cut_one_case(),
+        cut_busy_case(),
+        egress_order_case(),
+        stream_case(),
     ] + load_use_cases()
 
 
@@ -1268,6 +1413,8 @@ def main():
             failed.append(case.name)
     if not check_load_use(cases):
         failed.append("load_use")
+    if arguments.threads == THREADS and not reset_access_case(arguments.out):
+        failed.append("reset_access")
     if failed:
         print(f"FAIL: {', '.join(failed)}")
         return 1
