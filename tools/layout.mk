@@ -59,8 +59,10 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) $(PLACE_SETTINGS)
 		$(LAYOUT_EXE) -no_init -exit flow/export_def.tcl
 
 # The placed database comes with the placed DEF, so that a back-end target
-# builds placement first in an empty build folder
+# builds placement first in an empty build folder. The recipe makes make look
+# at the database again, so that the back end follows a new placement.
 $(LAYOUT_RESULTS)/3_place.odb: $(PLACED_DEF)
+	@test -f $@
 
 $(PLACED_NETLIST): $(PLACED_DEF) flow/export_netlist.tcl
 	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_VERILOG=$(abspath $@) \
