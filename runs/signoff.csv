@@ -7,16 +7,16 @@ jhansi_ppe,bench_load_to_use_cycles,3
 jhansi_ppe,bench_lost_issue_cycles,0
 jhansi_ppe,bench_window_end_ns,14995.7
 jhansi_ppe,bench_window_start_ns,3445.77
-jhansi_ppe,cell_area_um2,7282.02
+jhansi_ppe,cell_area_um2,7018.33
 jhansi_ppe,core_area_um2,22544.1
 jhansi_ppe,die_area_um2,23860
-jhansi_ppe,excepted_endpoints,3002
+jhansi_ppe,excepted_endpoints,3272
 jhansi_ppe,exceptions,17
-jhansi_ppe,hold_slack_ns,0.008177
+jhansi_ppe,hold_slack_ns,0.001809
 jhansi_ppe,max_delays_ns,11.111
 jhansi_ppe,period_ns,1.111
-jhansi_ppe,power_mw,43.5926
-jhansi_ppe,setup_slack_ns,0.070442
-jhansi_ppe,synth_cells,43570
-jhansi_ppe,timed_endpoints,45632
-jhansi_ppe,wire_length_um,482675
+jhansi_ppe,power_mw,43.4708
+jhansi_ppe,setup_slack_ns,0.039375
+jhansi_ppe,synth_cells,43986
+jhansi_ppe,timed_endpoints,45773
+jhansi_ppe,wire_length_um,489524
