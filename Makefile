@@ -6,7 +6,7 @@ THREADS ?= 4
 NPROC ?= 8
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci model-test function early signoff
+.PHONY: all ci model-test function early signoff probe-faults
 
 all: gds views doc/layout.png
 
@@ -26,10 +26,16 @@ early: place
 # Continuous integration: sources, then the flow through placement
 ci: model-test function place check-floorplan equiv-placed early
 
-# Whole sign-off on the routed design, then the project's own checks
+# Whole sign-off on the routed design, then the project's own checks.
+# SIGNOFF_ARGS=--release runs the release bars.
 signoff: gds doc/layout.png
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) checks
+
+# Testbench probes, outside sign-off: each mutant that only they see must fail its run
+probe-faults:
+	python3 scripts/probe_faults.py --out $(BUILD)/probe_faults \
+	  --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --jobs 4
 
 include tools/synth.mk
 include tools/layout.mk

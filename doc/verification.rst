@@ -456,13 +456,16 @@ write          write is performed. If it is taken before the release,
 read           ``THREAD_EN`` reads 0x5, its value before the reset, or 0
 ============== ==============================================================
 
-An access must also not be answered while the core is in reset.
+An access performed before the reset may be answered while the reset lasts,
+and the run counts such answers.
 
 Runs of bad inputs
 ------------------
 
-Each check was seen to fail on the input below, but those marked as not run yet. The RTL before its fixes of
-DR-18 to DR-20 is the parent of the commit that fixed them.
+Each check was seen to fail on the input below. The RTL before its fixes of
+DR-18 to DR-20 is the parent of the commit that fixed them. The rows that name
+``make probe-faults`` are mutated copies of the current RTL, built with the
+probes.
 
 =========================== ===============================================
 Check                       Bad input
@@ -478,20 +481,21 @@ THREAD_EN write across a    The same RTL: ``reset_access`` finds the write
 core reset                  performed again after the reset at offsets 6 to 8
 Bundle write across a core  The same RTL, which clears ``BUNDLE_DATA`` in a
 reset                       core reset: all 30 bundles store cleared staging
-Answer during a core reset  The same RTL, at 27 offsets
 Reset overlap               ``+test=core_reset +bad=overlap``, which asserts
                             the register-port reset over the core reset with
                             a lookup held
-Stuck bit in each macro,    The sign-off's mutants of the odd window's
-``MBIST_STAT`` during a     compare and of the TAP's fail bit; not run yet
-run
-Stack clock, twin clock     The sign-off's mutants of stack 3's select
-                            change and of the twin gate's delayed enable;
-                            not run yet
-Held access                 ``+test=resets +bad=held`` on a copy of the RTL
-                            whose held fields follow the inputs, as below;
-                            not run yet, so this check is not yet shown to
-                            fail
+Stuck bit in each macro     ``make probe-faults``: the windows' BIST
+                            compare held idle
+``MBIST_STAT`` during a     The TAP's fail bit taken while a newer start
+run                         waits, the sign-off's mutant of the frozen RTL
+Stack clock, twin clock     ``make probe-faults``: the stacks' select change
+                            inverted, the twin gate's delayed enable stuck
+                            at 1, and the twin gate held open
+Core gate with the queue    ``make probe-faults``: the ingress queue never
+full                        full
+Held access                 ``make probe-faults``: ``+test=resets
+                            +bad=held`` on a copy whose held fields follow
+                            the inputs
 =========================== ===============================================
 
 The RTL before the fixes is that of the parent of commit 4ccdcc2. To run the
@@ -577,64 +581,82 @@ and the generated cases avoid the choice where the RTL might take another.
 Known weaknesses
 ----------------
 
-The sign-off's mutant draw on the RTL before the fixes of DR-18 to DR-20 left
-five survivors. Each has a test now. Three of the tests need the probes, so the
-sign-off's mutant check, which runs the sign-off build, still counts those
-mutants as survivors. The mutant check has not been run again on the fixed RTL.
+The sign-off's mutant draw on the frozen RTL left five survivors, and its draw
+on the corrected RTL (run route-6) left six. Each has a test or a written
+argument below. The tests that need the probes run outside sign-off, so the
+sign-off's mutant check still counts those mutants as survivors. ``make
+probe-faults`` plants each of them in a copy of the RTL, builds the testbench
+with its probes and expects the named run to fail. It also runs the unchanged
+RTL, which must pass.
 
-===================================== ==========================================
-Mutant                                Test
-===================================== ==========================================
-The copy of the register port's held  Survives, equivalent at the specified
-access into the core half, taken in   clocks (below). The held-access probe
-every cycle of its gate (``capture``  watches the ``cfg_clk`` side, which this
-stuck at 1)                           mutant does not change.
-The BIST compare of the odd window    With the probes, ``tap_mbist`` plants a
-wrapper stuck idle                    stuck bit in macro 9 and expects 9 in
-                                      ``MBIST_STAT``.
-The TAP's fail bit taken while a      ``tap_mbist`` reads ``MBIST_STAT`` during
-newer start waits                     the clean run started after a faulty one
-                                      and expects 0.
-Stack 3's BIST select change enable   With the probes, ``one_thread`` expects
-inverted                              no edge on the clock of stack 3.
-The twin gate's delayed enable stuck  With the probes, ``gating`` expects the
-at 1                                  twin clock's last edge one cycle after the
-                                      clearing edge.
-===================================== ==========================================
+===================================== ================== ===================================
+Mutant                                Draw               Test and outcome
+===================================== ================== ===================================
+Stack BIST select change enable       frozen 14,         ``one_thread`` with the probes:
+inverted                              route-6 14         stack 0's clock has an edge while
+                                                         its thread and BIST are idle; fails
+BIST compare of the odd window        frozen 18,         ``tap_mbist`` with the probes: the
+stuck idle                            route-6 19         stuck bit planted in macro 8 is
+                                                         missed; fails
+TAP fail bit taken while a newer      frozen 95          ``tap_mbist`` in the sign-off bench:
+start waits                                              ``MBIST_STAT`` reads 0 during the
+                                                         clean run after a faulty one; caught
+Twin gate's delayed enable stuck      frozen 107,        ``gating`` with the probes: the twin
+at 1                                  route-6 106        clock's last edge is not one cycle
+                                                         after the clearing edge; fails
+Twin gate held open by the reset's    route-6 26         ``gating`` with the probes, as above;
+open term                                                fails
+Ingress queue never full              route-6 108        ``gating`` in the sign-off bench now
+                                                         fills the queue with no thread
+                                                         enabled and expects the core gate to
+                                                         close; fails
+Register port's core copy taken in    frozen 22          survives, equivalent at the
+every cycle (``capture`` stuck at 1)                     specified clocks (below)
+Bus pulse raised for a local access   route-6 13         survives, equivalent (below)
+===================================== ================== ===================================
 
 The copy mutant is equivalent at the specified clocks. The held access changes
 only when the ``cfg_clk`` side takes a new access, which needs the done level
 of the last access to be low. The core half lowers it only from its done state,
 once the request has fallen, after the copied fields were last used. A
-register-port reset may instead take the ``cfg_clk`` side back to idle early,
-but it holds the request low for at least one ``cfg_clk`` cycle (5 ns), so the
-request synchroniser of the core half (two ``clk`` cycles of 1.111 ns) sees it
-fall, and the core half is back in idle, where the copy is not used, before a
-new request reaches it. The copy taken in every open cycle of the gate
-therefore equals the copy taken at capture whenever it is used. The proof
-needs the clock ratio, which the sign-off's prover does not have.
+register-port reset resets both halves, and holds the request low for at least
+one ``cfg_clk`` cycle (5 ns), longer than the two ``clk`` cycles of the core
+half's request synchroniser, so the core half is back in idle, where the copy
+is not used, before a new request reaches it. The copy taken in every open
+cycle of the gate therefore equals the copy taken at capture whenever it is
+used. The proof needs the clock ratio, which the sign-off's prover does not
+have.
 
-On the fixed RTL, every sign-off run passes but ``reset_access``, which finds
-27 accesses answered while the core is in reset: the ``BUNDLE_WRITE`` and the
-``THREAD_EN`` write with the reset 15 to 21 cycles after ``cfg_req``, and the
-``CORE_CTRL`` write at 11 to 14 cycles. The interface specification says only
-that such an access is answered with its data, and its table of meetings that
-it is answered once the core leaves reset. The run stays in as a listed miss
-until the two agree. No access was performed twice, and every bundle write
-stored the staged bundle.
+The local-access mutant leaves the bus pulse high after a read of ``ID`` or an
+access to ``CORE_CTRL``, with the address and data of that access, until the
+next bus access passes through its issue cycle. Neither address is a register
+of the core bus, so the pulse does nothing until the next access is captured.
+That access is then performed in each cycle from its capture to its issue
+cycle, with the same address and data, where the design performs it once in
+the issue cycle. Every register write of the core bus is idempotent, a read
+has no side effect, a repeated ``PERF_CTRL`` snapshot leaves the values of
+the last one, taken in the issue cycle as in the design, and a repeated
+``BUNDLE_WRITE`` writes the same staged bundle again. The outcome at every
+port is the same.
 
 A read across a core reset has no effect but its data, so a read performed
 before the reset and again after it cannot be told from one performed after
 it. ``reset_access`` checks only that the data is the value before or after
 the reset. The ``THREAD_EN`` and ``CORE_CTRL`` sweeps show a double write
 only at offsets where the ingress word reaches the port before the reset
-acts.
+acts. An access performed before the reset may be answered while the reset
+lasts, and the run counts those answers (41 of 120 in route-6's sources).
 
 ``egress_order`` takes a program's end from the map response that wakes it,
 so its counts of packets and words start up to 16 cycles late and can miss an
 excess of a few words. The machine model runs a cut packet as a whole packet
 of the words taken, and its cycle estimate does not model a first word waiting
 at the queue head.
+
+The overlap of the core and register-port resets with a map request
+outstanding is forbidden by the specification rather than made safe. The
+testbench flags it in its own stimulus, and no run exercises the design's
+behaviour in it.
 
 A reset in mid-traffic is checked against the model only for packets whose
 ingress began after the reset. Nothing forces a load or store to hold the

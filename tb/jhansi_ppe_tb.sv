@@ -1843,8 +1843,21 @@ module jhansi_ppe_tb;
     note($sformatf("gate closed at cycle %0d: packet taken after %0d, response after %0d cycles",
                    closed_at, ingress_first_take - closed_at, map_first_take - closed_at));
 
-    // Let the rest of the traffic run
+    // Fill the ingress queue with no thread enabled, so that no word can move and the core gate must close
     ingress_hold = 1'b0;
+    write_thread_enable(32'h0);
+    queue_packets(next, next);
+    next++;
+    wait_cycles(8);
+    start = cycle;
+    while (core_gate_quiet < 16) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) fatal("core gate stayed open with the ingress queue full and no thread enabled");
+    end
+    note("core gate closed with the ingress queue full and no thread enabled");
+    write_thread_enable(case_config[1]);
+
+    // Let the rest of the traffic run
     map_answer_enable = 1'b1;
     queue_packets(next, packet_count - 1);
     start = cycle;
