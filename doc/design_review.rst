@@ -3,7 +3,9 @@ Jhansi-PPE design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second set of cases was
-found later by reading the plan and the requirements. Each row gives the
+found later by reading the plan and the requirements. A third set, DR-18 to DR-21,
+came from a review of the specification's changes since the plan, which worked
+cases through the requirements, the plan, both specifications and the RTL. Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the bench run or layout run that covers it. The state says what that run shows
 on the current design.
@@ -166,3 +168,62 @@ on the current design.
        loop.
      - bench ``loops``: two outer passes over an inner loop of three
      - passes in the bench
+   * - DR-18
+     - high
+     - With one thread enabled and loading, a ``pkt_first`` that cuts its
+       packet is refused while no thread is idle, and the thread leaves
+       loading only on the old packet's last word or on that refused word, so
+       the packet port hangs. The same rule made ``pkt_ready`` follow
+       ``pkt_first`` within the cycle.
+     - Ingress takes a first word whenever its queue has room, ends a cut
+       packet at the queue head and claims a thread there once one is idle.
+       ``pkt_ready`` comes from a register, and the ready outputs take the
+       registered reset, so no output follows an input within the cycle in
+       any mode.
+     - bench ``ingress_cut`` (cases ``cut_one`` and ``cut_busy``, every input
+       glitched in each cycle); the output checks of every run;
+       ``make port-paths`` in each mode (``runs/port_paths.rst``)
+     - failed on the frozen RTL (hang, and outputs that followed the
+       inputs); passes on the corrected RTL, with no input-to-output path in
+       any mode
+   * - DR-19
+     - high
+     - A ``BUNDLE_WRITE`` is acknowledged on the core side, and a core reset
+       clears that side before the register port has seen it. The request
+       then crosses again and the bundle is written a second time from
+       staging that the reset cleared. Reads return values after the reset,
+       and ``THREAD_EN`` or ``CORE_CTRL`` writes are applied again.
+     - The register port's core half is reset by the register-port reset
+       alone. A core reset holds off an access that has not been performed,
+       and ``BUNDLE_DATA`` with a pending bundle write belongs to the register
+       port, so every access is performed exactly once.
+     - bench ``reset_access``: a core reset at each of 30 cycle offsets across
+       a ``BUNDLE_WRITE``, a ``THREAD_EN`` write, a ``CORE_CTRL`` write and a
+       read
+     - failed on the frozen RTL; passes on the corrected RTL
+   * - DR-20
+     - high
+     - Egress served the lowest-numbered ended thread, so under back-pressure
+       threads 0 and 1 alternate and the packets of threads 2 and 3 never
+       leave.
+     - Egress serves ended threads in the order in which their programs
+       ended. The interface specification bounds a packet's wait at
+       ``THREADS`` - 1 packets and 195 words of others.
+     - bench ``egress_order``: 512-byte packets on four threads with
+       ``egr_ready`` high every other cycle, the bound checked for every
+       packet
+     - failed on the frozen RTL; passes on the corrected RTL
+   * - DR-21
+     - medium
+     - A register-port reset, and while it is asserted a core reset, clear the
+       epoch and set it back to its value before the resets, so an old map
+       response wakes a new lookup of the same thread.
+     - The two resets may overlap only at power-up or while the core has no
+       map request outstanding, as the specification and the integration
+       notes state. The core cannot tell power-up from an overlap in
+       operation without another input, so the design is unchanged.
+     - bench ``resets``: each reset alone with a lookup outstanding and the
+       old response returned after it; a testbench check that fires on an
+       overlap with a request outstanding, seen to fail on a bad-input run
+     - handled by the stated rule; the overlap itself stays unsafe and is
+       listed among the open items

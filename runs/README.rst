@@ -102,3 +102,44 @@ on the last whole sign-off, and the command holds later runs to it.
      - 0
      - 12,994
      - routed database and sign-off
+   * - power-1
+     - 43,570
+     - routed from commit 6cf037b (the RTL of route-2), power reports
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - power reports
+   * - cts-1
+     - 43,580
+     - clock tree and global route of one placement, before and after the
+       hold fixes
+     - +40.0 at global route (+41.3 before)
+     - 0
+     - +5.2
+     - 2 edges (0 before)
+     - not run
+     - 12,778
+     - hold buffers
+   * - route-4
+     - 43,662
+     - routed, ECO, GDS; sign-off slack, clocks, electrical, constrained
+     - +44.4
+     - 0
+     - +2.5
+     - 0
+     - 0 router markers
+     - 12,771
+     - in-to-out paths
+   * - route-5
+     - 43,996
+     - routed, ECO, GDS; sign-off slack, clocks, electrical, constrained
+     - +39.4
+     - 0
+     - +1.8
+     - 0
+     - 0 router markers
+     - 12,788
+     - hold buffers; in-to-out paths
