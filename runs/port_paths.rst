@@ -31,6 +31,8 @@ RTL 4ccdcc2, placed (route-4)       none                       none             
 RTL 4ccdcc2, routed (route-4)       none                       none                       none
 RTL 687aa86, placed (route-5)       none                       none                       none
 RTL 687aa86, routed (route-5)       none                       none                       none
+RTL 687aa86, placed (route-6)       none                       none                       none
+RTL 687aa86, routed (route-6)       none                       none                       none
 =================================== ========================== ========================== ==========================
 
 On the RTL of commit f8b26cf, ``pkt_ready`` followed ``pkt_first`` through
