@@ -9,16 +9,11 @@ register port and ``tap_tck`` at 100 MHz for the test access port. The packet
 and map interfaces are synchronous to ``clk``, so your clock tree must bring
 ``clk`` to every copy and its neighbours with the insertion delay given below.
 
-The figures in this guide come from two runs of the same sources. Run route-2
-is the routed database that the sign-off command passed (its record is in the
-table of runs). Run power-1 rebuilt that database from commit 6cf037b with four
-threads, gave the same clock-tree and ECO figures, and supplied the views, the
-pin, chain and clock-arrival tables and the power reports. The RTL is being
-changed in three places (the ready outputs become register-driven, the
-register-port crossing changes its reset, and the egress order changes), and
-the layout will be run again. Until every figure has been taken again from
-that final run, as `Refreshing the figures`_ describes, treat the block as not
-signed off in its new form.
+Every figure in this guide comes from run route-6, the routed database built
+from commit 1fc58aa, which the sign-off command passed (see the run record
+Sign-off of the corrected RTL). The views, the pin, chain and clock-arrival
+tables, the project's own checks and the power reports were all taken from
+that one database.
 
 Hand-off views
 --------------
@@ -47,17 +42,27 @@ File                       Corner and mode        Contents and what it leaves ou
 ``jhansi_ppe.v``           all                    Routed netlist, without fillers, taps and
                                                   decaps.
 ``jhansi_ppe.spef``        every corner           Extracted wires. The kit has one set of RC
-                                                  values, so one extraction serves SS, TT and
+                                                  rules, so this single SPEF serves SS, TT and
                                                   FF.
-``jhansi_ppe.sdc``         functional             The functional constraints in one file:
-                                                  clocks, derates, port budgets and crossings.
+``jhansi_ppe_func.sdc``    functional             Resolved constraints of the functional mode:
+                                                  clocks, derates, port budgets, crossings and
+                                                  the mode's case analysis.
+``jhansi_ppe_shift.sdc``   scan shift             The same for scan shift, with ``clk`` and
+                                                  ``cfg_clk`` at 10 ns.
+``jhansi_ppe_mbist.sdc``   memory BIST            The same for the memory BIST at core speed.
+``jhansi_ppe.sdc``         functional             The layout's functional constraints in one
+                                                  file. It sources a procedure of the sign-off
+                                                  command, so read the per-mode files instead.
 ========================== ====================== ==============================================
 
-The models and the SDC describe the functional mode only. For scan shift and
-memory BIST, read ``constraints/clocks_shift.sdc`` or
-``constraints/clocks_mbist.sdc`` in place of ``constraints/clocks_func.sdc``,
-together with ``derates.sdc``, ``interfaces.sdc`` and ``crossings.sdc`` from
-the same folder. This is how the sign-off configuration times those modes.
+Use the three per-mode files for timing the block in your own flow. They were
+written by the timer after it had read the routed block and the mode's
+constraints, so every procedure call is resolved and the files need no helper
+script. The port budgets in them count from the clock pin of a named reference
+register, whose arrival lies at the mean arrival of its clock. Each file comes
+from the same constraint sources that the sign-off command reads for its mode.
+The reference registers were chosen with the slow corner's timing. The timing
+models describe the functional mode only.
 
 Every macro view is typical-only. The timing models at SS and FF therefore
 take the macros' typical timing with the 10% derate of ``derates.sdc``, and
@@ -72,7 +77,7 @@ Pins
 
 The pins stand in groups centred on the edge of their interface, 0.384 um
 apart, and alternate between two layers. The table is printed from the
-abstract by ``scripts/handoff_figures.py pins`` (run power-1). Positions are
+abstract by ``scripts/handoff_figures.py pins`` (run route-6). Positions are
 the pin centres along the edge, from the die's lower-left corner.
 
 ===================== ====== ===== ======= ================= =================================================
@@ -109,36 +114,38 @@ Clocks
 ------
 
 ``clk`` enters at the centre of the south edge and is balanced by the block's
-own tree to all 6,721 register and macro clock pins. The packet, egress and
-map interfaces are synchronous, so your tree must deliver ``clk`` at each
-neighbour's port registers at the same time as at this block's. The arrivals
+own tree to all its register and macro clock pins (6,743 sinks in the tree
+builder's report of run route-6). The packet, egress and map interfaces are
+synchronous, so your tree must deliver ``clk`` at each neighbour's port
+registers at the same time as at this block's. The arrivals
 below are at the port registers, the registers that a ``clk`` port of those
 three interfaces reaches or is reached from, and are nominal: without the
 sign-off derates, from the ``clk`` pin driven by the constraints' port driver.
-``scripts/port_clock.tcl`` prints them for one corner each (run power-1).
+``scripts/port_clock.tcl`` prints them for one corner each (run route-6).
 
 ====== ============== =================== ======================= ==========================
 Corner Port registers Arrival range (ps)  Mean at port registers  Mean of all registers (ps)
 ====== ============== =================== ======================= ==========================
-SS     963            270.7 to 287.6      277.3                   271.9
-TT     963            193.0 to 206.0      200.0                   195.7
-FF     963            150.9 to 162.0      157.9                   154.3
+SS     949            267.9 to 287.0      277.6                   271.4
+TT     949            194.4 to 212.6      205.0                   200.0
+FF     949            154.5 to 172.9      165.9                   161.4
 ====== ============== =================== ======================= ==========================
 
 The port budgets count from the last column, the mean arrival over every
-register of ``clk`` (the macros left out), which the constraints take afresh at
-each corner. The sign-off command found the port registers within 8.0 ps of
-that mean on run route-2, against a limit of 5% of the period (55.6 ps).
+register of ``clk`` (the macros left out), which the layout's constraints take
+afresh at each corner. The sign-off command measures the arrivals in its own
+way and found the port registers within 10.6 ps of that mean on run route-6,
+against a limit of 5% of the period (55.6 ps).
 
-The latest arrival at any clock pin, with the sign-off derates, was 305, 219
-and 175 ps at SS, TT and FF, and the skew 21, 17 and 16 ps (run route-2, the
-project's clock-tree check). The limits are 350 ps of insertion delay and
-80 ps of skew.
+The latest arrival at any clock pin, with the sign-off derates, was 304.7,
+225.7 and 184.0 ps at SS, TT and FF, and the skew 23.4, 21.6 and 21.7 ps (run
+route-6, the project's clock-tree check). The limits are 350 ps of insertion
+delay and 80 ps of skew.
 
 ``cfg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other. Each
 crosses into the core through two-flop synchronisers, so you may derive them
 from any source and need not balance them with ``clk``. Their port registers
-see ``cfg_clk`` 71, 51 and 41 ps and ``tap_tck`` 74, 53 and 42 ps after the pin
+see ``cfg_clk`` 70, 49 and 38 ps and ``tap_tck`` 76, 55 and 43 ps after the pin
 at SS, TT and FF. ``tap_tdo`` changes on the falling edge of ``tap_tck``.
 
 In scan shift, ``clk`` and ``cfg_clk`` run at 10 ns (100 MHz), and ``tap_tck``
@@ -173,17 +180,17 @@ The constraints drive every input, the clocks included, with a
 carries 5 fF for its wire from the neighbouring copy. The resets are
 asynchronous and are bounded to one ``clk`` period, with no hold check.
 
-The constraints take the mean arrival from a procedure of the sign-off
-command (``at_mean_arrival`` in ``interfaces.sdc``). If your timer lacks it,
-count each budget from the ideal clock edge and add the corner's mean arrival
-from the last column of the table in `Clocks`_, for example an input delay of
-450 + 271.9 ps on the packet input at SS.
+The layout's constraints take the mean arrival from a procedure of the
+sign-off command (``at_mean_arrival`` in ``interfaces.sdc``). The per-mode
+files replace it with ``-reference_pin`` on a register at that mean. If your
+timer supports neither, count each budget from the ideal clock edge and add
+the corner's mean arrival from the last column of the table in `Clocks`_, for
+example an input delay of 450 + 271.4 ps on the packet input at SS.
 
-No output depends on an input within the same cycle, in any mode, once the
-changed RTL is in: every ready output then comes from a register. The database
-of runs route-2 and power-1 still holds one such path, from ``pkt_first`` to
-``pkt_ready``. The final layout run will show the absence of these paths with
-a timing report of every path from an input to an output, in each mode.
+No output depends combinationally on an input, in any mode, because every
+ready output comes from a register. ``make port-paths`` found no path from an
+input to an output in the functional, shift and BIST modes on the routed DEF of
+run route-6 (see the run record Paths from inputs to outputs).
 
 Power
 -----
@@ -217,39 +224,39 @@ and has not been analysed.
 
 Static drop is held to 3% per rail at 1.25 times full-load power. The
 sign-off command fed the straps at the bump pads and found 1.61% (11.3 mV) at
-full-load power on run route-2, so the block takes 2.0% of the 3% at 1.25
+full-load power on run route-6, so the block takes 2.0% of the 3% at 1.25
 times full load. The drop of the chip's own supply, from the package through
 the bumps, adds to this, and must therefore stay within the remaining 1.0%.
 
 The full-load power of the bench's ``full_load`` run at the typical corner is
-given below (run power-1, ``make power-reports``). The macros' views carry no
+given below (run route-6, ``make power-reports``). The macros' views carry no
 usable power data, so they count at the specification's figures, 3 mW for each
 of the four single-port and 2 mW for each of the six two-port macros, all
 active.
 
 ================================================ ===========
-Part, full load at TT (run power-1)              Power (mW)
+Part, full load at TT (run route-6)              Power (mW)
 ================================================ ===========
-Clock-tree buffers and inverters (869)           1.67
-Clock gates (126 ICG cells)                      0.08
-Registers (6,840)                                2.74
-Combinational logic (45,138)                     8.03
-Standard cells                                   12.51
+Clock-tree buffers and inverters (854)           1.63
+Clock gates (127 ICG cells)                      0.08
+Registers (6,862)                                2.72
+Combinational logic (41,862)                     7.94
+Standard cells                                   12.37
 Macros, each active at 3 or 2 mW                 24.00
-Block, standard cells and macros                 36.51
+Block, standard cells and macros                 36.37
 ================================================ ===========
 
 The window is 10,396 cycles of the bench's steady full load, in which all four
 threads issue a full bundle every cycle. In it the bundle store's bank 1 is
 never clocked and the stacks only in 9% of the cycles, so the macros' clock
-edges would give them 8.0 mW rather than 24 mW (an estimate). With one thread the standard
-cells take 3.42 mW (27.3% of full load) and idle 0.25 mW (2.0%). The 32 copies
-draw 1.17 W at full load by the figure above.
+edges would give them 8.0 mW rather than 24 mW (an estimate). With one
+thread the standard cells take 3.32 mW (26.9% of full load) and idle 0.25 mW
+(2.0%). The 32 copies draw 1.16 W at full load by the figure above.
 
-The sign-off command reported 43.6 mW for run route-2, from its own
+The sign-off command reported 43.5 mW for run route-6, from its own
 simulation of the same workload, with the specification's macro figures added
 to whatever the macro views give. Its drop analysis ran at that power, which
-lies above the 36.5 mW of the table.
+lies above the 36.4 mW of the table.
 
 Resets
 ------
@@ -292,19 +299,19 @@ Scan uses 16 chains, each in one clock domain. Chains 0 to 14 hold the
 flops and the reset synchronisers are left out. ASAP7 scan flops have only an
 inverted output, so a chain with an odd number of flops inverts. The lengths
 are traced from the routed netlist by ``scripts/handoff_figures.py chains``
-(run power-1).
+(run route-6).
 
-======================== =============== ============== ===============
-Chains                   Flops a chain   Clock          Inverts
-======================== =============== ============== ===============
-0, 5, 10                 445             ``clk``        yes
-1 to 4, 6 to 9, 11 to 14 446             ``clk``        no
-15                       83              ``cfg_clk``    yes
-======================== =============== ============== ===============
+=============================== ============= =========== =======
+Chains                          Flops a chain Clock       Inverts
+=============================== ============= =========== =======
+0 to 2, 4 to 6, 8 to 10, 12, 13 447           ``clk``     yes
+3, 7, 11, 14                    448           ``clk``     no
+15                              83            ``cfg_clk`` yes
+=============================== ============= =========== =======
 
-That is 6,770 scan flops. In shift, hold ``test_mode`` and ``scan_en`` at 1 and
+That is 6,792 scan flops. In shift, hold ``test_mode`` and ``scan_en`` at 1 and
 run ``clk`` and ``cfg_clk`` at 100 MHz, so a full load of the longest chain
-takes 446 cycles, 4.46 us. ``test_mode`` at 1 bypasses the reset
+takes 448 cycles, 4.48 us. ``test_mode`` at 1 bypasses the reset
 synchronisers, so each domain's reset follows its pin, and ``scan_en`` at 1
 opens every clock gate. In functional operation hold both at 0. Only shift is
 timed. Capture has no constraints of its own, and no test patterns or fault
@@ -339,7 +346,7 @@ so:
 Bits 5:2 number the failing macro: 0 and 1 are bank 0's wide and narrow
 bundle-store macros, 2 and 3 bank 1's, 4 to 7 the stacks of threads 0 to 3,
 and 8 and 9 the even and odd packet windows. The project's BIST check ran
-these steps on the routed netlist of run route-2, with a clean run, the inject
+these steps on the routed netlist of run route-6, with a clean run, the inject
 bit and a fault planted in a stack, and each gave its expected result.
 
 Register port
@@ -369,19 +376,21 @@ Known limits and estimates
 - The drop analysis feeds the straps at the bump pads as ideal sources. The
   package and the chip's grid above the block are yours.
 - The GDS has no layout inside the ten macros.
-- The SDC needs the sign-off command's procedure for the mean clock arrival.
+- ``jhansi_ppe.sdc`` needs the sign-off command's procedure for the mean
+  clock arrival. The per-mode files do not, but their reference registers
+  were chosen at SS, and their arrival at TT and FF was not compared with
+  the mean.
 - The timing models' own timer sessions, which drop the port drivers, show a
-  hold slack of -1.0, -1.9 and -2.4 ps at SS, TT and FF (run power-1). The
-  sign-off command, with the drivers, gave +8.2 ps (run route-2).
+  hold slack of -11.1, -7.2 and -9.4 ps at SS, TT and FF (run route-6). The
+  sign-off command, with the drivers, gave +17.4 ps at SS and +1.8 ps at FF
+  (run route-6).
 - Scan capture is not timed, and no test patterns exist.
-- The present database still has the path from ``pkt_first`` to
-  ``pkt_ready``, which the changed RTL removes.
 
-Refreshing the figures
-----------------------
+Regenerating the tables
+-----------------------
 
-The measured figures of this guide are printed by these commands, which you
-run on the final build after ``make views``:
+The pin, chain and clock-arrival tables are printed from the views by these
+commands, after ``make views``:
 
 .. code-block:: sh
 
@@ -393,12 +402,8 @@ run on the final build after ``make views``:
      PORT_CLOCK_SDC="constraints/clocks_func.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc" \
      openroad -no_init -exit scripts/port_clock.tcl | grep '^port clock:'
    done
-   make power-reports POWER_DATABASE=NAME POWER_COMMIT=COMMIT
 
-``make power-reports`` simulates the bench's ``full_load``, ``one_thread`` and
-``idle`` runs on the routed netlist, takes the power of each window at TT, and
-writes one report a run and the ratios into ``build/checks/power/reports``.
-Name the run in ``POWER_DATABASE`` and the commit that built the database in
-``POWER_COMMIT``. Without them the reports name the build folder and the work
-tree's commit. The insertion delay, skew, drop and BIST figures come from
-``make signoff`` and ``make checks``.
+The power table comes from ``make power-reports POWER_DATABASE=RUN
+POWER_COMMIT=COMMIT``, which writes its reports into
+``build/checks/power/reports``. The insertion delay, skew, drop and BIST
+figures come from ``make signoff`` and ``make checks``.

@@ -143,3 +143,13 @@ on the last whole sign-off, and the command holds later runs to it.
      - 0 router markers
      - 12,788
      - hold buffers; in-to-out paths
+   * - route-6
+     - 43,986
+     - routed, ECO, GDS, whole sign-off with ``--record``, own checks
+     - +39.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 12,730
+     - closure sign-off

@@ -2,17 +2,11 @@ Power reports of the routed database
 ====================================
 
 The full-load, one-thread and idle power reports are written by
-``make power-reports`` from one routed database. They were developed on run
-power-1, a routed database rebuilt from commit 6cf037b in a build folder of
-its own, with four threads for synthesis, placement and the back end. Its
-sources for synthesis and layout are those of run route-2, and it gave the
-same clock tree and ECO figures:
-
-.. code-block:: text
-
-   Clock: 6721 sinks, insertion delay 306.2 ps (target 350), skew 18.2 ps (target 80)
-   ECO: eco_round_1, setup 44.7 ps, hold 4.7 ps, 0 slew and 0 capacitance violations
-   ECO: eco_round_2, setup 44.1 ps, hold 8.1 ps, 0 slew and 0 capacitance violations
+``make power-reports`` from one routed database. The reports below were taken
+from run route-6, the database built from commit 1fc58aa (the RTL of commit
+687aa86 with the fixes of DR-18 to DR-20), which the sign-off command passed.
+The target ran as ``make power-reports POWER_DATABASE=route-6
+POWER_COMMIT=1fc58aa`` in that run's build folder and took 30 minutes.
 
 The target simulates the bench's ``full_load``, ``one_thread`` and ``idle`` runs
 on the routed netlist, two-state from random start 1, and dumps each run's
@@ -39,33 +33,34 @@ Full load
 
    Jhansi-PPE power report, full_load
 
-   Routed database   /var/cache/jp_power/layout
-   Commit            6cf037b
-   Netlist           /var/cache/jp_power/layout/jhansi_ppe_final.v
-                     sha256 91177961bc7658ba3fcff3b076a421d1ac7b5bd15ddf1dbc2a03dd70e1712023
+   Routed database   route-6
+   Commit            1fc58aa
+   Netlist           /var/cache/jhansi_build/layout/jhansi_ppe_final.v
+                     sha256 debd57885fbfaac3d7357eb06a050a9ff8539448516f211f94997db2fc90a27d
    Corner            TT, 0.70 V, 25 C, wires from the SPEF
    Bench run         +test=full_load on the routed netlist, two-state from random start 1
    Window            3445.767 to 14995.723 ns, 10,396 cycles of 1.111 ns
    Whole run         17,170 cycles (limit under 50,000)
 
    Standard cells                               mW   share   cells
-     Clock-tree buffers and inverters       1.6668   13.3%     869
-     Clock gates (ICG cells)                0.0780    0.6%     126
-     Registers                              2.7355   21.9%   6,840
-     Combinational logic                    8.0324   64.2%  45,138
-     All standard cells                    12.5126  100.0%  52,973
+     Clock-tree buffers and inverters       1.6272   13.2%     854
+     Clock gates (ICG cells)                0.0781    0.6%     127
+     Registers                              2.7216   22.0%   6,862
+     Combinational logic                    7.9430   64.2%  41,862
+     All standard cells                    12.3698  100.0%  49,705
 
      Every macro active at the specification figures                24.0000
      Scaled by clock edges per cycle (estimate)                      7.9996
+     The macro views own placeholder tables (not used)              10.9960
 
    Total                                                                mW
-     Standard cells                                                12.5126
-     Standard cells and every macro active                         36.5126
-     Standard cells and macros scaled by clock activity            20.5122
+     Standard cells                                                12.3698
+     Standard cells and every macro active                         36.3698
+     Standard cells and macros scaled by clock activity            20.3694
 
 The full-load program sits in bundle-store bank 0, so the bank 0 macros are
 clocked every cycle and the bank 1 macros not at all. The stacks are clocked
-in 9% of the cycles and the packet windows in 25% and 37%.
+in 9% of the cycles and the even and odd packet windows in 25% and 37%.
 
 One thread and idle
 -------------------
@@ -73,41 +68,71 @@ One thread and idle
 ================================ ============ ============ ============
 Part (mW)                        Full load    One thread   Idle
 ================================ ============ ============ ============
-Clock-tree buffers and inverters 1.6668       0.8912       0.1155
-Clock gates (ICG cells)          0.0780       0.0608       0.0055
-Registers                        2.7355       0.8094       0.0709
-Combinational logic              8.0324       1.6568       0.0597
-All standard cells               12.5126      3.4182       0.2515
+Clock-tree buffers and inverters 1.6272       0.8361       0.1223
+Clock gates (ICG cells)          0.0781       0.0609       0.0058
+Registers                        2.7216       0.8063       0.0704
+Combinational logic              7.9430       1.6185       0.0533
+All standard cells               12.3698      3.3219       0.2517
 Macros scaled by clock edges     7.9996       3.0000       0.0000
 Window (cycles)                  10,396       6,044        3,000
 Whole run (cycles)               17,170       11,140       4,421
 ================================ ============ ============ ============
 
+The one-thread program clocks the bank 0 macros in half of the cycles and no
+other macro. In the idle window no macro is clocked, and the clock-tree
+buffers take 49% of the remaining 0.25 mW.
+
 .. code-block:: text
 
+   Jhansi-PPE power ratios
+
+   Routed database   route-6
+   Commit            1fc58aa
+   Corner            TT, standard cells only
+
    Ratio                            mW  full load mW    ratio      limit  result
-   Idle / full load             0.2515       12.5126    2.01%     <= 15%  pass
-   One thread / full load       3.4182       12.5126   27.32%     <= 40%  pass
+   Idle / full load             0.2517       12.3698    2.03%     <= 15%  pass
+   One thread / full load       3.3219       12.3698   26.86%     <= 40%  pass
 
-The standard-cell totals and both ratios equal those of the project's own
-power check on run route-2 (12.51, 3.42 and 0.25 mW, 2.01% and 27.32%). At
-idle the clock-tree buffers take 46% of the remaining 0.25 mW.
+Against the first database
+--------------------------
 
-Cause and fix
--------------
+The reports were developed on run power-1, a rebuild of the route-2 database
+from commit 6cf037b, before the RTL took the fixes of DR-18 to DR-20. The same
+target on route-6 gives:
 
-The first report put no cell in the clock tree and none in the clock gates.
-The timer gives each clock's source as a port pin, whose net it returns as
-empty, so the trace started from nothing and every buffer and gate fell into
-the combinational logic. The trace now finds the source's net by name and
-fails when there is none. Its clock tree and clock gates then add up to the
-timer's own clock group (1.6668 + 0.0780 = 1.7448 mW at full load).
+================================ ============ ============
+Figure                           power-1      route-6
+================================ ============ ============
+Standard cells, full load        12.51 mW     12.37 mW
+Standard cells, one thread       3.42 mW      3.32 mW
+Standard cells, idle             0.25 mW      0.25 mW
+Idle / full load                 2.01%        2.03%
+One thread / full load           27.32%       26.86%
+Clock-tree buffers, full load    1.67 mW      1.63 mW
+Clock-tree cells                 869          854
+Clock gates                      126          127
+Registers                        6,840        6,862
+Combinational cells              45,138       41,862
+Macros scaled by clock edges     8.00 mW      8.00 mW
+================================ ============ ============
+
+The combinational cells fell by 3,276. Route-6 holds 638 hold buffers where
+route-2 held 2,825 (the run record Sign-off of the corrected RTL), so about
+2,187 of them are hold buffers, if power-1 held as many as route-2. Its count
+was not kept. The windows and the macros' clock activity are unchanged.
+
+The sign-off command reported 43.47 mW for route-6, of which 33.47 mW for the
+macros and 10.00 mW for the standard cells. Its figure covers its own
+simulation of 19,076 ns with the macro views' tables added to the
+specification's figures, so it is not compared with these reports.
 
 Fault runs
 ----------
 
 ``make checks-fault-power-reports`` gives the script an idle power log that
-names another netlist, and passes only when the script fails:
+names another netlist, and passes only when the script fails. On power-1 it
+gave:
 
 .. code-block:: text
 
@@ -115,9 +140,9 @@ names another netlist, and passes only when the script fails:
    not the database's .../jhansi_ppe_final.v and .../jhansi_ppe_final.spef
    checks: fault caught, the check failed as it must
 
-By hand, an idle limit of 1% failed the ratio (2.01%), and an idle log without
-its clock-gate line failed as unreadable. ``make check-power`` and
-``make checks-fault-power`` still pass and fail as before on the new logs.
+By hand on power-1, an idle limit of 1% failed the ratio, and an idle log
+without its clock-gate line failed as unreadable. The fault runs were not
+repeated on route-6.
 
 Not covered
 -----------
@@ -129,20 +154,5 @@ Not covered
   left out.
 - The simulation has no delays, so glitches are not counted.
 - Only TT was run.
-
-Refreshing the reports
-----------------------
-
-The RTL is being changed and the layout will be run again, so every figure
-above must be taken again from the final routed run. On that build, run:
-
-.. code-block:: sh
-
-   make power-reports POWER_DATABASE=RUN POWER_COMMIT=COMMIT
-
-with the run's name and the commit that built it (with ``BUILD=`` where the
-build is not in ``build``). The reports land in ``checks/power/reports`` of
-the build folder: ``full_load.rpt``, ``one_thread.rpt``, ``idle.rpt`` and
-``ratios.rpt``. On run power-1 the whole target took about 45 minutes on four
-threads, of which the timer took about 6 minutes a run, most of it in its
-power report.
+- The project's own power check (``make check-power``) is not in the own-check
+  log of route-6, so its figures were not compared with these reports.
