@@ -73,3 +73,24 @@ The sign-off mutant draw of route-6 left six survivors. The test plan's Known
 weaknesses lists each with its test or its equivalence argument. The gating
 run was extended after route-6 to catch the ingress-queue mutant, so route-6's
 mutant figure does not count that test.
+
+Probe faults
+------------
+
+``make probe-faults`` on the sources of route-6, with the gating run
+extended, gave these lines (two runs of the script, the second for the held
+access alone):
+
+.. code-block:: text
+
+   probe faults: stack_select, test=one_thread: FAIL ([   124] ERROR stack 0 clock has an edge while thread 0 and the BIST are idle)
+   probe faults: window_compare, test=tap_mbist: FAIL ([ 36434] ERROR memory BIST missed the stuck bit planted in macro 8)
+   probe faults: twin_delay, test=gating: FAIL ([ 10815] ERROR twin clock's last edge at 12014.910 ns, not one cycle after the clearing edge at 11582.731 ns)
+   probe faults: twin_open, test=gating: FAIL ([ 10815] ERROR twin clock's last edge at 12014.910 ns, not one cycle after the clearing edge at 11582.731 ns)
+   probe faults: ingress_full, test=gating: FAIL ([  9953] ERROR core gate stayed open with the ingress queue full and no thread enabled)
+   probe faults: local_issue, test=reset_access: PASS, survives as an equivalent mutant
+   probe faults: field_capture, test=reset_access: PASS, survives as an equivalent mutant
+   probe faults: PASS, 0 unexpected outcomes
+   probe faults: unchanged RTL, test=resets,bad=held: no error of the probe
+   probe faults: held_inputs, test=resets,bad=held: FAIL (probe: ERROR held access changed from 200000000000 to 4004ffffffff while its request was crossing)
+   probe faults: PASS, 0 unexpected outcomes

@@ -9,7 +9,10 @@ import shutil
 import subprocess
 import sys
 
-# Each fault: the file, the text to change, its replacement, and the run that must catch it.
+# Each fault: the file, the text to change, its replacement, the run that must catch it, and
+# optionally the error that the run must print. A run with a bad= stimulus breaks other checks
+# too, so the unchanged RTL runs it without that stimulus, and once with it, where the named
+# error must not appear.
 # The field copy is equivalent at the specified clocks, as the test plan argues,
 # so its run is expected to pass and is reported as a survivor.
 EQUIVALENT = {"field_capture", "local_issue"}
@@ -36,7 +39,7 @@ FAULTS = [
     ("held_inputs", "rtl/jp_cfg_port.sv",
      "    if (port_accept) begin\n      held_target <= port_target;",
      "    if (1'b1) begin\n      held_target <= port_target;",
-     "test=resets,bad=held"),
+     "test=resets,bad=held", "held access changed"),
     ("field_capture", "rtl/jp_cfg_port.sv",
      "assign capture = access_state == ACCESS_IDLE && access_request;", "assign capture = 1'b1;",
      "test=reset_access"),
@@ -82,7 +85,9 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # Each fault must fail its run, and the unchanged RTL must pass it
-    for name, path, original, mutated, plusargs in [("none", None, None, None, None)] + FAULTS:
+    for fault in [("none", None, None, None, None)] + FAULTS:
+        name, path, original, mutated, plusargs = fault[:5]
+        expect = fault[5] if len(fault) > 5 else None
         if args.only and name not in args.only and name != "none":
             continue
         work = os.path.join(args.out, name)
@@ -102,20 +107,31 @@ def main():
             print(f"probe faults: FAIL, {name}: the build failed, see {obj}/build.log")
             failures += 1
             continue
-        runs = [plusargs] if path else list(dict.fromkeys(fault[4] for fault in FAULTS if not args.only or fault[0] in args.only))
+        chosen = [item for item in FAULTS if not args.only or item[0] in args.only]
+        if path:
+            runs = [plusargs]
+        else:
+            runs = list(dict.fromkeys(",".join(part for part in item[4].split(",") if not part.startswith("bad="))
+                                      for item in chosen))
+            runs += [item[4] for item in chosen if len(item) > 5 and "bad=" in item[4]]
         for plusargs_here in runs:
             verdict, text = run(obj, plusargs_here, args.period_ns)
             open(os.path.join(work, plusargs_here.replace(",", "_") + ".log"), "w").write(text)
             errors = [line for line in text.splitlines() if " ERROR " in line][:2]
-            if path is None:
+            if path is None and "bad=" in plusargs_here:
+                marks = [item[5] for item in chosen if item[4] == plusargs_here]
+                good = not any(mark in text for mark in marks) and verdict != "no verdict"
+                print(f"probe faults: unchanged RTL, {plusargs_here}: {'no' if good else 'an'} error of the probe")
+            elif path is None:
                 good = verdict == "PASS"
                 print(f"probe faults: unchanged RTL, {plusargs_here}: {verdict}")
             elif name in EQUIVALENT:
                 good = verdict == "PASS"
                 print(f"probe faults: {name}, {plusargs_here}: {verdict}, survives as an equivalent mutant")
             else:
-                good = verdict == "FAIL"
-                print(f"probe faults: {name}, {plusargs_here}: {verdict}" + (f" ({errors[0].strip()})" if errors else ""))
+                good = verdict == "FAIL" and (expect is None or expect in text)
+                shown = [line for line in text.splitlines() if expect and expect in line][:1] or errors
+                print(f"probe faults: {name}, {plusargs_here}: {verdict}" + (f" ({shown[0].strip()})" if shown else ""))
             if not good:
                 failures += 1
     print(f"probe faults: {'PASS' if failures == 0 else 'FAIL'}, {failures} unexpected outcomes")
