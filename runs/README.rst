@@ -153,3 +153,14 @@ on the last whole sign-off, and the command holds later runs to it.
      - 0
      - 12,730
      - closure sign-off
+   * - route-7
+     - 43,986
+     - ``make signoff`` with the release bars in a clean clone, own checks,
+       views
+     - +39.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 12,730
+     - release run
