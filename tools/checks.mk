@@ -54,7 +54,7 @@ check-clock-tree:
 # Activity runs: the bench alone gives the window, then the harness dumps it
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_RUNS := full_load one_thread idle
-POWER_PERIOD_NS := 1.111
+POWER_PERIOD_NS := $(CLK_PERIOD_NS)
 
 $(POWER_DIR)/%.bench.log: $(CHECKS_DIR)/cells/cells.f $(CHECK_NETLIST) $(CHECK_BENCH)
 	@mkdir -p $(POWER_DIR)

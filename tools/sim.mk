@@ -2,7 +2,7 @@
 
 SIM_DIR := $(BUILD)/sim
 SIM_SEED ?= 1
-SIM_PERIOD_NS ?= 1.111
+SIM_PERIOD_NS ?= $(CLK_PERIOD_NS)
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Read the sources, the bench and its runs from design.json

@@ -49,7 +49,8 @@ VIEWS_SDC_FILES = $(shell awk '$$1 == "source" { print $$2 }' $(LAYOUT_SDC))
 $(VIEWS_DIR)/$(TOP).sdc: $(LAYOUT_SDC) $(VIEWS_SDC_FILES)
 	@echo "views: functional constraints in one file"
 	@mkdir -p $(@D)
-	{ echo "# Jhansi-PPE functional constraints"; for file in $(VIEWS_SDC_FILES); do echo; cat $$file; done; } > $@
+	{ echo "# Jhansi-PPE functional constraints"; echo; echo "# Set the grade's core clock period in ps"; \
+	  echo "set ::env(CLK_PERIOD_PS) $(CLK_PERIOD_PS)"; for file in $(VIEWS_SDC_FILES); do echo; cat $$file; done; } > $@
 
 # Each mode's constraints, written resolved by a timing session of its own,
 # so that they need neither the project's files nor a helper script
