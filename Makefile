@@ -1,14 +1,48 @@
 # Jhansi-PPE build
 
 TOP := jhansi_ppe
-BUILD ?= build
 THREADS ?= 4
 NPROC ?= 8
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci model-test function early signoff probe-faults
+# Speed grades. The 900 MHz block and its 1 GHz drop-in share the RTL, the
+# constraints and the flow; only the core clock's period and the build folder
+# differ. GRADE selects one for daily work; with no GRADE, all and signoff
+# build both, the 900 MHz grade first, since the 1 GHz grade's sign-off
+# compares its pins and outline with the 900 MHz grade's routed layout. Other
+# targets take the 900 MHz grade when GRADE is not given.
+GRADES := 900mhz 1ghz
+GRADE ?=
+FLOW_GRADE := $(or $(GRADE),900mhz)
+ifeq ($(FLOW_GRADE),900mhz)
+CLK_PERIOD_PS ?= 1111
+BUILD ?= build
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+LAYOUT_PICTURE_NAME ?= layout
+else ifeq ($(FLOW_GRADE),1ghz)
+CLK_PERIOD_PS ?= 1000
+BUILD ?= build/1ghz
+SIGNOFF_CONFIG ?= signoff/$(TOP)_1ghz.toml
+LAYOUT_PICTURE_NAME ?= layout_1ghz
+else
+$(error GRADE is one of $(GRADES))
+endif
+# The constraints read the period from the environment
+export CLK_PERIOD_PS
+CLK_PERIOD_NS := $(shell python3 -c 'print($(CLK_PERIOD_PS) / 1000)')
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
-all: gds views doc/layout.png
+.PHONY: all ci model-test function function-1ghz early signoff signoff-grade probe-faults grade
+
+ifeq ($(GRADE),)
+all:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) all &&) true
+else
+all: gds views doc/$(LAYOUT_PICTURE_NAME).png
+endif
+
+# The grade's settings, for scripts and logs
+grade:
+	@echo "grade $(FLOW_GRADE): clk $(CLK_PERIOD_PS) ps, build folder $(BUILD), sign-off $(SIGNOFF_CONFIG)"
 
 # Model unit tests
 model-test:
@@ -23,14 +57,26 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/$(TOP)_placed.def --out $(BUILD)/signoff_early
 
-# Continuous integration: sources, then the flow through placement
-ci: model-test function place check-floorplan equiv-placed early
+# Continuous integration: sources, then the flow through placement, on the
+# 900 MHz grade, and the 1 GHz grade's lock, design and bench (its full-load
+# run at 1.0 ns)
+ci: model-test function place check-floorplan equiv-placed early function-1ghz
+
+function-1ghz:
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff_function_1ghz
 
 # Whole sign-off on the routed design, then the project's own checks.
-# SIGNOFF_ARGS=--release runs the release bars.
-signoff: gds doc/layout.png
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) checks
+# SIGNOFF_ARGS=--release runs the release bars. With no GRADE, both grades.
+ifeq ($(GRADE),)
+signoff:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade &&) true
+else
+signoff: signoff-grade
+endif
+
+signoff-grade: gds doc/$(LAYOUT_PICTURE_NAME).png
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+	$(MAKE) --no-print-directory checks
 
 # Testbench probes, outside sign-off: each mutant that only they see must fail its run
 probe-faults:
@@ -44,7 +90,9 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/views.mk
 
-# Picture of the routed layout for the README
-doc/layout.png: $(BUILD)/layout/$(TOP)_final.def flow/render.tcl
-	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=480 CONGESTION_PICTURE=$(BUILD)/layout/$(TOP)_final_congestion.png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/render.tcl
+# Pictures of the grade's routed layout for the README: cells, macros and
+# pins, and the routed view
+doc/$(LAYOUT_PICTURE_NAME).png doc/$(LAYOUT_PICTURE_NAME)_routed.png &: $(BUILD)/layout/$(TOP)_final.def flow/render.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=doc/$(LAYOUT_PICTURE_NAME).png ROUTED_PICTURE=doc/$(LAYOUT_PICTURE_NAME)_routed.png \
+	LAYOUT_PICTURE_WIDTH=800 CONGESTION_PICTURE=$(BUILD)/layout/$(TOP)_final_congestion.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads 2 -exit flow/render.tcl

@@ -1,8 +1,15 @@
 # Memory BIST mode clocks
 
-# Core clock
-create_clock -name clk -period 1111 [get_ports clk]
-set_clock_uncertainty -setup 33.3 [get_clocks clk]
+# Core clock. Its period in ps is the grade's: 1111 for 900 MHz and 1000 for
+# 1 GHz, from CLK_PERIOD_PS, which the sign-off configuration sets in each
+# mode's vars and the flow's make variable of the same name exports. Setup
+# uncertainty is 3% of the period.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "constraints: set CLK_PERIOD_PS to the core clock's period in ps"
+}
+set clk_period_ps $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period_ps [get_ports clk]
+set_clock_uncertainty -setup [format %.1f [expr {0.03 * $clk_period_ps}]] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Register-port clock

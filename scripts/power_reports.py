@@ -17,7 +17,9 @@ PARTS = (
     ("combinational", "Combinational logic"),
 )
 
-# The specification's power of an active macro, by port count
+# The specification's power of an active macro at 900 MHz, by port count. A
+# grade at another clock scales it at the same energy per access.
+MACRO_PERIOD_NS = 1.111
 MACRO_POWER_MW = {
     "fakeram_256x128": 3.0,
     "fakeram_256x64": 3.0,
@@ -141,11 +143,11 @@ def run_report(run, found, bench, period_ns, database, seed):
     for name, master, edges, _ in found["macros"]:
         if master not in MACRO_POWER_MW:
             raise ReportError(f"macro {name} is a {master}, which has no power figure in the specification")
-        figure = MACRO_POWER_MW[master]
+        figure = round(MACRO_POWER_MW[master] * MACRO_PERIOD_NS / period_ns, 2)
         ports = MACRO_PORTS[master.split("_")[0]]
         full += figure
         scaled += figure * min(edges, 1.0)
-        lines.append(f"  {name:46s} {master:19s} {ports:12s} {figure:8.1f} {edges:12.4f} {figure * min(edges, 1.0):10.4f}")
+        lines.append(f"  {name:46s} {master:19s} {ports:12s} {figure:8.2f} {edges:12.4f} {figure * min(edges, 1.0):10.4f}")
     lines += [
         f"  {'Every macro active at the specification figures':99s} {full:10.4f}",
         f"  {'Scaled by clock edges per cycle (estimate)':99s} {scaled:10.4f}",
