@@ -152,7 +152,12 @@ Bits        Request field
 127:109     zero
 =========== ===================================================
 
-Requests leave in the order in which their CALL bundles executed. Responses may
+Requests leave in the order in which their CALL bundles executed.
+``map_req_data`` comes from a register that holds the request at the head of
+the core's map queue, and ``map_req_ready`` only selects the next state of the
+queue's head, fill count and head register. The response registers' clock
+gates open on ``map_rsp_ready``, so ``map_rsp_valid`` only selects what those
+registers load. Responses may
 come back in any order and at any time. A response whose tag names a thread of
 the current epoch that is parked on a map call is written to that thread's R0.
 Any other response is taken, dropped and counted in ``MAP_DROPPED``.

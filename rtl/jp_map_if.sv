@@ -60,26 +60,52 @@ module jp_map_if #(
     end
   end
 
-  // Queue the requests in CALL order
+  // Queue the requests in CALL order. The entry at the head pointer has a
+  // register of its own, so that map_req_data leaves from flip-flops, and
+  // map_req_ready only selects between next values that are worked out
+  // without it.
   logic [DEPTH-1:0][108:0] queue;
+  logic [108:0]            call_word;
+  logic [108:0]            head_entry;
+  logic [108:0]            head_stay;
+  logic [108:0]            head_next;
   logic [PW-1:0]           head;
+  logic [PW-1:0]           head_step;
   logic [PW-1:0]           tail;
   logic [PW:0]             fill;
+  logic [PW:0]             fill_stay;
+  logic [PW:0]             fill_less;
   logic                    hold;
   logic                    pop;
   logic                    clk_queue;
+  logic                    clk_head;
   logic                    clk_control;
 
   assign map_req_valid = (fill != '0) & (core_enable | hold);
   assign pop = map_req_valid & map_req_ready;
-  assign map_req_data = {19'b0, queue[head]};
+  assign map_req_data = {19'b0, head_entry};
+  assign call_word = {epoch, call_thread, call_function, call_map, call_key};
 
   jp_clock_gate u_gate_queue (.clk(clk_core), .enable(call | gate_open), .test_en(test_en), .gclk(clk_queue));
 
   always_ff @(posedge clk_queue) begin
     if (call) begin
-      queue[tail] <= {epoch, call_thread, call_function, call_map, call_key};
+      queue[tail] <= call_word;
     end
+  end
+
+  // The head entry follows queue[head]: with no pop it keeps its value unless
+  // a CALL writes the head slot, and with a pop it takes the next slot, or
+  // the CALL's word when that is written there in the same cycle.
+  assign head_step = (head == PW'(DEPTH - 1)) ? '0 : head + 1'b1;
+  assign head_stay = (call && tail == head) ? call_word : head_entry;
+  assign head_next = (call && tail == head_step) ? call_word : queue[head_step];
+
+  jp_clock_gate u_gate_head (.clk(clk_core), .enable(call | map_req_valid | gate_open), .test_en(test_en),
+                             .gclk(clk_head));
+
+  always_ff @(posedge clk_head) begin
+    head_entry <= pop ? head_next : head_stay;
   end
 
   // Capture a response
@@ -116,7 +142,10 @@ module jp_map_if #(
 
   assign take = map_rsp_valid & map_rsp_ready;
 
-  jp_clock_gate u_gate_response (.clk(clk_core), .enable(take | response | gate_open), .test_en(test_en),
+  // The response gates open on map_rsp_ready, which comes from registers, so
+  // that map_rsp_valid ends at flip-flops and not at a gate's enable, which
+  // is checked at the gate's own clock pin, ahead of the registers.
+  jp_clock_gate u_gate_response (.clk(clk_core), .enable(map_rsp_ready | response | gate_open), .test_en(test_en),
                                  .gclk(clk_response));
 
   always_ff @(posedge clk_response) begin
@@ -128,15 +157,23 @@ module jp_map_if #(
   end
 
   // Load the response only in the cycle that takes it
-  jp_clock_gate u_gate_payload (.clk(clk_core), .enable(take | gate_open), .test_en(test_en), .gclk(clk_payload));
+  jp_clock_gate u_gate_payload (.clk(clk_core), .enable(map_rsp_ready | gate_open), .test_en(test_en),
+                                .gclk(clk_payload));
 
   always_ff @(posedge clk_payload) begin
-    response_tag <= map_rsp_tag;
-    write_data <= map_rsp_data;
+    if (take || gate_open) begin
+      response_tag <= map_rsp_tag;
+      write_data <= map_rsp_data;
+    end
   end
 
-  // Advance the queue and count drops
-  jp_clock_gate u_gate_control (.clk(clk_core), .enable(call | pop | drop | (fill != '0) | gate_open),
+  // Advance the queue and count drops. A pop needs a filled queue, so the
+  // gate opens on the fill count, and map_req_ready only selects between the
+  // two next counts.
+  assign fill_stay = fill + (PW+1)'(call);
+  assign fill_less = fill_stay - 1'b1;
+
+  jp_clock_gate u_gate_control (.clk(clk_core), .enable(call | drop | (fill != '0) | gate_open),
                                 .test_en(test_en), .gclk(clk_control));
 
   always_ff @(posedge clk_control) begin
@@ -151,9 +188,9 @@ module jp_map_if #(
         tail <= (tail == PW'(DEPTH - 1)) ? '0 : tail + 1'b1;
       end
       if (pop) begin
-        head <= (head == PW'(DEPTH - 1)) ? '0 : head + 1'b1;
+        head <= head_step;
       end
-      fill <= fill + (PW+1)'(call) - (PW+1)'(pop);
+      fill <= pop ? fill_less : fill_stay;
       hold <= map_req_valid & ~map_req_ready;
       if (drop && dropped != 32'hffff_ffff) begin
         dropped <= dropped + 32'd1;
