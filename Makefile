@@ -78,6 +78,42 @@ signoff-grade: gds doc/$(LAYOUT_PICTURE_NAME).png
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 	$(MAKE) --no-print-directory checks
 
+# Clock arrival and port slacks against release 1.0's mean arrival of the clk
+# registers, which the neighbours' trees are balanced to, for either grade:
+# the mean within 5 ps, and every port path with 5 ps of setup and hold. One
+# timer session a corner, since corners loaded together mix their latencies;
+# make -j3 port-clock runs them side by side.
+PORT_CLOCK_DIR = $(BUILD)/layout/port_clock
+PORT_CLOCK_CORNERS = SS TT FF
+PORT_CLOCK_REFERENCE_SS = 271.4
+PORT_CLOCK_REFERENCE_TT = 200.0
+PORT_CLOCK_REFERENCE_FF = 161.4
+PORT_CLOCK_RUN = PORT_CLOCK_NETLIST=$(BUILD)/layout/$(TOP)_final.v PORT_CLOCK_SPEF=$(BUILD)/layout/$(TOP)_final.spef \
+	PORT_CLOCK_SDC="constraints/clocks_func.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc" \
+	openroad -no_init -exit scripts/port_clock.tcl
+
+.PHONY: port-clock port-clock-fault $(PORT_CLOCK_CORNERS:%=port-clock-%)
+
+port-clock: $(PORT_CLOCK_CORNERS:%=port-clock-%)
+
+$(PORT_CLOCK_CORNERS:%=port-clock-%): port-clock-%:
+	@mkdir -p $(PORT_CLOCK_DIR)
+	@PORT_CLOCK_CORNER=$* PORT_CLOCK_REFERENCE_PS=$(PORT_CLOCK_REFERENCE_$*) PORT_CLOCK_TOLERANCE_PS=5 \
+	  PORT_CLOCK_MIN_SLACK_PS=5 PORT_CLOCK_ENDPOINTS=$(PORT_CLOCK_DIR)/$*.endpoints.txt $(PORT_CLOCK_RUN) \
+	  > $(PORT_CLOCK_DIR)/$*.log 2>&1; \
+	grep '^port clock: \($* clk \|mean arrival\|$* worst\|FAIL\|PASS\)' $(PORT_CLOCK_DIR)/$*.log; \
+	grep -q "^port clock: PASS, $*$$" $(PORT_CLOCK_DIR)/$*.log
+
+# The SS mean moved 10 ps later, and a slack floor of 1 ns that no port meets,
+# must each make the check fail
+port-clock-fault:
+	@mkdir -p $(PORT_CLOCK_DIR)
+	PORT_CLOCK_CORNER=SS PORT_CLOCK_REFERENCE_PS=281.4 PORT_CLOCK_TOLERANCE_PS=5 PORT_CLOCK_MIN_SLACK_PS=1000 \
+	  PORT_CLOCK_ENDPOINTS=$(PORT_CLOCK_DIR)/fault.endpoints.txt $(PORT_CLOCK_RUN) > $(PORT_CLOCK_DIR)/fault.log 2>&1 \
+	  && { echo "port clock: the fault was NOT caught"; exit 1; } || echo "port clock: fault caught, the check failed as it must"
+	@grep -q '^port clock: mean arrival FAIL' $(PORT_CLOCK_DIR)/fault.log
+	@grep -q '^port clock: SS worst setup slack .* FAIL' $(PORT_CLOCK_DIR)/fault.log
+
 # Testbench probes, outside sign-off: each mutant that only they see must fail its run
 probe-faults:
 	python3 scripts/probe_faults.py --out $(BUILD)/probe_faults \

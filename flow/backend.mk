@@ -16,6 +16,13 @@ export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_RULE_SPACING = *2
 
+# Two buffers between the clk port and the tree bring the mean clock arrival
+# of the registers within 3 ps of release 1.0's published figures (271.4,
+# 200.0 and 161.4 ps at SS, TT and FF) in both grades. Without them the
+# port's driver alone drove the wire to the root gates at the core centre,
+# and the trees came 6 to 14 ps early, most at FF.
+export CLOCK_ROOT_PAD = BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
 # The tree is bounded at 60 ps of skew, which leaves 20 ps of the 80 ps
 # target to routing and repair.
 export CLOCK_SKEW_BOUND = 60

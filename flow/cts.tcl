@@ -3,6 +3,44 @@
 # Order the scan chains by clock leaf
 source $::env(FLOW_DIR)/scan_restitch.tcl
 
+# Pad the clock root to the published arrival
+# Neighbours balance their trees to the block's published mean clock arrival,
+# and each new tree lands somewhat apart from it. CLOCK_ROOT_PAD names the
+# buffers, in order, that go between the clk port and everything it drives,
+# placed at the port; they move every clk sink by the same delay.
+set block [ord::get_db_block]
+if {[info exists ::env(CLOCK_ROOT_PAD)] && [string trim $::env(CLOCK_ROOT_PAD)] ne ""} {
+  set port [$block findBTerm clk]
+  set net [$port getNet]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set index 0
+  foreach cell $::env(CLOCK_ROOT_PAD) {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { utl::error FLW 932 "No cell $cell for the clock root pad." }
+    set name clock_root_pad_$index
+    set pad [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      if {[string match clock_root_pad_* [[$iterm getInst] getName]]} continue
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $inner
+    $inner setSigType CLOCK
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {[$core yMin] + $index * [$master getHeight]}]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+    puts "Clock: root pad $name, $cell"
+    set net $inner
+    incr index
+  }
+  detailed_placement
+}
+
 # Route every clock net with double spacing
 assign_ndr -ndr clock_spacing -all_clocks
 
