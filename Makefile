@@ -114,6 +114,39 @@ port-clock-fault:
 	@grep -q '^port clock: mean arrival FAIL' $(PORT_CLOCK_DIR)/fault.log
 	@grep -q '^port clock: SS worst setup slack .* FAIL' $(PORT_CLOCK_DIR)/fault.log
 
+# Worst setup paths of clk at SS on the grade's routed database, by class.
+# They read the sign-off command's own SS extraction, which gives its slacks
+# exactly; the flow's SPEF has about 9% more wire capacitance and reads 10 to
+# 16 ps worse. Name WORST_PATHS_SPEF to read another.
+WORST_PATHS_DIR ?= $(BUILD)/layout/worst_paths
+WORST_PATHS_COUNT ?= 20
+WORST_PATHS_BELOW_PS ?= 50
+WORST_PATHS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+
+.PHONY: worst-paths worst-paths-fault
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@echo "worst paths: clk at SS, period $(CLK_PERIOD_PS) ps, $(CHECK_NETLIST) with $(WORST_PATHS_SPEF)"
+	@WORST_PATHS_NETLIST=$(CHECK_NETLIST) WORST_PATHS_SPEF=$(WORST_PATHS_SPEF) WORST_PATHS_SDC="$(CHECK_SDC)" \
+	  WORST_PATHS_REPORT=$(WORST_PATHS_DIR)/SS.txt WORST_PATHS_COUNT=$(WORST_PATHS_COUNT) \
+	  WORST_PATHS_BELOW_PS=$(WORST_PATHS_BELOW_PS) openroad -no_init -threads 1 -exit scripts/worst_paths.tcl \
+	  > $(WORST_PATHS_DIR)/SS.log 2>&1; status=$$?; \
+	grep '^worst paths:' $(WORST_PATHS_DIR)/SS.log; \
+	test $$status -eq 0 && grep -q '^worst paths: wrote' $(WORST_PATHS_DIR)/SS.log || \
+	  { echo "worst paths: FAIL, see $(WORST_PATHS_DIR)/SS.log"; exit 1; }
+	python3 scripts/path_classes.py $(WORST_PATHS_DIR)/SS.txt --out $(WORST_PATHS_DIR)/classes.txt
+
+# The grade's table with the first path's slack garbled, which the classifier
+# must refuse
+worst-paths-fault:
+	@test -f $(WORST_PATHS_DIR)/SS.txt || { echo "worst paths: run worst-paths first"; exit 1; }
+	sed '0,/^path /s/^\(path *[0-9]*\) *[^ ]*/\1 slack?/' $(WORST_PATHS_DIR)/SS.txt > $(WORST_PATHS_DIR)/garbled.txt
+	@grep -q '^path *1 slack? ' $(WORST_PATHS_DIR)/garbled.txt || { echo "worst paths: the fault was not planted"; exit 1; }
+	python3 scripts/path_classes.py $(WORST_PATHS_DIR)/garbled.txt > $(WORST_PATHS_DIR)/garbled.log 2>&1 \
+	  && { echo "worst paths: the fault was NOT caught"; exit 1; } || echo "worst paths: fault caught, the classifier failed as it must"
+	@grep -q '^path classes: FAIL, .*garbled.txt:[0-9]*: unparsed line' $(WORST_PATHS_DIR)/garbled.log
+
 # Testbench probes, outside sign-off: each mutant that only they see must fail its run
 probe-faults:
 	python3 scripts/probe_faults.py --out $(BUILD)/probe_faults \
