@@ -60,18 +60,22 @@ module jp_map_if #(
     end
   end
 
-  // Queue the requests in CALL order. The entry at the head pointer has a
-  // register of its own, so that map_req_data leaves from flip-flops, and
-  // map_req_ready only selects between next values that are worked out
-  // without it.
-  logic [DEPTH-1:0][108:0] queue;
+  // Queue the requests in CALL order. The request at the head has a register
+  // of its own, so that map_req_data leaves from flip-flops, and the others
+  // wait in a ring of DEPTH - 1 entries. map_req_ready only selects between
+  // next values that are worked out without it.
+  localparam int RING = DEPTH - 1;
+  localparam int RW = (RING > 1) ? $clog2(RING) : 1;
+
+  logic [RING-1:0][108:0]  ring;
+  logic [RW-1:0]           ring_head;
+  logic [RW-1:0]           ring_tail;
+  logic [RW-1:0]           ring_head_step;
+  logic [RW-1:0]           ring_tail_step;
   logic [108:0]            call_word;
   logic [108:0]            head_entry;
   logic [108:0]            head_stay;
   logic [108:0]            head_next;
-  logic [PW-1:0]           head;
-  logic [PW-1:0]           head_step;
-  logic [PW-1:0]           tail;
   logic [PW:0]             fill;
   logic [PW:0]             fill_stay;
   logic [PW:0]             fill_less;
@@ -86,20 +90,23 @@ module jp_map_if #(
   assign map_req_data = {19'b0, head_entry};
   assign call_word = {epoch, call_thread, call_function, call_map, call_key};
 
+  // Write every CALL into the ring's tail slot. A CALL that goes straight to
+  // the head register leaves the tail pointer where it is, so that slot
+  // stays free.
   jp_clock_gate u_gate_queue (.clk(clk_core), .enable(call | gate_open), .test_en(test_en), .gclk(clk_queue));
 
   always_ff @(posedge clk_queue) begin
     if (call) begin
-      queue[tail] <= call_word;
+      ring[ring_tail] <= call_word;
     end
   end
 
-  // The head entry follows queue[head]: with no pop it keeps its value unless
-  // a CALL writes the head slot, and with a pop it takes the next slot, or
-  // the CALL's word when that is written there in the same cycle.
-  assign head_step = (head == PW'(DEPTH - 1)) ? '0 : head + 1'b1;
-  assign head_stay = (call && tail == head) ? call_word : head_entry;
-  assign head_next = (call && tail == head_step) ? call_word : queue[head_step];
+  // Load the head register from a CALL into an empty queue, and on a pop from
+  // the ring's head, or from the CALL that meets the pop of the last request
+  assign ring_head_step = (ring_head == RW'(RING - 1)) ? '0 : ring_head + 1'b1;
+  assign ring_tail_step = (ring_tail == RW'(RING - 1)) ? '0 : ring_tail + 1'b1;
+  assign head_stay = (call && fill == '0) ? call_word : head_entry;
+  assign head_next = (fill == (PW+1)'(1)) ? call_word : ring[ring_head];
 
   jp_clock_gate u_gate_head (.clk(clk_core), .enable(call | map_req_valid | gate_open), .test_en(test_en),
                              .gclk(clk_head));
@@ -178,17 +185,17 @@ module jp_map_if #(
 
   always_ff @(posedge clk_control) begin
     if (rst) begin
-      head <= '0;
-      tail <= '0;
+      ring_head <= '0;
+      ring_tail <= '0;
       fill <= '0;
       hold <= 1'b0;
       dropped <= 32'd0;
     end else begin
-      if (call) begin
-        tail <= (tail == PW'(DEPTH - 1)) ? '0 : tail + 1'b1;
+      if (call && fill != '0 && !(pop && fill == (PW+1)'(1))) begin
+        ring_tail <= ring_tail_step;
       end
-      if (pop) begin
-        head <= head_step;
+      if (pop && fill != (PW+1)'(1)) begin
+        ring_head <= ring_head_step;
       end
       fill <= pop ? fill_less : fill_stay;
       hold <= map_req_valid & ~map_req_ready;
