@@ -4,7 +4,9 @@ Jhansi-PPE core specification
 Jhansi-PPE is one packet-processing core of a 400G SmartNIC. It runs compiled
 XDP programs as three-slot bundles on four packet-context threads, at 900 MHz in
 ASAP7, and is built and signed off as one flat block named ``jhansi_ppe``. The
-SmartNIC carries 32 copies of it.
+SmartNIC carries 32 copies of it. A 1 GHz grade of the same RTL, macros,
+outline and pins is built and signed off beside it as a drop-in (see Clocks
+and power).
 
 A packet arrives on the west edge and is written into the packet window of an
 idle thread. The thread then runs the program from the entry bundle, may look
@@ -320,7 +322,8 @@ result through the third write port and wakes its thread. The third write port
 gives loads priority, then the multiply/divide unit, then map responses.
 
 With four threads ready in turn, no squash or hold costs an issue cycle, so
-peak issue is one full bundle a cycle: 3 / 1.111 ns = 2.7 instructions/ns.
+peak issue is one full bundle a cycle: 3 / 1.111 ns = 2.7 instructions/ns, and
+3 / 1.0 ns = 3.0 instructions/ns in the 1 GHz grade.
 
 Reset and clock domains
 -----------------------
@@ -411,7 +414,7 @@ Modes
 ========= ============= =========== ===================================================
 Mode      ``test_mode`` ``scan_en`` Clocks
 ========= ============= =========== ===================================================
-func      0             0           ``clk`` 1.111 ns, ``cfg_clk`` 5 ns, ``tap_tck`` 10 ns
+func      0             0           ``clk`` 1.111 ns (1.0 ns), ``cfg_clk`` 5 ns, ``tap_tck`` 10 ns
 shift     1             1           ``clk`` and ``cfg_clk`` 10 ns, ``tap_tck`` 10 ns
 mbist     0             0           as func, with the memory wrappers' BIST select at 1
 ========= ============= =========== ===================================================
@@ -498,13 +501,14 @@ utilization to 57.9%.
 Clocks and power
 ----------------
 
-============= =========== ================== =========================
-Clock         Period      Setup uncertainty  Hold uncertainty
-============= =========== ================== =========================
-``clk``       1.111 ns    33.3 ps (3%)       8 ps
-``cfg_clk``   5 ns        150 ps             8 ps
-``tap_tck``   10 ns       300 ps             8 ps
-============= =========== ================== =========================
+================ =========== ================== =========================
+Clock            Period      Setup uncertainty  Hold uncertainty
+================ =========== ================== =========================
+``clk``          1.111 ns    33.3 ps (3%)       8 ps
+``clk``, 1 GHz   1.0 ns      30 ps (3%)         8 ps
+``cfg_clk``      5 ns        150 ps             8 ps
+``tap_tck``      10 ns       300 ps             8 ps
+================ =========== ================== =========================
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 Clock insertion delay must stay within 350 ps and skew within 80 ps. Signals
@@ -512,4 +516,12 @@ route on M1 to M7; M8 and M9 carry the chip's power straps. The bump array has
 a 50 um pitch, VDD and VSS alternating, its first VDD bump 25 um in from the
 lower-left corner. Static drop is held to 3% per rail at 1.25 times full-load
 power, which is 2.4% at full-load power, with every macro active at 3 mW
-(single-port) or 2 mW (two-port).
+(single-port) or 2 mW (two-port), and at 3.33 mW and 2.22 mW in the 1 GHz
+grade, the same energy per access.
+
+The 1 GHz grade differs from the 900 MHz block only in the core clock's
+period. Its ports, pins, outline, bump lattice, port budgets in ns, modes and
+clock names are the same, and the mean clock arrival of its ``clk`` registers
+stays within 5 ps of the 900 MHz block's published figures, with 5 ps of
+setup and hold slack on every port path, so that either grade fits the same
+slot. Scan shift stays at 100 MHz in both.

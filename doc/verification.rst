@@ -308,7 +308,8 @@ twelve runs at most, so some runs go through several cases in turn.
 Run                Case                Checks
 ================== =================== ==================================================
 ``full_load``      ``full_load``       ``FIGURE instructions_per_ns``, lost issue cycles
-                                       are zero, clock at exactly 1.111 ns (DR-10)
+                                       are zero, clock at exactly the grade's period,
+                                       1.111 or 1.0 ns (DR-10)
 ``one_thread``     ``one_thread``      Activity for the one-thread power ratio, and
                                        with the probes no edge on the clocks of
                                        stacks 1 to 3
