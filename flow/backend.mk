@@ -16,12 +16,21 @@ export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_RULE_SPACING = *2
 
-# Two buffers between the clk port and the tree bring the mean clock arrival
-# of the registers within 3 ps of release 1.0's published figures (271.4,
-# 200.0 and 161.4 ps at SS, TT and FF) in both grades. Without them the
-# port's driver alone drove the wire to the root gates at the core centre,
-# and the trees came 6 to 14 ps early, most at FF.
-export CLOCK_ROOT_PAD = BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# The clock root: the choices of core gate cell and pad buffers tried after
+# the tree, and the mean arrival of the clk registers that they aim for,
+# release 1.0's published figures at SS and FF. The offsets take the flow's
+# placement-wire estimate to the extracted layout's figure.
+export CLOCK_ROOT_CHOICES = \
+	{ICGx1_ASAP7_75t_R {}} {ICGx1_ASAP7_75t_R BUFx12f_ASAP7_75t_SL} \
+	{ICGx1_ASAP7_75t_R {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}} \
+	{ICGx2_ASAP7_75t_SL {}} {ICGx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+	{ICGx2_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}} \
+	{ICGx4_ASAP7_75t_SL {}} {ICGx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+	{ICGx4_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}}
+export CLOCK_ARRIVAL_TARGET_SLOW = 271.4
+export CLOCK_ARRIVAL_TARGET_FAST = 161.4
+export CLOCK_ARRIVAL_OFFSET_SLOW = -10.0
+export CLOCK_ARRIVAL_OFFSET_FAST = 2.0
 
 # The tree is bounded at 60 ps of skew, which leaves 20 ps of the 80 ps
 # target to routing and repair.

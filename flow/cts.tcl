@@ -3,19 +3,33 @@
 # Order the scan chains by clock leaf
 source $::env(FLOW_DIR)/scan_restitch.tcl
 
-# Pad the clock root to the published arrival
+# Set the clock root to the published arrival
 # Neighbours balance their trees to the block's published mean clock arrival,
-# and each new tree lands somewhat apart from it. CLOCK_ROOT_PAD names the
-# buffers, in order, that go between the clk port and everything it drives,
-# placed at the port; they move every clk sink by the same delay.
-set block [ord::get_db_block]
-if {[info exists ::env(CLOCK_ROOT_PAD)] && [string trim $::env(CLOCK_ROOT_PAD)] ne ""} {
-  set port [$block findBTerm clk]
-  set net [$port getNet]
-  set box [$port getBBox]
-  set core [$block getCoreArea]
+# and each new tree lands up to 20 ps apart from it, differently at each
+# corner. Two changes at the root move every clk sink behind the core gate
+# alike. Buffers between the clk port and everything it drives, placed at the
+# port, take the wire to the root gates off the port's driver, which saves
+# more at the slow corner than at the fast one, and each further buffer adds
+# its own delay. A stronger or lower-Vt core gate saves about twice as much
+# at the slow corner as at the fast one. Every choice of CLOCK_ROOT_CHOICES
+# (core gate cell, pad buffers) is tried on the built tree with placement
+# wires and no derates, and the one whose mean register arrival at the slow
+# and fast corners, with the flow's known offset from the extracted layout,
+# lies nearest the targets is kept.
+# The flow sources this file inside a procedure, so the pad's procedures
+# share their objects through the global namespace.
+set ::pad_block [ord::get_db_block]
+set ::pad_port [$::pad_block findBTerm clk]
+set ::pad_core [$::pad_block getCoreArea]
+
+proc insert_root_pad {cells} {
+  set block $::pad_block
+  set clock_port $::pad_port
+  set core $::pad_core
+  set net [$clock_port getNet]
+  set box [$clock_port getBBox]
   set index 0
-  foreach cell $::env(CLOCK_ROOT_PAD) {
+  foreach cell $cells {
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} { utl::error FLW 932 "No cell $cell for the clock root pad." }
     set name clock_root_pad_$index
@@ -33,13 +47,77 @@ if {[info exists ::env(CLOCK_ROOT_PAD)] && [string trim $::env(CLOCK_ROOT_PAD)] 
     set y [expr {[$core yMin] + $index * [$master getHeight]}]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    set_dont_touch [get_cells $name]
-    puts "Clock: root pad $name, $cell"
     set net $inner
     incr index
   }
-  detailed_placement
 }
+
+proc remove_root_pad {} {
+  set block $::pad_block
+  set clock_port $::pad_port
+  set net [$clock_port getNet]
+  set pads [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match clock_root_pad_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  if {![llength $pads]} return
+  set last [$block findNet [lindex $pads end]_net]
+  foreach iterm [$last getITerms] {
+    if {[string match clock_root_pad_* [[$iterm getInst] getName]]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach name $pads {
+    set inner [$block findNet ${name}_net]
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $inner
+  }
+}
+
+proc clock_means {} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+set_propagated_clock [all_clocks]
+unset_timing_derate
+set core_gate [$::pad_block findInst u_core_gate.u_cell]
+if {$core_gate eq "NULL"} { utl::error FLW 933 "No core gate u_core_gate.u_cell." }
+set best {}
+set best_miss 1e9
+foreach choice $::env(CLOCK_ROOT_CHOICES) {
+  lassign $choice gate pad
+  $core_gate swapMaster [[ord::get_db] findMaster $gate]
+  insert_root_pad $pad
+  estimate_parasitics -placement
+  lassign [clock_means] slow fast
+  remove_root_pad
+  set slow [expr {$slow + $::env(CLOCK_ARRIVAL_OFFSET_SLOW)}]
+  set fast [expr {$fast + $::env(CLOCK_ARRIVAL_OFFSET_FAST)}]
+  set miss [expr {max(abs($slow - $::env(CLOCK_ARRIVAL_TARGET_SLOW)), abs($fast - $::env(CLOCK_ARRIVAL_TARGET_FAST)))}]
+  puts [format "Clock: core gate %s, root pad {%s}: mean arrival %.1f ps slow, %.1f ps fast, %.1f ps off the targets" \
+    $gate $pad $slow $fast $miss]
+  if {$miss < $best_miss} {
+    set best $choice
+    set best_miss $miss
+  }
+}
+lassign $best gate pad
+$core_gate swapMaster [[ord::get_db] findMaster $gate]
+insert_root_pad $pad
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match clock_root_pad_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
+detailed_placement
+puts [format "Clock: core gate %s and root pad {%s} kept, %.1f ps off the targets" $gate $pad $best_miss]
 
 # Route every clock net with double spacing
 assign_ndr -ndr clock_spacing -all_clocks
