@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/scan_restitch.tcl
 # alike. Buffers between the clk port and everything it drives, placed at the
 # port, take the wire to the root gates off the port's driver, which saves
 # more at the slow corner than at the fast one, and each further buffer adds
-# its own delay. A stronger or lower-Vt core gate saves about twice as much
+# its own delay. A stronger super-low-Vt core gate saves four to six times as much
 # at the slow corner as at the fast one. Every choice of CLOCK_ROOT_CHOICES
 # (core gate cell, pad buffers) is tried on the built tree with placement
 # wires and no derates, and the one whose mean register arrival at the slow
