@@ -3,6 +3,7 @@
 TOP := jhansi_ppe
 THREADS ?= 4
 NPROC ?= 8
+SIGNOFF_CORES ?= 8
 
 # Speed grades. The 900 MHz block and its 1 GHz drop-in share the RTL, the
 # constraints and the flow; only the core clock's period and the build folder
@@ -75,7 +76,7 @@ signoff: signoff-grade
 endif
 
 signoff-grade: gds doc/$(LAYOUT_PICTURE_NAME).png
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 	$(MAKE) --no-print-directory checks
 
 # Clock arrival and port slacks against release 1.0's mean arrival of the clk
