@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second set of cases was
 found later by reading the plan and the requirements. A third set, DR-18 to DR-21,
 came from a review of the specification's changes since the plan, which worked
-cases through the requirements, the plan, both specifications and the RTL. Each row gives the
+cases through the requirements, the plan, both specifications and the RTL. A
+fourth set, DR-22 to DR-25, came from a review of the plan's 1 GHz grade,
+which recomputed the budgets from release 1.0's timing reports. Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the bench run or layout run that covers it. The state says what that run shows
 on the current design.
@@ -227,3 +229,56 @@ on the current design.
        overlap with a request outstanding, seen to fail on a bad-input run
      - handled by the stated rule; the overlap itself stays unsafe and is
        listed among the open items
+   * - DR-22
+     - medium
+     - At 1 GHz the map interface's port budgets shrink by 111 ps.
+       ``map_req_ready`` into the map queue's fill count and
+       ``map_rsp_valid`` into the payload clock gate's enable, checked at the
+       gate's own clock pin, miss, and ``map_req_data``, the queue entry at
+       the head pointer, keeps about 4 ps.
+     - ``map_req_data`` comes from a head register, ``map_req_ready`` only
+       selects the next head, fill count and head entry, and the response
+       gates open on ``map_rsp_ready``, so ``map_rsp_valid`` ends at
+       flip-flops (commit d089e5c). Every port endpoint is listed with its
+       1 GHz slack.
+     - the 1 GHz sign-off in every mode; ``make port-clock`` lists every port
+       with its setup and hold slack (run record Closure of the 1 GHz grade)
+     - closed on run route-1g-2: sign-off passes in every mode; the worst
+       port paths keep +21.6 ps of setup at SS (``map_rsp_valid`` into the
+       response registers) and +5.4 ps of hold at FF, and every port is
+       listed in ``runs/port_endpoints_1ghz.txt``
+   * - DR-23
+     - medium
+     - Neighbours balance their trees to the block's published mean clock
+       arrival. A grade with a rebuilt tree can pass its own sign-off, whose
+       budgets count from its own mean, while a neighbour sees the
+       difference.
+     - The mean arrival of the ``clk`` registers stays within 5 ps of release
+       1.0's (271.4, 200.0 and 161.4 ps at SS, TT and FF), and every port
+       path keeps 5 ps of setup and hold slack. Two buffers at the clock
+       root bring both grades' trees there.
+     - ``make port-clock`` at SS, TT and FF on each grade's routed database
+     - closed on runs route-8 and route-1g-2: 272.6 / 198.8 / 159.2 ps and
+       272.5 / 200.2 / 161.5 ps, every port path at +5.4 ps or more
+   * - DR-24
+     - low
+     - Closing the bypass loop by useful skew alone would delay the M-stage
+       lane data by about 68 ps at SS, taking hold at FF below zero and the
+       latest clock arrival to the 350 ps limit.
+     - Useful skew stays within the insertion headroom, about 40 ps at SS.
+       Insertion delay and skew at SS, TT and FF and hold at SS and FF are
+       targets of the 1 GHz grade.
+     - ``make check-clock-tree`` and the sign-off's hold at SS and FF on the
+       grade's database
+     - closed on run route-1g-2 with no useful skew: insertion 307.3 /
+       225.4 / 182.7 ps, skew 23.9 / 19.5 / 19.4 ps, hold +13.0 ps at SS and
+       +3.6 ps at FF
+   * - DR-25
+     - low
+     - The grade's limits kept the macros at 3 mW and 2 mW, so the drop
+       check under-counted full load at 1 GHz.
+     - The grade's locked limits set 3.33 mW and 2.22 mW, the same energy per
+       access, and the project's power reports scale the macros the same way.
+     - the sign-off's drop check on the grade's database
+     - closed on run route-1g-2: drop 1.77% (12.4 mV) with every macro at
+       3.33 or 2.22 mW
