@@ -56,12 +56,29 @@ puts "worst paths: reading $spef_file"
 read_spef $spef_file
 
 # Check that the wires of every driver are annotated
+# A driver whose net has no load has no wire to annotate, and is only named.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "no parasitic annotation report"
+}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated} $line]} { set section none; continue }
+  if {[regexp {^Found \d+ partially} $line]} { set section some; continue }
+  set name [string trim $line]
+  if {$section ne "none" || $name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq ""} { fail "cannot find the unannotated driver $name" }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+  if {[llength $loads] == 0} {
+    puts "worst paths: $name drives no load, so its net has no wire"
+    incr unannotated -1
+  }
 }
 if {$unannotated + $partial > 0} { fail "$unannotated drivers without parasitics and $partial with only some" }
 puts "worst paths: parasitics on every driver"
