@@ -93,7 +93,7 @@ PORT_CLOCK_RUN = PORT_CLOCK_NETLIST=$(BUILD)/layout/$(TOP)_final.v PORT_CLOCK_SP
 	PORT_CLOCK_SDC="constraints/clocks_func.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc" \
 	openroad -no_init -exit scripts/port_clock.tcl
 
-.PHONY: port-clock port-clock-fault $(PORT_CLOCK_CORNERS:%=port-clock-%)
+.PHONY: port-clock port-clock-fault port-clock-record $(PORT_CLOCK_CORNERS:%=port-clock-%)
 
 port-clock: $(PORT_CLOCK_CORNERS:%=port-clock-%)
 
@@ -104,6 +104,15 @@ $(PORT_CLOCK_CORNERS:%=port-clock-%): port-clock-%:
 	  > $(PORT_CLOCK_DIR)/$*.log 2>&1; \
 	grep '^port clock: \($* clk \|mean arrival\|$* worst\|FAIL\|PASS\)' $(PORT_CLOCK_DIR)/$*.log; \
 	grep -q "^port clock: PASS, $*$$" $(PORT_CLOCK_DIR)/$*.log
+
+# Copy the grade's port tables at SS and FF into the run records
+port-clock-record:
+	@for corner in SS FF; do \
+	  test -f $(PORT_CLOCK_DIR)/$$corner.endpoints.txt || { echo "port clock: run make port-clock first"; exit 1; }; \
+	  { echo "# Written by make port-clock-record from $(PORT_CLOCK_DIR)/$$corner.endpoints.txt (scripts/port_clock.tcl)"; \
+	    cat $(PORT_CLOCK_DIR)/$$corner.endpoints.txt; } > runs/port_endpoints_$(FLOW_GRADE)_$$corner.txt; \
+	  echo "port clock: wrote runs/port_endpoints_$(FLOW_GRADE)_$$corner.txt"; \
+	done
 
 # The SS mean moved 10 ps later, and a slack floor of 1 ns that no port meets,
 # must each make the check fail

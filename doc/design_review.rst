@@ -246,7 +246,7 @@ on the current design.
      - closed on run route-1g-2: sign-off passes in every mode; the worst
        port paths keep +21.6 ps of setup at SS (``map_rsp_valid`` into the
        response registers) and +5.4 ps of hold at FF, and every port is
-       listed in ``runs/port_endpoints_1ghz.txt``
+       listed in ``runs/port_endpoints_1ghz_SS.txt`` and ``_FF.txt``
    * - DR-23
      - medium
      - Neighbours balance their trees to the block's published mean clock

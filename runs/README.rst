@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is a layout run of ``jhansi_ppe`` that decided something. Setup and
+Each row is a layout run of ``jhansi_ppe`` that decided something, of the
+900 MHz grade unless the run's name carries ``1g`` for the 1 GHz grade. Setup and
 hold are the worst slacks at the slow and fast corners in the functional mode:
 with ideal clocks and estimated wires up to placement, and from the sign-off
 command's extraction after routing. Area is the design area of cells and
@@ -164,3 +165,68 @@ on the last whole sign-off, and the command holds later runs to it.
      - 0
      - 12,730
      - release run
+   * - place-1g-1
+     - 43,671
+     - placement at 1.0 ns of the frozen RTL (release 1.0)
+     - +0.09
+     - 0
+     - -1.4
+     - not run
+     - not run
+     - not kept
+     - 1 GHz grade (map interface outputs)
+   * - route-1g-1
+     - 44,080
+     - routed at 1.0 ns from commit d089e5c, ECO, GDS; sign-off slack,
+       clocks, electrical, sdc, frozen; port clock check
+     - +24.9
+     - 0
+     - +2.5
+     - 0
+     - not run
+     - not kept
+     - 1 GHz grade (mean clock arrival 6 to 11 ps early)
+   * - cts-2
+     - 44,599 and 44,080
+     - both grades from commit d089e5c rebuilt from the tree step with none,
+       one and two root pad buffers; mean clock arrival only
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - 1 GHz grade (clock root pad)
+   * - cts-3
+     - 43,600 and 44,007
+     - both grades from commit 4eca627 from the tree step, with fixed pads
+       and with the core gate and pad chosen per tree; mean clock arrival
+       only
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - 1 GHz grade (core gate and pad chosen per tree)
+   * - route-8
+     - 43,590
+     - routed, ECO, GDS from commit 1a8d5ab; whole sign-off with
+       ``--record``, own checks, port clock, worst paths
+     - +72.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 12,752
+     - sign-off of both grades
+   * - route-1g-2
+     - 43,997
+     - as route-8, 1 GHz grade
+     - +26.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 12,803
+     - sign-off of both grades
