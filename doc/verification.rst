@@ -594,26 +594,30 @@ RTL, which must pass.
 Mutant                                Draw               Test and outcome
 ===================================== ================== ===================================
 Stack BIST select change enable       frozen 14,         ``one_thread`` with the probes:
-inverted                              route-6 14         stack 0's clock has an edge while
+inverted                              route-6 14,        stack 0's clock has an edge while
+                                      route-8 15
                                                          its thread and BIST are idle; fails
 BIST compare of the odd window        frozen 18,         ``tap_mbist`` with the probes: the
-stuck idle                            route-6 19         stuck bit planted in macro 8 is
+stuck idle                            route-6 19,        stuck bit planted in macro 8 is
+                                      route-8 20
                                                          missed; fails
 TAP fail bit taken while a newer      frozen 95          ``tap_mbist`` in the sign-off bench:
 start waits                                              ``MBIST_STAT`` reads 0 during the
                                                          clean run after a faulty one; caught
 Twin gate's delayed enable stuck      frozen 107,        ``gating`` with the probes: the twin
-at 1                                  route-6 106        clock's last edge is not one cycle
+at 1                                  route-6 106,       clock's last edge is not one cycle
+                                      route-8 106
                                                          after the clearing edge; fails
-Twin gate held open by the reset's    route-6 26         ``gating`` with the probes, as above;
-open term                                                fails
+Twin gate held open by the reset's    route-6 26,        ``gating`` with the probes, as above;
+open term                             route-8 26         fails
 Ingress queue never full              route-6 108        ``gating`` in the sign-off bench now
                                                          fills the queue with no thread
                                                          enabled and expects the core gate to
                                                          close; fails
 Register port's core copy taken in    frozen 22          survives, equivalent at the
 every cycle (``capture`` stuck at 1)                     specified clocks (below)
-Bus pulse raised for a local access   route-6 13         survives, equivalent (below)
+Bus pulse raised for a local access   route-6 13,        survives, equivalent (below)
+                                      route-8 14
 ===================================== ================== ===================================
 
 The copy mutant is equivalent at the specified clocks. The held access changes
