@@ -2,26 +2,60 @@ Jhansi-PPE integration guide
 ============================
 
 ``jhansi_ppe`` is a flat block of 154.224 x 154.710 um that you place 32 times
-on the SmartNIC. Each copy holds its ten SRAM macros, runs on one supply pair
-(VDD and VSS) that it takes from M8 and M9 straps under the bumps, and has three
-clocks: ``clk`` at 900 MHz for the core, ``cfg_clk`` at 200 MHz for the
-register port and ``tap_tck`` at 100 MHz for the test access port. The packet
-and map interfaces are synchronous to ``clk``, so your clock tree must bring
-``clk`` to every copy and its neighbours with the insertion delay given below.
+on the SmartNIC. It comes in two speed grades built from one RTL, the 900 MHz
+block and a 1 GHz drop-in, and either grade fits the same slot. Each copy
+holds its ten SRAM macros, runs on one supply pair (VDD and VSS) that it takes
+from M8 and M9 straps under the bumps, and has three clocks: ``clk`` for the
+core at 900 MHz or 1 GHz, ``cfg_clk`` at 200 MHz for the register port and
+``tap_tck`` at 100 MHz for the test access port. The packet and map interfaces
+are synchronous to ``clk``, so your clock tree must bring ``clk`` to every copy
+and its neighbours with the insertion delay given below.
 
-Every figure in this guide comes from run route-6, the routed database built
-from commit 1fc58aa, which the sign-off command passed (see the run record
-Sign-off of the corrected RTL). The views, the pin, chain and clock-arrival
-tables, the project's own checks and the power reports were all taken from
-that one database.
+This guide describes release 1.1. Its figures come from two routed databases,
+both built from the sources of commit 1a8d5ab and both passed by the sign-off
+command (see the run record Sign-off of both grades): run route-8 for the
+900 MHz block and run route-1g-2 for the 1 GHz grade. Each figure names its
+run, and a figure that holds for both grades is given once.
+
+Speed grades
+------------
+
+The two grades share the RTL, the ten macros, the outline, the pins (side,
+layer, order and position), the bump lattice, the port budgets in ns, the
+modes and the clock names. Only the core clock's period differs, and with it
+the figures below.
+
+============================================ ====================== ======================
+Item                                         900 MHz (route-8)      1 GHz (route-1g-2)
+============================================ ====================== ======================
+``clk`` period, functional and BIST modes    1.111 ns               1.0 ns
+Setup uncertainty of ``clk``, 3%             33.3 ps                30 ps
+Macro power, single-port / two-port          3 / 2 mW               3.33 / 2.22 mW
+Peak issue, bench ``full_load``              2.70 instructions/ns   3.0 instructions/ns
+Hand-off views                               ``build/views``        ``build/1ghz/views``
+============================================ ====================== ======================
+
+The hold uncertainty of ``clk`` is 8 ps, scan shift runs at 100 MHz, and
+``cfg_clk`` and ``tap_tck`` are the same in both grades. The macro powers are
+the specification's, scaled with the clock at the same energy per access.
+
+You can place either grade in any of the 32 slots without changing the
+floorplan or your neighbours' clock trees. The 1 GHz grade's sign-off compares
+its ports, pins, pin order and outline with the routed layout of route-8 and
+found no change. The outside budgets of the ports are the same in ns, and the
+mean arrival of ``clk`` at the registers of either grade lies within 5 ps of
+release 1.0's published figures at SS, TT and FF (see `Clocks`_). The 1 GHz
+grade keeps about 108 ps less inside the block at each ``clk`` port, which its
+own sign-off and port checks cover (see `Port budgets`_).
 
 Hand-off views
 --------------
 
-After ``make place`` and ``make gds``, ``make views`` writes the views into
-``build/views``.
-``make views`` also reads the timing models and the abstract back and compares
-their ports, size and supply pins with the layout.
+After ``make gds``, ``make views`` writes the 900 MHz block's views into
+``build/views``, and ``make GRADE=1ghz views`` writes the 1 GHz grade's views
+into ``build/1ghz/views`` under the same file names. ``make views`` also reads
+the timing models and the abstract back and compares their ports, size and
+supply pins with the layout.
 
 ========================== ====================== ==============================================
 File                       Corner and mode        Contents and what it leaves out
@@ -55,6 +89,15 @@ File                       Corner and mode        Contents and what it leaves ou
                                                   command, so read the per-mode files instead.
 ========================== ====================== ==============================================
 
+Each grade has its own routed layout, so its GDS, netlist, SPEF, timing models
+and per-mode constraints are its own. The 1 GHz grade's timing models and its
+``jhansi_ppe_func.sdc`` and ``jhansi_ppe_mbist.sdc`` give ``clk`` a period of
+1.0 ns with 30 ps of setup uncertainty, and its ``jhansi_ppe.sdc`` sets
+``CLK_PERIOD_PS`` to 1000 at the top. The shift constraints keep ``clk`` at
+10 ns in both grades but are resolved against each grade's own block. The
+abstracts of the two grades have the same pins and outline. Always time a copy
+with the views of the grade that you place in it.
+
 Use the three per-mode files for timing the block in your own flow. They were
 written by the timer after it had read the routed block and the mode's
 constraints, so every procedure call is resolved and the files need no helper
@@ -77,8 +120,11 @@ Pins
 
 The pins stand in groups centred on the edge of their interface, 0.384 um
 apart, and alternate between two layers. The table is printed from the
-abstract by ``scripts/handoff_figures.py pins`` (run route-6). Positions are
-the pin centres along the edge, from the die's lower-left corner.
+abstract by ``scripts/handoff_figures.py pins``. For this guide the routed
+DEFs of runs route-8 and route-1g-2 were compared with it, and both place each
+of the 493 signal pins on the layer and at the position that it gives.
+Positions are the pin centres along the edge, from the die's lower-left
+corner.
 
 ===================== ====== ===== ======= ================= =================================================
 Interface             Side   Pins  Layers  Span (um)         Order
@@ -114,41 +160,73 @@ Clocks
 ------
 
 ``clk`` enters at the centre of the south edge and is balanced by the block's
-own tree to all its register and macro clock pins (6,743 sinks in the tree
-builder's report of run route-6). The packet, egress and map interfaces are
-synchronous, so your tree must deliver ``clk`` at each neighbour's port
-registers at the same time as at this block's. The arrivals
-below are at the port registers, the registers that a ``clk`` port of those
-three interfaces reaches or is reached from, and are nominal: without the
-sign-off derates, from the ``clk`` pin driven by the constraints' port driver.
-``scripts/port_clock.tcl`` prints them for one corner each (run route-6).
+own tree to all its register and macro clock pins (6,733 sinks in the tree
+builder's log, in both route-8 and route-1g-2). The packet, egress and map
+interfaces are synchronous, so your tree must deliver ``clk`` at each
+neighbour's port registers at the same time as at this block's.
 
-====== ============== =================== ======================= ==========================
-Corner Port registers Arrival range (ps)  Mean at port registers  Mean of all registers (ps)
-====== ============== =================== ======================= ==========================
-SS     949            267.9 to 287.0      277.6                   271.4
-TT     949            194.4 to 212.6      205.0                   200.0
-FF     949            154.5 to 172.9      165.9                   161.4
-====== ============== =================== ======================= ==========================
+Your neighbours balance their trees to release 1.0's published mean arrival,
+271.4, 200.0 and 161.4 ps at SS, TT and FF, and both grades keep theirs within
+5 ps of it. The flow holds the arrival by choosing the core clock gate's cell
+and the number of buffers at the clock root after the tree is built, from
+their estimated mean arrival (the run record Closure of the 1 GHz grade,
+section Core gate and pad chosen per tree).
 
-The port budgets count from the last column, the mean arrival over every
-register of ``clk`` (the macros left out), which the layout's constraints take
-afresh at each corner. The sign-off command measures the arrivals in its own
-way and found the port registers within 10.6 ps of that mean on run route-6,
-against a limit of 5% of the period (55.6 ps).
+The arrivals below are at the port registers, the registers that a ``clk``
+port of those three interfaces reaches or is reached from, and are nominal:
+without the sign-off derates, from the ``clk`` pin driven by the constraints'
+port driver. ``make port-clock`` prints them for each corner. Each grade has
+624 port registers.
 
-The latest arrival at any clock pin, with the sign-off derates, was 304.7,
-225.7 and 184.0 ps at SS, TT and FF, and the skew 23.4, 21.6 and 21.7 ps (run
-route-6, the project's clock-tree check). The limits are 350 ps of insertion
+====== ========= ================== ============== ============== ============== =========
+Corner Published Grade and run      Range at port  Mean at port   Mean of all    Against
+       mean (ps)                    registers (ps) registers (ps) registers (ps) published
+====== ========= ================== ============== ============== ============== =========
+SS     271.4     900 MHz, route-8   265.8 to 289.5 278.0          272.6          +1.2 ps
+SS     271.4     1 GHz, route-1g-2  272.8 to 289.5 280.0          272.5          +1.1 ps
+TT     200.0     900 MHz, route-8   192.2 to 208.5 202.6          198.8          -1.2 ps
+TT     200.0     1 GHz, route-1g-2  200.6 to 214.2 206.2          200.2          +0.2 ps
+FF     161.4     900 MHz, route-8   152.3 to 167.9 162.0          159.2          -2.2 ps
+FF     161.4     1 GHz, route-1g-2  160.5 to 174.0 166.7          161.5          +0.1 ps
+====== ========= ================== ============== ============== ============== =========
+
+The port budgets count from the grade's own mean arrival over every register
+of ``clk`` (the macros left out), the second-last column, which the layout's
+constraints take afresh at each corner. The sign-off command measures the
+arrivals in its own way and found the port registers within 12.8 ps of that
+mean on route-8, against a limit of 5% of the period (55.6 ps), and within
+8.8 ps on route-1g-2, against 50 ps.
+
+The latest arrival at any clock pin, with the sign-off derates, and the skew
+are these (the project's clock-tree check). The limits are 350 ps of insertion
 delay and 80 ps of skew.
 
-``cfg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other. Each
-crosses into the core through two-flop synchronisers, so you may derive them
-from any source and need not balance them with ``clk``. Their port registers
-see ``cfg_clk`` 70, 49 and 38 ps and ``tap_tck`` 76, 55 and 43 ps after the pin
-at SS, TT and FF. ``tap_tdo`` changes on the falling edge of ``tap_tck``.
+====== ================== ================== ============== ==============
+Corner Latest arrival,    Latest arrival,    Skew, route-8  Skew,
+       route-8 (ps)       route-1g-2 (ps)    (ps)           route-1g-2 (ps)
+====== ================== ================== ============== ==============
+SS     304.7              307.3              26.6           23.9
+TT     222.0              225.4              20.9           19.5
+FF     179.0              182.7              20.2           19.4
+====== ================== ================== ============== ==============
 
-In scan shift, ``clk`` and ``cfg_clk`` run at 10 ns (100 MHz), and ``tap_tck``
+``cfg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other.
+Each crosses into the core through two-flop synchronisers, so you may derive
+them from any source and need not balance them with ``clk``. Their port
+registers see them this long after the pin (mean at the port registers, from
+``make port-clock``):
+
+====== ================= ================= ================= =================
+Corner ``cfg_clk``,      ``cfg_clk``,      ``tap_tck``,      ``tap_tck``,
+       route-8 (ps)      route-1g-2 (ps)   route-8 (ps)      route-1g-2 (ps)
+====== ================= ================= ================= =================
+SS     68.4              66.8              73.3              72.4
+TT     48.0              46.4              52.9              52.2
+FF     37.1              35.9              42.0              41.5
+====== ================= ================= ================= =================
+
+``tap_tdo`` changes on the falling edge of ``tap_tck``. In scan shift,
+``clk`` and ``cfg_clk`` run at 10 ns (100 MHz) in both grades, and ``tap_tck``
 keeps its 10 ns.
 
 Port budgets
@@ -159,7 +237,8 @@ on a port. An input may change up to the budget after the clock edge, counted
 from the mean clock arrival at this block's registers. An output is stable from
 the period minus the budget after that edge, so that the receiver keeps the
 budget. The minimum delays are zero, so an input must not change before that
-mean arrival, and an output holds until it.
+mean arrival, and an output holds until it. The budgets are the same in both
+grades.
 
 ===================== =========== ========== ===============================================
 Interface             Clock       Budget     Ports
@@ -175,6 +254,46 @@ Scan and test mode    ``clk``     2.5 ns     ``test_mode``, ``scan_en``, ``scan_
 Scan chain 15         ``cfg_clk`` 2.5 ns     ``scan_in[15]``, ``scan_out[15]``
 ===================== =========== ========== ===============================================
 
+The inside of the block keeps the period less the budget and the setup
+uncertainty. At 1 GHz the ``clk`` ports therefore lose the whole change of
+period inside the block:
+
+===================== ============= ============= =============
+Interface             Budget        Inside,       Inside,
+                                    900 MHz       1 GHz
+===================== ============= ============= =============
+Packet input, west    450 ps        628 ps        520 ps
+Egress, east          500 ps        578 ps        470 ps
+Map interface, north  600 ps        478 ps        370 ps
+Register port, south  2.5 ns        2.35 ns       2.35 ns
+===================== ============= ============= =============
+
+``make port-clock`` times every port of these interfaces and of the test
+access port with the sign-off derates, against the grade's own mean arrival, and requires at least
+5 ps of setup slack at SS and of hold slack at SS and FF. That margin covers
+the few ps by which a grade's mean arrival differs from the published one, so
+the difference cannot fail a neighbour. The worst slacks of each interface
+were these:
+
+===================== ============== ============== ============== ==============
+Interface             Setup at SS,   Setup at SS,   Hold at FF,    Hold at FF,
+                      route-8 (ps)   route-1g-2     route-8 (ps)   route-1g-2
+                                     (ps)                          (ps)
+===================== ============== ============== ============== ==============
+Packet input, west    +121.9         +80.1          +6.0           +5.4
+Egress, east          +113.8         +49.0          +17.1          +26.7
+Map interface, north  +81.3          +21.6          +16.9          +13.7
+Register port, south  +1,993.5       +1,971.8       +8.5           +9.7
+===================== ============== ============== ============== ==============
+
+The worst setup path is ``map_rsp_valid`` into the map interface's response
+data registers in both grades, and the worst hold path is ``pkt_data`` into the
+first ingress entry. Hold at SS is at least +22.1 ps on route-8 and +20.3 ps on
+route-1g-2. ``map_req_data[127:109]`` are tied to zero and have no path to
+time. The tables of every port are ``SS.endpoints.txt``, ``TT.endpoints.txt``
+and ``FF.endpoints.txt`` in ``build/layout/port_clock`` and
+``build/1ghz/layout/port_clock``.
+
 The constraints drive every input, the clocks included, with a
 ``BUFx4_ASAP7_75t_R``, and load every output with 5 fF. Every input also
 carries 5 fF for its wire from the neighbouring copy. The resets are
@@ -184,13 +303,13 @@ The layout's constraints take the mean arrival from a procedure of the
 sign-off command (``at_mean_arrival`` in ``interfaces.sdc``). The per-mode
 files replace it with ``-reference_pin`` on a register at that mean. If your
 timer supports neither, count each budget from the ideal clock edge and add
-the corner's mean arrival from the last column of the table in `Clocks`_, for
-example an input delay of 450 + 271.4 ps on the packet input at SS.
+the grade's mean arrival at the corner from the table in `Clocks`_, for
+example an input delay of 450 + 272.6 ps on the packet input of route-8 at SS.
 
 No output depends combinationally on an input, in any mode, because every
-ready output comes from a register. ``make port-paths`` found no path from an
-input to an output in the functional, shift and BIST modes on the routed DEF of
-run route-6 (see the run record Paths from inputs to outputs).
+ready output is computed from registers alone. ``make port-paths`` found no
+path from an input to an output in the functional, shift and BIST modes on
+the routed DEFs of route-8 and route-1g-2.
 
 Power
 -----
@@ -222,41 +341,59 @@ whole bump pitches whose count, added over x and y, is even, for example
 200 um in each direction. Any other position or orientation changes the drop
 and has not been analysed.
 
-Static drop is held to 3% per rail at 1.25 times full-load power. The
-sign-off command fed the straps at the bump pads and found 1.61% (11.3 mV) at
-full-load power on run route-6, so the block takes 2.0% of the 3% at 1.25
-times full load. The drop of the chip's own supply, from the package through
-the bumps, adds to this, and must therefore stay within the remaining 1.0%.
+Static drop is held to 3% per rail at 1.25 times full-load power, which is
+2.4% at full-load power. The sign-off command fed the straps at the bump pads
+and found these drops at full-load power:
+
+======================== ================ ==================== ====================
+Grade and run            Drop, full load  At 1.25 x full load  Left of the 3%
+======================== ================ ==================== ====================
+900 MHz, route-8         1.61% (11.3 mV)  2.0%                 1.0%
+1 GHz, route-1g-2        1.77% (12.4 mV)  2.2%                 0.8%
+======================== ================ ==================== ====================
+
+The drop of the chip's own supply, from the package through the bumps, adds
+to this, and must stay within what is left. Budget 0.8% for a slot that may
+take either grade.
 
 The full-load power of the bench's ``full_load`` run at the typical corner is
-given below (run route-6, ``make power-reports``). The macros' views carry no
-usable power data, so they count at the specification's figures, 3 mW for each
-of the four single-port and 2 mW for each of the six two-port macros, all
-active.
+given below (``make power-reports`` on route-8 and route-1g-2). The macros'
+views carry no usable power data, so they count at the specification's
+figures, all active: four single-port macros at 3 or 3.33 mW and six two-port
+macros at 2 or 2.22 mW.
 
-================================================ ===========
-Part, full load at TT (run route-6)              Power (mW)
-================================================ ===========
-Clock-tree buffers and inverters (854)           1.63
-Clock gates (127 ICG cells)                      0.08
-Registers (6,862)                                2.72
-Combinational logic (41,862)                     7.94
-Standard cells                                   12.37
-Macros, each active at 3 or 2 mW                 24.00
-Block, standard cells and macros                 36.37
-================================================ ===========
+================================= ========== ========== ============= ==========
+Part, full load at TT             route-8    Cells      route-1g-2    Cells
+                                  (mW)                  (mW)
+================================= ========== ========== ============= ==========
+Clock-tree buffers and inverters  1.69       868        1.88          861
+Clock gates (ICG cells)           0.08       128        0.09          128
+Registers                         2.84       6,862      3.12          6,862
+Combinational logic               8.04       41,970     8.80          42,135
+Standard cells                    12.64      49,828     13.89         49,986
+Macros, each active               24.00      10         26.64         10
+Block, standard cells and macros  36.64                 40.53
+================================= ========== ========== ============= ==========
 
-The window is 10,396 cycles of the bench's steady full load, in which all four
-threads issue a full bundle every cycle. In it the bundle store's bank 1 is
-never clocked and the stacks only in 9% of the cycles, so the macros' clock
-edges would give them 8.0 mW rather than 24 mW (an estimate). With one
-thread the standard cells take 3.32 mW (26.9% of full load) and idle 0.25 mW
-(2.0%). The 32 copies draw 1.16 W at full load by the figure above.
+The window is the bench's steady full load, in which all four threads issue a
+full bundle every cycle (10,396 cycles on route-8 and 10,410 on route-1g-2).
+In it the bundle store's bank 1 is never clocked and the stacks only in 9% of
+the cycles, so the macros' clock edges would give them 8.00 mW (route-8) and
+8.88 mW (route-1g-2) rather than the full figure, an estimate. The one-thread
+and idle runs are given as a share of the standard cells' full-load power:
 
-The sign-off command reported 43.5 mW for run route-6, from its own
-simulation of the same workload, with the specification's macro figures added
-to whatever the macro views give. Its drop analysis ran at that power, which
-lies above the 36.4 mW of the table.
+====================================== ==================== ====================
+Figure at TT                           route-8              route-1g-2
+====================================== ==================== ====================
+Standard cells, one thread             3.51 mW, 27.80%      3.91 mW, 28.16%
+Standard cells, idle                   0.25 mW, 1.98%       0.30 mW, 2.20%
+32 copies at full load, macros active  1.17 W               1.30 W
+====================================== ==================== ====================
+
+The sign-off command reported 43.68 mW for route-8 and 47.89 mW for
+route-1g-2, from its own simulation of the same workload, with the
+specification's macro figures added to whatever the macro views give. Its drop
+analysis ran at that power, which lies above the figures of the first table.
 
 Resets
 ------
@@ -298,8 +435,8 @@ Scan uses 16 chains, each in one clock domain. Chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``cfg_clk`` flops. The TAP, the synchroniser
 flops and the reset synchronisers are left out. ASAP7 scan flops have only an
 inverted output, so a chain with an odd number of flops inverts. The lengths
-are traced from the routed netlist by ``scripts/handoff_figures.py chains``
-(run route-6).
+were traced from the routed netlists of route-8 and route-1g-2 by
+``scripts/handoff_figures.py chains`` and are the same in both grades.
 
 =============================== ============= =========== =======
 Chains                          Flops a chain Clock       Inverts
@@ -333,9 +470,9 @@ BYPASS      0b1111  1       bypass, and every other code
 The memory BIST runs March C- on all ten macros at once, at core speed. Run it
 so:
 
-#. Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at 900 MHz, and clear
-   ``CORE_CTRL.ENABLE`` with no packet held (or run the BIST straight after
-   the resets).
+#. Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at the grade's
+   frequency, and clear ``CORE_CTRL.ENABLE`` with no packet held (or run the
+   BIST straight after the resets).
 #. Load MBIST_CTRL and shift in 0b0001. Update-DR starts the run.
 #. Load MBIST_STAT and shift it out until bit 0 (done) is 1. The run takes
    about 3,000 ``clk`` cycles, and the register reads 0 until the run ends.
@@ -346,8 +483,10 @@ so:
 Bits 5:2 number the failing macro: 0 and 1 are bank 0's wide and narrow
 bundle-store macros, 2 and 3 bank 1's, 4 to 7 the stacks of threads 0 to 3,
 and 8 and 9 the even and odd packet windows. The project's BIST check ran
-these steps on the routed netlist of run route-6, with a clean run, the inject
-bit and a fault planted in a stack, and each gave its expected result.
+these steps on the routed netlists of route-8 and route-1g-2, with a clean
+run, the inject bit and a fault planted in a stack, and each gave its expected
+result in both grades. Its simulation has no delays and runs ``clk`` at
+1.111 ns for both.
 
 Register port
 -------------
@@ -370,7 +509,7 @@ Known limits and estimates
 --------------------------
 
 - Every power figure is an estimate. The macros count at the specification's
-  3 and 2 mW, and their leakage is unknown. Fillers, taps and decaps are not in
+  figures, and their leakage is unknown. Fillers, taps and decaps are not in
   the netlist that the power is taken from.
 - The macro timing is typical at every corner, with a 10% derate.
 - The drop analysis feeds the straps at the bump pads as ideal sources. The
@@ -380,30 +519,39 @@ Known limits and estimates
   clock arrival. The per-mode files do not, but their reference registers
   were chosen at SS, and their arrival at TT and FF was not compared with
   the mean.
-- The timing models' own timer sessions, which drop the port drivers, show a
-  hold slack of -11.1, -7.2 and -9.4 ps at SS, TT and FF (run route-6). The
-  sign-off command, with the drivers, gave +17.4 ps at SS and +1.8 ps at FF
-  (run route-6).
+- The mean arrival of ``clk`` is held to release 1.0's by the choice of core
+  gate cell and root buffers, made on an estimate whose offsets (-10 ps at
+  the slow and +2 ps at the fast corner) were measured on one tree. A later
+  tree may need them measured again, and ``make port-clock`` fails when the
+  mean is more than 5 ps off.
+- Port hold at FF keeps +6.0 ps on route-8 and +5.4 ps on route-1g-2, just
+  above the 5 ps that a drop-in needs. The sign-off command read hold at FF
+  of +3.3 ps (route-8) and +3.6 ps (route-1g-2) over the whole block.
+- The timing models' own timer sessions drop the port drivers, and so read
+  less hold slack at the ports than the sign-off, which keeps them. The
+  models of route-8 and route-1g-2 were not timed for this guide, so their
+  hold slack is not given.
 - Scan capture is not timed, and no test patterns exist.
 
 Regenerating the tables
 -----------------------
 
-The pin, chain and clock-arrival tables are printed from the views by these
-commands, after ``make views``:
+The pin and chain tables are printed from the views by these commands, after
+``make views``. For the 1 GHz grade run ``make GRADE=1ghz views`` and read
+``build/1ghz/views`` instead.
 
 .. code-block:: sh
 
    python3 scripts/handoff_figures.py pins build/views/jhansi_ppe.lef --config flow/config.mk
    python3 scripts/handoff_figures.py chains build/views/jhansi_ppe.v
-   for corner in SS TT FF; do
-     PORT_CLOCK_CORNER=$corner PORT_CLOCK_NETLIST=build/views/jhansi_ppe.v \
-     PORT_CLOCK_SPEF=build/views/jhansi_ppe.spef \
-     PORT_CLOCK_SDC="constraints/clocks_func.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc" \
-     openroad -no_init -exit scripts/port_clock.tcl | grep '^port clock:'
-   done
 
-The power table comes from ``make power-reports POWER_DATABASE=RUN
-POWER_COMMIT=COMMIT``, which writes its reports into
-``build/checks/power/reports``. The insertion delay, skew, drop and BIST
-figures come from ``make signoff`` and ``make checks``.
+The clock-arrival and port-slack tables come from ``make port-clock`` and
+``make GRADE=1ghz port-clock``, which read the grade's routed database, write
+a log and a per-port table for each corner into ``build/layout/port_clock``
+or ``build/1ghz/layout/port_clock``, and fail when the mean arrival is more
+than 5 ps off release 1.0's or a port keeps less than 5 ps. The power tables
+come from ``make power-reports POWER_DATABASE=RUN`` after ``make checks``,
+with ``GRADE=1ghz`` on both for the 1 GHz grade. They write their reports into
+``build/checks/power/reports`` and ``build/1ghz/checks/power/reports``. The
+insertion delay, skew, drop and BIST figures come from ``make signoff`` and
+``make checks``.
