@@ -151,6 +151,11 @@ known after reset, and the three BIST runs through the TAP as expected.
 routed DEF. The power reports are in ``runs/power_reports.rst`` and
 ``runs/power_reports_1ghz.rst``.
 
-Not run on these databases: ``make probe-faults`` (last run on route-7's
-sources), the fault runs of the power-report script, and the timing models of
-``make views``, which the release run builds.
+``make probe-faults`` on the changed RTL caught the four mutants that only
+the testbench probes see (stack select change, odd window's BIST compare,
+twin gate's delayed enable and open term), caught the full ingress queue and
+the held-access fault, and left the two mutants argued equivalent passing:
+0 unexpected outcomes.
+
+Not run on these databases: the fault runs of the power-report script, and
+the timing models of ``make views``, which the release run builds.
