@@ -230,3 +230,24 @@ on the last whole sign-off, and the command holds later runs to it.
      - 0
      - 12,803
      - sign-off of both grades
+   * - route-9
+     - 43,590
+     - ``make signoff`` with the release bars in a clean clone of commit
+       039f209, own checks, views
+     - +72.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 12,752
+     - release run of 1.1
+   * - route-1g-3
+     - 43,997
+     - as route-9, 1 GHz grade
+     - +26.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 12,803
+     - release run of 1.1
