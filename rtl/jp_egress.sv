@@ -197,6 +197,17 @@ module jp_egress #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the thread that each start reads. Every entry of the list is a
+  // finish_thread, which the scheduler picks below THREADS.
+  always @(posedge clk_control) begin
+    if (!rst && start) begin
+      assert (next_thread <= 3'(THREADS - 1))
+        else $error("jp_egress: start reads thread %0d past the end of length and verdict", next_thread);
+    end
+  end
+`endif
+
   // Note the verdict of an ended program
   for (genvar t = 0; t < THREADS; t++) begin : g_verdict
     logic here;

@@ -205,6 +205,17 @@ module jp_map_if #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the ring's head pointer out of reset. It starts at 0 and steps
+  // through RING - 1 back to 0, so it never reaches an entry past the end.
+  always @(posedge clk_control) begin
+    if (!rst) begin
+      assert (ring_head <= RW'(RING - 1))
+        else $error("jp_map_if: ring_head %0d points past the end of the ring", ring_head);
+    end
+  end
+`endif
+
   // Watch map_rsp_valid on the twin clock
   logic valid_seen;
   logic clk_watch;
