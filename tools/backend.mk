@@ -52,7 +52,12 @@ eco: $(ECO_RESULTS)/6_final.odb
 
 gds: $(FINAL_GDS)
 
-$(BACKEND_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(BACKEND_SETTINGS)
+BACKEND_SETTING_NAMES = CLK_PERIOD_PS BACKEND_CORES BACKEND_CTS_ARGS BACKEND_HOLD_REPAIR_ARGS
+
+$(SETTINGS_DIR)/backend.txt: $(call settings_force,$(SETTINGS_DIR)/backend.txt,$(BACKEND_SETTING_NAMES))
+	@$(call write_settings,$(BACKEND_SETTING_NAMES))
+
+$(BACKEND_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(BACKEND_SETTINGS) $(SETTINGS_DIR)/backend.txt
 	rm -rf $(BACKEND_WORK)
 	mkdir -p $(BACKEND_RESULTS)
 	cp $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
@@ -72,7 +77,12 @@ $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb
 	$(BACKEND_FLOW) do-finish
 
 # The ECO works on a copy of the final database in a variant of its own and
-# ends with the flow's final report there.
+# ends with the flow's final report there. The period of the constraints
+# that it wrote is checked before that report, so that a database at another
+# period than the grade's gets no 6_final.odb. laypnr writes them in the
+# libraries' time unit, ps on this kit, and sets no unit of its own.
+ECO_PERIOD_CHECK = $(PERIOD_CHECK) sdc $(ECO_RESULTS)/6_final.sdc --clock clk --unit ps --period-ps $(CLK_PERIOD_PS)
+
 $(ECO_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.odb flow/eco.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
@@ -81,6 +91,7 @@ $(ECO_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.odb flow/eco.tcl
 	@echo "backend: ECO on the routed database with $(BACKEND_CORES) threads"
 	$(BACKEND_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_PERIOD_CHECK)
 	$(BACKEND_FLOW) FLOW_VARIANT=eco do-6_report
 
 # The GDS is streamed from the ECO's database, and the DEF and netlist for

@@ -56,7 +56,12 @@ POWER_DIR := $(CHECKS_DIR)/power
 POWER_RUNS := full_load one_thread idle
 POWER_PERIOD_NS := $(CLK_PERIOD_NS)
 
-$(POWER_DIR)/%.bench.log: $(CHECKS_DIR)/cells/cells.f $(CHECK_NETLIST) $(CHECK_BENCH)
+POWER_SETTING_NAMES = POWER_PERIOD_NS CLK_PERIOD_PS CHECK_NETLIST CHECK_SPEF
+
+$(SETTINGS_DIR)/power.txt: $(call settings_force,$(SETTINGS_DIR)/power.txt,$(POWER_SETTING_NAMES))
+	@$(call write_settings,$(POWER_SETTING_NAMES))
+
+$(POWER_DIR)/%.bench.log: $(CHECKS_DIR)/cells/cells.f $(CHECK_NETLIST) $(CHECK_BENCH) $(SETTINGS_DIR)/power.txt
 	@mkdir -p $(POWER_DIR)
 	@echo "checks: $* on $(CHECK_NETLIST), two-state from a random start"
 	$(CHECK_SIM_RANDOM) $(CHECK_NETLIST) $(CHECK_BENCH) --top jhansi_ppe_tb +test=$* +period_ns=$(POWER_PERIOD_NS) > $@.part 2>&1; \
@@ -77,7 +82,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.bench.log scripts/activity_harness.sv
 $(POWER_DIR)/%.activity.tcl: $(POWER_DIR)/%.vcd scripts/vcd_activity.py
 	python3 scripts/vcd_activity.py $< activity_harness/bench/dut $@
 
-$(POWER_DIR)/%.power.log: $(POWER_DIR)/%.activity.tcl scripts/power.tcl
+$(POWER_DIR)/%.power.log: $(POWER_DIR)/%.activity.tcl scripts/power.tcl $(SETTINGS_DIR)/power.txt
 	POWER_RUN=$* POWER_NETLIST=$(CHECK_NETLIST) POWER_SPEF=$(CHECK_SPEF) POWER_SDC="$(CHECK_SDC)" \
 	  POWER_ACTIVITY=$< $(CHECK_TIMER) scripts/power.tcl > $@.part 2>&1 || { tail -n 5 $@.part; exit 1; }
 	@grep '^power:' $@.part | tail -n 2

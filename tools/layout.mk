@@ -41,7 +41,12 @@ floorplan: $(FLOORPLAN_DEF)
 
 place: $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_CHECK) $(PLACED_PICTURE)
 
-$(FLOORPLAN_DEF): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(FLOORPLAN_SETTINGS)
+LAYOUT_SETTING_NAMES = CLK_PERIOD_PS LAYOUT_CORES LAYOUT_NETLIST LAYOUT_SDC
+
+$(SETTINGS_DIR)/layout.txt: $(call settings_force,$(SETTINGS_DIR)/layout.txt,$(LAYOUT_SETTING_NAMES))
+	@$(call write_settings,$(LAYOUT_SETTING_NAMES))
+
+$(FLOORPLAN_DEF): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(FLOORPLAN_SETTINGS) $(SETTINGS_DIR)/layout.txt
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v

@@ -74,3 +74,38 @@ sim-threads3: $(THREE_DIR)/obj/bench
 	  else echo "  failed, see $(THREE_DIR)/$$run.log"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# Index checks, each seen to fire on a fault planted in a copy of the RTL.
+# Only the random run queues map requests deep enough to read the ring, and
+# it does so at seed 1, so the seed is pinned here.
+INDEX_FAULT_DIR := $(BUILD)/sim_index_fault
+INDEX_FAULT_RUN := test=random
+INDEX_FAULT_SEED := 1
+
+.PHONY: sim-index-fault
+
+# Run one faulted copy, and pass only where it fails on the check's own message
+define index_fault_run
+	@echo "simulator: $(INDEX_FAULT_RUN) with the $(1) fault"
+	@poppy sim -f $(INDEX_FAULT_DIR)/$(1).f --top $(SIM_TOP) --seed $(INDEX_FAULT_SEED) $(addprefix +,$(INDEX_FAULT_RUN)) \
+	  +period_ns=$(SIM_PERIOD_NS) > $(INDEX_FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(2)' $(INDEX_FAULT_DIR)/$(1).log; then \
+	  echo "  caught, exit $$status: $$(grep -m 1 '$(2)' $(INDEX_FAULT_DIR)/$(1).log)"; \
+	else echo "  missed, exit $$status, see $(INDEX_FAULT_DIR)/$(1).log"; exit 1; fi
+endef
+
+sim-index-fault: $(SIM_DIR)/files.f
+	@mkdir -p $(INDEX_FAULT_DIR)
+	@echo "simulator: planting the faults in $(INDEX_FAULT_DIR)"
+# Step the ring's head pointer from any entry but the last to RING
+	sed "s/? '0 : ring_head + 1'b1;/? '0 : RW'(RING);/" rtl/jp_map_if.sv > $(INDEX_FAULT_DIR)/jp_map_if.sv
+	grep -q "? '0 : RW'(RING);" $(INDEX_FAULT_DIR)/jp_map_if.sv
+	sed 's|^rtl/jp_map_if.sv$$|$(INDEX_FAULT_DIR)/jp_map_if.sv|' $(SIM_DIR)/files.f > $(INDEX_FAULT_DIR)/ring.f
+	grep -qx '$(INDEX_FAULT_DIR)/jp_map_if.sv' $(INDEX_FAULT_DIR)/ring.f
+# Point every start at thread THREADS
+	sed "s/assign next_thread = order\[0\];/assign next_thread = 3'(THREADS);/" rtl/jp_egress.sv > $(INDEX_FAULT_DIR)/jp_egress.sv
+	grep -q "assign next_thread = 3'(THREADS);" $(INDEX_FAULT_DIR)/jp_egress.sv
+	sed 's|^rtl/jp_egress.sv$$|$(INDEX_FAULT_DIR)/jp_egress.sv|' $(SIM_DIR)/files.f > $(INDEX_FAULT_DIR)/thread.f
+	grep -qx '$(INDEX_FAULT_DIR)/jp_egress.sv' $(INDEX_FAULT_DIR)/thread.f
+	$(call index_fault_run,ring,jp_map_if: ring_head)
+	$(call index_fault_run,thread,jp_egress: start reads thread)

@@ -46,7 +46,12 @@ $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .spef): $(VIEWS_DIR)/$(TOP).%: $(LAYOUT_
 
 VIEWS_SDC_FILES = $(shell awk '$$1 == "source" { print $$2 }' $(LAYOUT_SDC))
 
-$(VIEWS_DIR)/$(TOP).sdc: $(LAYOUT_SDC) $(VIEWS_SDC_FILES)
+VIEWS_SETTING_NAMES = CLK_PERIOD_PS
+
+$(SETTINGS_DIR)/views.txt: $(call settings_force,$(SETTINGS_DIR)/views.txt,$(VIEWS_SETTING_NAMES))
+	@$(call write_settings,$(VIEWS_SETTING_NAMES))
+
+$(VIEWS_DIR)/$(TOP).sdc: $(LAYOUT_SDC) $(VIEWS_SDC_FILES) $(SETTINGS_DIR)/views.txt
 	@echo "views: functional constraints in one file"
 	@mkdir -p $(@D)
 	{ echo "# Jhansi-PPE functional constraints"; echo; echo "# Set the grade's core clock period in ps"; \
@@ -58,7 +63,8 @@ VIEWS_MODE_SDC_func = constraints/clocks_func.sdc constraints/derates.sdc constr
 VIEWS_MODE_SDC_shift = constraints/clocks_shift.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc
 VIEWS_MODE_SDC_mbist = constraints/clocks_mbist.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-$(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) flow/views_sdc.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(FINAL_SPEF) flow/views_sdc.tcl $(wildcard constraints/*.sdc) \
+	$(SETTINGS_DIR)/views.txt
 	@echo "views: $* constraints with $(VIEWS_CORES) threads"
 	@mkdir -p $(@D)
 	$(VIEWS_FLOW) VIEWS_MODE=$* VIEWS_SDC_OUT=$(abspath $@) \
@@ -81,7 +87,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DEF) flow/abstract.tcl
 
 # Each corner gets a session of its own. With several corners loaded, every
 # model takes the slow corner's clock-to-output.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS_WORK)/model.sdc flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(VIEWS_WORK)/model.sdc flow/views.tcl $(SETTINGS_DIR)/views.txt
 	@echo "views: $* timing model with $(VIEWS_CORES) threads"
 	@mkdir -p $(@D)
 	$(VIEWS_FLOW) VIEWS_CORNER=$* VIEWS_MODEL=$(abspath $@) \
