@@ -14,25 +14,69 @@ SIGNOFF_CORES ?= 8
 GRADES := 900mhz 1ghz
 GRADE ?=
 FLOW_GRADE := $(or $(GRADE),900mhz)
-ifeq ($(FLOW_GRADE),900mhz)
-CLK_PERIOD_PS ?= 1111
-BUILD ?= build
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-LAYOUT_PICTURE_NAME ?= layout
-else ifeq ($(FLOW_GRADE),1ghz)
-CLK_PERIOD_PS ?= 1000
-BUILD ?= build/1ghz
-SIGNOFF_CONFIG ?= signoff/$(TOP)_1ghz.toml
-LAYOUT_PICTURE_NAME ?= layout_1ghz
-else
+ifeq ($(filter $(FLOW_GRADE),$(GRADES)),)
 $(error GRADE is one of $(GRADES))
 endif
+
+# Settings of each grade
+GRADE_CLK_PERIOD_PS_900mhz := 1111
+GRADE_BUILD_900mhz := build
+GRADE_SIGNOFF_CONFIG_900mhz := signoff/$(TOP).toml
+GRADE_LAYOUT_PICTURE_NAME_900mhz := layout
+GRADE_CLK_PERIOD_PS_1ghz := 1000
+GRADE_BUILD_1ghz := build/1ghz
+GRADE_SIGNOFF_CONFIG_1ghz := signoff/$(TOP)_1ghz.toml
+GRADE_LAYOUT_PICTURE_NAME_1ghz := layout_1ghz
+
+# Refuse a grade setting on the command line that a grade built here does
+# not take. The table overrides the environment too, since a parent make
+# exports its own grade's period. BUILD may name a scratch folder for one
+# grade, but not another grade's folder.
+BUILT_GRADES := $(if $(GRADE),$(FLOW_GRADE),$(if $(filter all signoff,$(or $(MAKECMDGOALS),all)),$(GRADES),$(FLOW_GRADE)))
+grade_refuse = $(error $(1)=$($(1)) is given on the command line, but grade $(2) takes $(GRADE_$(1)_$(2)); \
+	GRADE sets it)
+$(foreach setting,CLK_PERIOD_PS SIGNOFF_CONFIG LAYOUT_PICTURE_NAME,\
+  $(if $(filter command line,$(origin $(setting))),\
+    $(foreach grade,$(BUILT_GRADES),\
+      $(if $(filter-out x$(GRADE_$(setting)_$(grade)),x$($(setting))),$(call grade_refuse,$(setting),$(grade))))))
+ifeq ($(origin BUILD),command line)
+ifneq ($(BUILT_GRADES),$(FLOW_GRADE))
+$(error BUILD=$(BUILD) is given on the command line, but both grades are built here; give GRADE too)
+endif
+ifneq ($(filter $(patsubst %/,%,$(BUILD)),$(foreach grade,$(filter-out $(FLOW_GRADE),$(GRADES)),$(GRADE_BUILD_$(grade)))),)
+$(error BUILD=$(BUILD) is another grade's build folder)
+endif
+else
+override BUILD := $(GRADE_BUILD_$(FLOW_GRADE))
+endif
+override CLK_PERIOD_PS := $(GRADE_CLK_PERIOD_PS_$(FLOW_GRADE))
+override SIGNOFF_CONFIG := $(GRADE_SIGNOFF_CONFIG_$(FLOW_GRADE))
+override LAYOUT_PICTURE_NAME := $(GRADE_LAYOUT_PICTURE_NAME_$(FLOW_GRADE))
+
 # The constraints read the period from the environment
 export CLK_PERIOD_PS
 CLK_PERIOD_NS := $(shell python3 -c 'print($(CLK_PERIOD_PS) / 1000)')
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+GRADE_SETTINGS = grade $(FLOW_GRADE): clk $(CLK_PERIOD_PS) ps, build folder $(BUILD), sign-off $(SIGNOFF_CONFIG), \
+	pictures doc/$(LAYOUT_PICTURE_NAME).png
 
-.PHONY: all ci model-test function function-1ghz early signoff signoff-grade probe-faults grade
+# Clock period that a stage ran at
+PERIOD_CHECK = python3 scripts/check_period.py
+
+# Settings of each stage, in files whose date moves only when they change.
+# A file's rule takes FORCE only when the file differs from the settings, so
+# that make -n and -q tell which stages a change puts out of date without
+# writing the file.
+SETTINGS_DIR = $(BUILD)/settings
+settings_text = $(strip $(foreach name,$(1),$(name)=$($(name))))
+settings_same = $(and $(findstring x$(call settings_text,$(2))x,x$(strip $(file <$(1)))x),\
+	$(findstring x$(strip $(file <$(1)))x,x$(call settings_text,$(2))x))
+settings_force = $(if $(call settings_same,$(1),$(2)),,FORCE)
+write_settings = mkdir -p $(@D) && printf '%s\n' $(foreach name,$(1),'$(name)=$(subst ','\'',$($(name)))') > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings: wrote $@"; fi
+
+.PHONY: all ci model-test function function-1ghz early signoff signoff-grade signoff-command signoff-checks probe-faults grade \
+	grade-check grade-fault
 
 ifeq ($(GRADE),)
 all:
@@ -41,9 +85,56 @@ else
 all: gds views doc/$(LAYOUT_PICTURE_NAME).png
 endif
 
+.PHONY: FORCE
+FORCE:
+
 # The grade's settings, for scripts and logs
 grade:
-	@echo "grade $(FLOW_GRADE): clk $(CLK_PERIOD_PS) ps, build folder $(BUILD), sign-off $(SIGNOFF_CONFIG)"
+	@echo "$(GRADE_SETTINGS)"
+
+# The clock period that synthesis and the router's ECO ran at, as their
+# results in the build folder stand
+grade-check:
+	$(SYNTH_PERIOD_CHECK)
+	$(ECO_PERIOD_CHECK)
+
+# The grade's synthesis log with the other grade's period, the same log
+# without its period line, and written constraints at the other grade's
+# period in ns, must each fail the period check. The grade's own log and the
+# constraints at its own period pass first.
+OTHER_GRADE := $(firstword $(filter-out $(FLOW_GRADE),$(GRADES)))
+OTHER_PERIOD_PS := $(GRADE_CLK_PERIOD_PS_$(OTHER_GRADE))
+GRADE_FAULT_DIR = $(BUILD)/grade_fault
+GRADE_MUST_FAIL = && { echo "period check: the fault was NOT caught"; exit 1; } || echo "period check: fault caught, the check failed as it must"
+
+grade-fault:
+	@test -f $(SYNTH_DIR)/synth.log || { echo "period check: no $(SYNTH_DIR)/synth.log, run make synth first"; exit 1; }
+	@mkdir -p $(GRADE_FAULT_DIR)
+	@echo "period check: the grade's own synthesis log"
+	$(SYNTH_PERIOD_CHECK)
+	@echo "period check: the synthesis log at grade $(OTHER_GRADE)'s $(OTHER_PERIOD_PS) ps"
+	$(PERIOD_CHECK) plant $(SYNTH_DIR)/synth.log --line '$(SYNTH_PERIOD_LINE)' --period-ps $(OTHER_PERIOD_PS) \
+	  --out $(GRADE_FAULT_DIR)/other_period.log
+	$(PERIOD_CHECK) log $(GRADE_FAULT_DIR)/other_period.log --line '$(SYNTH_PERIOD_LINE)' --period-ps $(CLK_PERIOD_PS) \
+	  > $(GRADE_FAULT_DIR)/other_period.txt $(GRADE_MUST_FAIL)
+	@cat $(GRADE_FAULT_DIR)/other_period.txt
+	@grep -q "^period check: FAIL, .*names $(OTHER_PERIOD_PS) ps, not the grade's $(CLK_PERIOD_PS) ps" $(GRADE_FAULT_DIR)/other_period.txt
+	@echo "period check: the synthesis log without its period line"
+	$(PERIOD_CHECK) plant $(SYNTH_DIR)/synth.log --line '$(SYNTH_PERIOD_LINE)' --drop --out $(GRADE_FAULT_DIR)/no_period.log
+	$(PERIOD_CHECK) log $(GRADE_FAULT_DIR)/no_period.log --line '$(SYNTH_PERIOD_LINE)' --period-ps $(CLK_PERIOD_PS) \
+	  > $(GRADE_FAULT_DIR)/no_period.txt $(GRADE_MUST_FAIL)
+	@cat $(GRADE_FAULT_DIR)/no_period.txt
+	@grep -q "^period check: FAIL, .* has no line that matches" $(GRADE_FAULT_DIR)/no_period.txt
+	@echo "period check: written constraints in ns"
+	printf 'set_units -time ns\ncreate_clock -name clk -period %s [get_ports {clk}]\n' $(CLK_PERIOD_NS) \
+	  > $(GRADE_FAULT_DIR)/own_period.sdc
+	$(PERIOD_CHECK) sdc $(GRADE_FAULT_DIR)/own_period.sdc --clock clk --unit ps --period-ps $(CLK_PERIOD_PS)
+	printf 'set_units -time ns\ncreate_clock -name clk -period %s [get_ports {clk}]\n' \
+	  $$(python3 -c 'print($(OTHER_PERIOD_PS) / 1000)') > $(GRADE_FAULT_DIR)/other_period.sdc
+	$(PERIOD_CHECK) sdc $(GRADE_FAULT_DIR)/other_period.sdc --clock clk --unit ps --period-ps $(CLK_PERIOD_PS) \
+	  > $(GRADE_FAULT_DIR)/other_period_sdc.txt $(GRADE_MUST_FAIL)
+	@cat $(GRADE_FAULT_DIR)/other_period_sdc.txt
+	@grep -q "^period check: FAIL, .*names $(OTHER_PERIOD_PS) ps, not the grade's $(CLK_PERIOD_PS) ps" $(GRADE_FAULT_DIR)/other_period_sdc.txt
 
 # Model unit tests
 model-test:
@@ -66,18 +157,40 @@ ci: model-test function place check-floorplan equiv-placed early function-1ghz
 function-1ghz:
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff_function_1ghz
 
-# Whole sign-off on the routed design, then the project's own checks.
-# SIGNOFF_ARGS=--release runs the release bars. With no GRADE, both grades.
+# Whole sign-off on the routed design, then the project's own checks, the
+# clock arrival and port slacks at SS, TT and FF, and the routed layout's
+# input-to-output paths. SIGNOFF_ARGS=--release runs the release bars. With
+# no GRADE, both grades.
+# Both grades: the layouts side by side, then one sign-off command at a time,
+# 900 MHz first, since the 1 GHz grade's frozen pins are read from the 900 MHz
+# layout. With make -j2 the 900 MHz checks run beside the 1 GHz sign-off.
 ifeq ($(GRADE),)
-signoff:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade &&) true
+GRADE_STEPS = gds signoff-command signoff-checks
+.PHONY: $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%-$(grade)))
+
+signoff: signoff-checks-900mhz signoff-checks-1ghz
+
+$(foreach grade,$(GRADES),$(GRADE_STEPS:%=%-$(grade))):
+	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
+
+signoff-command-900mhz: gds-900mhz gds-1ghz
+signoff-command-1ghz: signoff-command-900mhz
+signoff-checks-900mhz: signoff-command-900mhz
+signoff-checks-1ghz: signoff-command-1ghz
 else
 signoff: signoff-grade
 endif
 
-signoff-grade: gds doc/$(LAYOUT_PICTURE_NAME).png
+signoff-grade: signoff-checks
+
+signoff-command: gds doc/$(LAYOUT_PICTURE_NAME).png
+	@echo "$(GRADE_SETTINGS)"
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+
+signoff-checks: signoff-command
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -j3 --output-sync=target port-clock
+	$(MAKE) --no-print-directory port-paths PORT_PATHS_DEF=$(BUILD)/layout/$(TOP)_final.def
 
 # Clock arrival and port slacks against release 1.0's mean arrival of the clk
 # registers, which the neighbours' trees are balanced to, for either grade:

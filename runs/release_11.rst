@@ -19,6 +19,28 @@ views``. These are the same steps that ``make signoff`` takes, in another
 order; the 1 GHz grade's frozen check read the 900 MHz grade's routed DEF
 that the first part had built.
 
+The sequence matters. At commit 039f209, as at the release commit 06b77cb,
+``make signoff`` with no grade does not build the 1 GHz grade correctly: the
+top-level make sets ``CLK_PERIOD_PS`` to 1111 and exports it, so the
+sub-make of the 1 GHz grade inherits 1111 ps and never applies its own
+1000 ps. In a later clean clone of 06b77cb, the single ``make signoff
+SIGNOFF_ARGS=--release`` signed off the 900 MHz grade and then synthesized
+and routed the 1 GHz grade at 1111 ps. Its synthesis log read "the clock of
+1111 ps is met", its netlist and routed DEF equalled the 900 MHz grade's
+(MD5 c69125e47dad0255e406cce16ec347e9), and its sign-off stopped at the
+frozen check, because the frozen layout was the final layout itself. ``make``
+with no grade had the same fault. In that clone, ``make GRADE=1ghz signoff
+SIGNOFF_ARGS=--release`` on an empty ``build/1ghz`` then rebuilt the grade at
+1000 ps, with a routed DEF identical to route-1g-2's (MD5
+700a5635b1c9e4c691b265d3973db61e).
+
+The 1 GHz grade of release 1.1 was therefore never built by the single
+``make signoff``. Its figures stand on route-1g-2 and route-1g-3, which
+were built with ``GRADE=1ghz`` given on the command line. The fault is fixed
+in release 1.2, where each grade's settings come from its own table in
+every sub-make and the build fails when synthesis or the routed constraints
+name another period than the grade's.
+
 Results
 -------
 
