@@ -295,11 +295,20 @@ module jp_core #(
     .bounds(bounds)
   );
 
+  // Hold the multiply/divide operands at zero unless a bundle offers an
+  // operation, so that the unit's input logic does not follow every operand.
+  // The wires are kept, since synthesis would else fold the gates away.
+  (* keep *) logic [63:0] muldiv_a;
+  (* keep *) logic [63:0] muldiv_b;
+
+  assign muldiv_a = (e_muldiv_slot ? operand[2] : operand[0]) & {64{e_valid & e_muldiv}};
+  assign muldiv_b = (e_muldiv_slot ? operand[3] : operand[1]) & {64{e_valid & e_muldiv}};
+
   jp_muldiv u_muldiv (
     .clk_core(clk_core), .rst(rst), .gate_open(gate_open), .test_en(test_en),
     .offer(e_valid & e_muldiv), .start(e_valid & e_muldiv & ~finish), .kind(e_muldiv_kind),
     .alu32(e_muldiv_alu32),
-    .a(e_muldiv_slot ? operand[2] : operand[0]), .b(e_muldiv_slot ? operand[3] : operand[1]),
+    .a(muldiv_a), .b(muldiv_b),
     .thread(e_thread), .dst(e_muldiv_dst),
     .end_valid(e_valid & finish), .end_thread(e_thread),
     .grant(muldiv_grant), .write(muldiv_we), .write_thread(muldiv_thread), .write_dst(muldiv_dst),

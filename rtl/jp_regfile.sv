@@ -20,6 +20,17 @@ module jp_regfile (
   output logic [9:0][63:0]  regs
 );
 
+  // Hold the write data at zero unless this thread writes, so that the other
+  // threads' results do not toggle the ten write selects below. The wires are
+  // kept, since synthesis would else fold the gates into each select.
+  (* keep *) logic [63:0] lane0_value;
+  (* keep *) logic [63:0] lane1_value;
+  (* keep *) logic [63:0] port3_value;
+
+  assign lane0_value = lane0_data & {64{lane0_we}};
+  assign lane1_value = lane1_data & {64{lane1_we}};
+  assign port3_value = port3_data & {64{port3_we}};
+
   for (genvar r = 0; r < 10; r++) begin : g_reg
     logic hit0;
     logic hit1;
@@ -46,11 +57,11 @@ module jp_regfile (
       if (hit_start) begin
         next = start_data;
       end else if (hit3) begin
-        next = port3_data;
+        next = port3_value;
       end else if (hit1) begin
-        next = lane1_data;
+        next = lane1_value;
       end else begin
-        next = lane0_data;
+        next = lane0_value;
       end
     end
 
