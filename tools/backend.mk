@@ -83,11 +83,13 @@ $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb
 # libraries' time unit, ps on this kit, and sets no unit of its own.
 ECO_PERIOD_CHECK = $(PERIOD_CHECK) sdc $(ECO_RESULTS)/6_final.sdc --clock clk --unit ps --period-ps $(CLK_PERIOD_PS)
 
-$(ECO_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.odb flow/recover.tcl flow/eco.tcl flow/backend.mk
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	@echo "backend: power recovery on the routed database with $(BACKEND_CORES) threads"
+	$(BACKEND_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/recover.tcl) RUN_LOG_NAME_STEM=6_0_recover run
 	@echo "backend: ECO on the routed database with $(BACKEND_CORES) threads"
 	$(BACKEND_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

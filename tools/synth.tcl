@@ -87,9 +87,11 @@ set_clock_latency 0 [all_clocks]
 # placement, the clock tree and repair lose
 set_timing_derate -late 1.10
 
-# Build the netlist
+# Build the netlist at high effort. It takes five times as long and saved
+# 1.1% of area at 1 GHz, which keeps the placed utilization in its band with
+# the register files' and the multiply/divide unit's operand isolation.
 puts "synthesis: building"
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # Write the netlist and the reports
 write_netlist $out_dir/jhansi_ppe.v
