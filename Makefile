@@ -161,9 +161,9 @@ function-1ghz:
 # clock arrival and port slacks at SS, TT and FF, and the routed layout's
 # input-to-output paths. SIGNOFF_ARGS=--release runs the release bars. With
 # no GRADE, both grades.
-# Both grades: the layouts side by side, then one sign-off command at a time,
-# 900 MHz first, since the 1 GHz grade's frozen pins are read from the 900 MHz
-# layout. With make -j2 the 900 MHz checks run beside the 1 GHz sign-off.
+# Both grades: each grade's sign-off command and then its checks. The 1 GHz
+# sign-off reads its frozen pins from the 900 MHz layout, so it waits for
+# that layout. With make -j2 the grades run side by side.
 ifeq ($(GRADE),)
 GRADE_STEPS = gds signoff-command signoff-checks
 .PHONY: $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%-$(grade)))
@@ -173,8 +173,8 @@ signoff: signoff-checks-900mhz signoff-checks-1ghz
 $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%-$(grade))):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
-signoff-command-900mhz: gds-900mhz gds-1ghz
-signoff-command-1ghz: signoff-command-900mhz
+signoff-command-900mhz: gds-900mhz
+signoff-command-1ghz: gds-900mhz gds-1ghz
 signoff-checks-900mhz: signoff-command-900mhz
 signoff-checks-1ghz: signoff-command-1ghz
 else
@@ -269,6 +269,17 @@ worst-paths-fault:
 	python3 scripts/path_classes.py $(WORST_PATHS_DIR)/garbled.txt > $(WORST_PATHS_DIR)/garbled.log 2>&1 \
 	  && { echo "worst paths: the fault was NOT caught"; exit 1; } || echo "worst paths: fault caught, the classifier failed as it must"
 	@grep -q '^path classes: FAIL, .*garbled.txt:[0-9]*: unparsed line' $(WORST_PATHS_DIR)/garbled.log
+
+# Standard-cell power of the grade's routed database by unit and part, from
+# the sign-off command's per-instance table of its full-load run
+POWER_BY_UNIT_TABLE ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+
+.PHONY: power-by-unit
+
+power-by-unit:
+	@test -f $(POWER_BY_UNIT_TABLE) || { echo "power by unit: FAIL, no $(POWER_BY_UNIT_TABLE), run the sign-off power check first"; exit 1; }
+	python3 scripts/power_by_unit.py $(CHECK_NETLIST) $(POWER_BY_UNIT_TABLE) --out $(BUILD)/power_by_unit.txt \
+	  --title "Standard-cell power by unit and part in mW, grade $(FLOW_GRADE), from $(POWER_BY_UNIT_TABLE)"
 
 # Testbench probes, outside sign-off: each mutant that only they see must fail its run
 probe-faults:

@@ -76,6 +76,16 @@ export GND_NETS_VOLTAGES =
 # The register-file macros come with no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*
 
+# Power recovery on the routed database
+# Cells on paths with slack are sized down, swapped to regular Vt and
+# unbuffered until the slow corner's setup slack on the flow's extraction
+# reaches the margin of the first try that the repair keeps, each try a
+# margin in ps and the moves allowed. Clock gates and flops without a scan
+# twin stay barred.
+export RECOVER_TRIES = {10 all} {10 {size vt_swap}} {15 all} {15 {size vt_swap}} {20 all} {20 {size vt_swap}} \
+	{10 size} {15 size} {20 size}
+export RECOVER_DONT_USE = ICG* DFFHQx4* DFFLQx4* XOR*_ASAP7_75t_R XNOR*_ASAP7_75t_R
+
 # Engineering change on the routed database
 # Scan shift is timed here with the constraints that sign-off gives the mode.
 # Hold is repaired to 5 ps in both modes, since the sign-off command reads some

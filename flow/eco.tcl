@@ -1,7 +1,8 @@
 # Jhansi-PPE timing ECO on the routed database
 
+# Start from the power recovery's result
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+load_design 6_0_recovered.odb 6_0_recovered.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

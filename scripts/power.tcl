@@ -92,7 +92,12 @@ set unmatched {}
 set applied 0
 set net_density [dict create]
 foreach {name density duty} $activity_nets {
-  set net [get_nets -quiet $name]
+  # Look up an escaped name, such as a kept wire's, with its brackets escaped
+  set lookup $name
+  if {[string index $lookup 0] eq "\\"} {
+    set lookup [string map {\[ \\\[ \] \\\]} [string range $lookup 1 end]]
+  }
+  set net [get_nets -quiet $lookup]
   if {$net eq ""} {
     lappend unmatched $name
     continue
