@@ -25,8 +25,8 @@ BACKEND_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 BACKEND_HOLD_REPAIR_ARGS = -hold_missed_only
 
 # Every step starts from the saved database of the step before, so make
-# calls the flow's do- targets, which check no earlier stage.
-BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# calls the flow's do- targets, which check no earlier stage, one at a time.
+BACKEND_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(BACKEND_WORK) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \

@@ -22,8 +22,10 @@ FLOORPLAN_SETTINGS := $(addprefix flow/,config.mk floorplan_start.tcl outline.tc
 PLACE_SETTINGS := $(addprefix flow/,config.mk scan_stitch.tcl placed_timing.tcl)
 
 # The stock flow reads the netlist as its own synthesis result. make -o keeps
-# it from running synthesis again over the copy.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# it from running synthesis again over the copy, and -j1 keeps a parallel
+# make's job slots out of the flow's own make, whose stages are not safe to
+# run side by side.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(LAYOUT_WORK) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
