@@ -188,7 +188,7 @@ signoff-command: gds doc/$(LAYOUT_PICTURE_NAME).png
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 signoff-checks: signoff-command
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -j1 checks
 	$(MAKE) --no-print-directory -j3 --output-sync=target port-clock
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_DEF=$(BUILD)/layout/$(TOP)_final.def
 
