@@ -181,13 +181,16 @@ else
 signoff: signoff-grade
 endif
 
-signoff-grade: signoff-checks
+signoff-grade: signoff-command
+	$(MAKE) --no-print-directory signoff-checks
 
 signoff-command: gds doc/$(LAYOUT_PICTURE_NAME).png
 	@echo "$(GRADE_SETTINGS)"
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
-signoff-checks: signoff-command
+# The checks step names no sign-off prerequisite, so that the step that
+# follows a sign-off run does not start the command again
+signoff-checks:
 	$(MAKE) --no-print-directory -j1 checks
 	$(MAKE) --no-print-directory -j3 --output-sync=target port-clock
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_DEF=$(BUILD)/layout/$(TOP)_final.def
