@@ -7,7 +7,9 @@ found later by reading the plan and the requirements. A third set, DR-18 to DR-2
 came from a review of the specification's changes since the plan, which worked
 cases through the requirements, the plan, both specifications and the RTL. A
 fourth set, DR-22 to DR-25, came from a review of the plan's 1 GHz grade,
-which recomputed the budgets from release 1.0's timing reports. Each row gives the
+which recomputed the budgets from release 1.0's timing reports. A fifth set,
+DR-26 to DR-29, came from a review of the plan's power recovery for release
+1.2. Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the bench run or layout run that covers it. The state says what that run shows
 on the current design.
@@ -282,3 +284,55 @@ on the current design.
      - the sign-off's drop check on the grade's database
      - closed on run route-1g-2: drop 1.77% (12.4 mV) with every macro at
        3.33 or 2.22 mW
+   * - DR-26
+     - high
+     - A goal on the command's total power would count 9.46 mW of the
+       macros' placeholder tables, mostly energy per clock edge, and giving
+       each two-port macro's ports a gate of their own would pass it with no
+       standard cell saved.
+     - The recovery is judged on the standard cells alone: the command's
+       clock, sequential and combinational power, and the project's own
+       full-load report. The gates in front of the macros stay as released,
+       and the macro part is reported beside.
+     - both grades' sign-off power check and own full-load reports
+     - closed on runs route-10 and route-1g-4: standard cells at full load
+       8.51 and 9.66 mW by the command and 10.52 and 12.17 mW by the own
+       report, with the macro part of 33.48 and 36.83 mW beside; the macro
+       gates are those of release 1.1
+   * - DR-27
+     - medium
+     - A 1 GHz goal scaled from the 900 MHz macro part assumed 37.18 mW of
+       macros where the grade's sign-off reads 36.85 mW, which asked for
+       9.7% of the standard cells, not 10%.
+     - Each grade's target comes from its own release 1.1 split: at most
+       9.19 mW at 900 MHz and 9.93 mW at 1 GHz by the command.
+     - the 1 GHz grade's sign-off power check
+     - closed on run route-1g-4: 9.66 mW of standard cells against the
+       grade's own target of 9.93 mW
+   * - DR-28
+     - medium
+     - The 900 MHz root already used the fastest choice, so a tree rebuilt
+       later could not be brought back to the published arrival, and
+       rebuilds without a deliberate change had moved it by 9 to 14 ps.
+     - A tree is accepted only when the port clock check passes at SS, TT
+       and FF; a faster root option comes before a later tree; the
+       estimate's offsets are measured again on changed clock routing; hold
+       buffers on the packet inputs if port hold falls below 5 ps.
+     - ``make port-clock`` on both grades' routed databases
+     - closed on runs route-10 and route-1g-4: both new trees pass at SS, TT
+       and FF, the 900 MHz grade by +4.2 / +4.3 / +4.3 ps and the 1 GHz
+       grade by -1.1 / +1.1 / +2.7 ps; the estimate's offsets held within
+       0.6 ps on both; port hold at FF is +5.7 and +11.7 ps, so no hold
+       buffers were added
+   * - DR-29
+     - low
+     - Opening the map response registers' gate on map_rsp_valid and
+       map_rsp_ready saves 0.064 mW but puts a port input on a clock gate's
+       enable, which is checked at the gate's clock pin and misses at 1 GHz.
+     - No port input reaches a clock gate's enable, and a fix tried on one
+       grade is timed in both before it is kept.
+     - both grades' sign-off timing and the port clock check
+     - closed on runs route-10 and route-1g-4: no clock gate was added or
+       changed; the new isolation gates are enabled by internal write and
+       offer signals, and both grades' sign-off timing and port clock check
+       pass

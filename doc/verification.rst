@@ -620,6 +620,9 @@ Bus pulse raised for a local access   route-6 13,        survives, equivalent (b
                                       route-8 14
 ===================================== ================== ===================================
 
+In the draw on release 1.2's RTL (runs route-10 and route-1g-4) the same
+five mutants survive under the same numbers: 14, 15, 20, 26 and 106.
+
 The copy mutant is equivalent at the specified clocks. The held access changes
 only when the ``cfg_clk`` side takes a new access, which needs the done level
 of the last access to be low. The core half lowers it only from its done state,

@@ -8,7 +8,10 @@ with ideal clocks and estimated wires up to placement, and from the sign-off
 command's extraction after routing. Area is the design area of cells and
 macros. The record of each run gives the failing paths, the cause and the fix.
 The file ``signoff.csv`` beside this one is written by ``signoff run --record``
-on the last whole sign-off, and the command holds later runs to it.
+on the last whole sign-off, and the command holds later runs to it. The
+recovery runs give the synthesis log's cell count and went through the
+sign-off command's power check alone; their figures are in
+``power_recovery.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +112,7 @@ on the last whole sign-off, and the command holds later runs to it.
      - not kept
      - not kept
      - not kept
-     - not kept
+     - not read
      - not run
      - not kept
      - power reports
@@ -251,3 +254,103 @@ on the last whole sign-off, and the command holds later runs to it.
      - 0
      - 12,803
      - release run of 1.1
+   * - recovery-1
+     - 43,941
+     - routed, power check; register-file write isolation
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not kept
+     - ``power_recovery.rst``
+   * - recovery-1g-1
+     - 44,600
+     - as recovery-1, 1 GHz grade
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not kept
+     - ``power_recovery.rst``; out of the utilization band
+   * - recovery-2
+     - 44,793
+     - routed, power check; power-weighted synthesis
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not kept
+     - ``power_recovery.rst``; dropped
+   * - recovery-3
+     - 44,572
+     - routed, power check; multiply/divide isolation, derate 1.05
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not kept
+     - ``power_recovery.rst``
+   * - recovery-1g-3
+     - 44,919
+     - as recovery-3, 1 GHz grade, with recovery
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not kept
+     - ``power_recovery.rst``; out of the utilization band
+   * - recovery-4
+     - 43,166
+     - routed, power check; high-effort synthesis, recovery
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not kept
+     - ``power_recovery.rst``
+   * - recovery-1g-4
+     - 42,690
+     - as recovery-4, 1 GHz grade
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not kept
+     - ``power_recovery.rst``
+   * - recovery-5
+     - 43,166
+     - clock tree; 32-sink, 50 um clusters
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - ``power_recovery.rst``; root 10.8 ps off, dropped
+   * - route-10
+     - 43,156
+     - routed, whole sign-off with --record, own checks
+     - +28.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 12,587
+     - ``power_recovery.rst``; sign-off of release 1.2
+   * - route-1g-4
+     - 42,680
+     - as route-10, 1 GHz grade
+     - +31.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,638
+     - ``power_recovery.rst``; sign-off of release 1.2

@@ -1,14 +1,14 @@
 Power reports of the routed database
 ====================================
 
-The full-load, one-thread and idle power reports are written by
-``make power-reports`` from one routed database. The reports below were taken
-from run route-8, the 900 MHz grade's routed database built from the sources
-of commit 1a8d5ab, which the sign-off command passed. The three activity runs
-and their power logs came from ``make checks`` on route-8, and the reports
-from ``make power-reports POWER_DATABASE=route-8 POWER_COMMIT=1a8d5ab``, which
-read those logs in about two seconds. The 1 GHz grade's reports are in the run
-record Power reports of the 1 GHz grade.
+The full-load, one-thread and idle power reports of the 900 MHz grade are
+written by ``make power-reports`` from one routed database, as release 1.1's
+were. The reports below come from run route-10, the 900 MHz grade's routed
+database of release 1.2, built from the sources of commit 848da50, which the
+sign-off command passed. The three activity runs and their power logs came
+from ``make checks`` on route-10, and the reports from ``make power-reports
+POWER_DATABASE=route-10 POWER_COMMIT=848da50``. The release run's database is
+byte-identical to route-10's. The fault runs below date from earlier releases.
 
 The activity runs simulate the bench's ``full_load``, ``one_thread`` and
 ``idle`` runs on the routed netlist, two-state from random start 1, and dump
@@ -36,98 +36,95 @@ Full load
 
    Jhansi-PPE power report, full_load
 
-   Routed database   route-8
-   Commit            1a8d5ab
-   Netlist           /var/cache/jhansi_build/layout/jhansi_ppe_final.v
-                     sha256 57d06185a52ee5a50b10979820e2554872d8ba653377a03817935d766c7b0672
-   SPEF              /var/cache/jhansi_build/layout/jhansi_ppe_final.spef
-                     sha256 8a551afdfda4842d36594a79f5b6fef038a87987530c43747cc24d7b73ad0c1c
+   Routed database   route-10
+   Commit            848da50
+   Netlist           /var/cache/jp_r12/layout/jhansi_ppe_final.v
+                     sha256 14d1a621f1596e18d03f715eb35b97acebd7a5cad854c90119413289adadd42d
+   SPEF              /var/cache/jp_r12/layout/jhansi_ppe_final.spef
+                     sha256 a38f68f952b2d6794f9729d9706cd5c1fb67c601b594e8fed4bd4e976217a635
    Corner            TT, 0.70 V, 25 C, wires from the SPEF
    Bench run         +test=full_load on the routed netlist, two-state from random start 1
    Window            3445.767 to 14995.723 ns, 10,396 cycles of 1.111 ns
    Whole run         17,170 cycles (limit under 50,000)
-   Activity          50,838 nets on 226,026 pins over 11549.956 ns
+   Activity          50,422 nets on 222,328 pins over 11549.956 ns
 
    Standard cells                               mW   share   cells
-     Clock-tree buffers and inverters       1.6851   13.3%     868
-     Clock gates (ICG cells)                0.0823    0.7%     128
-     Registers                              2.8370   22.4%   6,862
-     Combinational logic                    8.0360   63.6%  41,970
-     All standard cells                    12.6403  100.0%  49,828
+     Clock-tree buffers and inverters       1.7345   16.5%   1,019
+     Clock gates (ICG cells)                0.0818    0.8%     128
+     Registers                              2.6408   25.1%   6,862
+     Combinational logic                    6.0616   57.6%  41,403
+     All standard cells                    10.5187  100.0%  49,412
 
-     Every macro active at the specification figures                24.0000
-     Scaled by clock edges per cycle (estimate)                      7.9996
-     The macro views own placeholder tables (not used)              10.9960
+   Macros                                           master              ports         spec mW  edges/cycle  scaled mW
+     u_core.u_fetch.u_bank0_narrow.u_macro          fakeram_256x64      single-port      3.00       1.0000     3.0000
+     u_core.u_fetch.u_bank0_wide.u_macro            fakeram_256x128     single-port      3.00       1.0000     3.0000
+     u_core.u_fetch.u_bank1_narrow.u_macro          fakeram_256x64      single-port      3.00       0.0000     0.0000
+     u_core.u_fetch.u_bank1_wide.u_macro            fakeram_256x128     single-port      3.00       0.0000     0.0000
+     u_core.u_lsu.g_stack[0].u_stack.u_macro        fakeregfile_64x64   two-port         2.00       0.0938     0.1876
+     u_core.u_lsu.g_stack[1].u_stack.u_macro        fakeregfile_64x64   two-port         2.00       0.0937     0.1874
+     u_core.u_lsu.g_stack[2].u_stack.u_macro        fakeregfile_64x64   two-port         2.00       0.0938     0.1876
+     u_core.u_lsu.g_stack[3].u_stack.u_macro        fakeregfile_64x64   two-port         2.00       0.0938     0.1876
+     u_core.u_lsu.g_window[0].u_window_even.u_macro fakeregfile_128x64  two-port         2.00       0.2499     0.4998
+     u_core.u_lsu.g_window[0].u_window_odd.u_macro  fakeregfile_128x64  two-port         2.00       0.3748     0.7496
+     Every macro active at the specification figures                                                        24.0000
+     Scaled by clock edges per cycle (estimate)                                                              7.9996
+     The macro views own placeholder tables (not used)                                                      10.9960
 
    Total                                                                mW
-     Standard cells                                                12.6403
-     Standard cells and every macro active                         36.6403
-     Standard cells and macros scaled by clock activity            20.6399
-
-The full-load program sits in bundle-store bank 0, so the bank 0 macros are
-clocked every cycle and the bank 1 macros not at all. The stacks are clocked
-in 9% of the cycles and the even and odd packet windows in 25% and 37%.
+     Standard cells                                                10.5187
+     Standard cells and every macro active                         34.5187
+     Standard cells and macros scaled by clock activity            18.5183
 
 One thread and idle
 -------------------
 
 ================================ ============ ============ ============
-Part, route-8 (mW)               Full load    One thread   Idle
+Part, route-10 (mW)              Full load    One thread   Idle
 ================================ ============ ============ ============
-Clock-tree buffers and inverters 1.6851       0.9155       0.1181
-Clock gates (ICG cells)          0.0823       0.0650       0.0060
-Registers                        2.8370       0.8910       0.0710
-Combinational logic              8.0360       1.6418       0.0555
-All standard cells               12.6403      3.5134       0.2506
-Macros scaled by clock edges     7.9996       3.0000       0.0000
-Window (cycles)                  10,396       6,044        3,000
-Whole run (cycles)               17,170       11,140       4,421
+Clock-tree buffers and inverters 1.7345       0.9108       0.1385
+Clock gates (ICG cells)          0.0818       0.0649       0.0063
+Registers                        2.6408       0.8298       0.0532
+Combinational logic              6.0616       1.2390       0.0274
+All standard cells               10.5187      3.0444       0.2254
 ================================ ============ ============ ============
-
-The one-thread program clocks the bank 0 macros in half of the cycles and no
-other macro. In the idle window no macro is clocked, and the clock-tree
-buffers take 47% of the remaining 0.25 mW.
 
 .. code-block:: text
 
    Jhansi-PPE power ratios
 
-   Routed database   route-8
-   Commit            1a8d5ab
+   Routed database   route-10
+   Commit            848da50
    Corner            TT, standard cells only
 
    Ratio                            mW  full load mW    ratio      limit  result
-   Idle / full load             0.2506       12.6403    1.98%     <= 15%  pass
-   One thread / full load       3.5134       12.6403   27.80%     <= 40%  pass
+   Idle / full load             0.2255       10.5187    2.14%     <= 15%  pass
+   One thread / full load       3.0445       10.5187   28.94%     <= 40%  pass
 
-Against release 1.0
+Against release 1.1
 -------------------
 
-Release 1.0's reports came from run route-6, built from commit 1fc58aa, by
-the same target:
+Release 1.1's reports came from run route-8 by the same target. The
+sign-off command's split of its own full-load run is given beside, from its
+power check (``clock_power_mw``, ``sequential_power_mw`` and
+``combinational_power_mw``); it reads the command's extraction and its own
+simulation, so its parts are lower than the report's.
 
-================================ ============ ============
-Figure                           route-6      route-8
-================================ ============ ============
-Standard cells, full load        12.37 mW     12.64 mW
-Standard cells, one thread       3.32 mW      3.51 mW
-Standard cells, idle             0.25 mW      0.25 mW
-Idle / full load                 2.03%        1.98%
-One thread / full load           26.86%       27.80%
-Clock-tree buffers, full load    1.63 mW      1.69 mW
-Clock-tree cells                 854          868
-Clock gates                      127          128
-Registers                        6,862        6,862
-Combinational cells              41,862       41,970
-Macros scaled by clock edges     8.00 mW      8.00 mW
-================================ ============ ============
+==================================== ============ ============ ============ ============
+Part, full load (mW)                 route-8      route-10     command 1.1  command 1.2
+==================================== ============ ============ ============ ============
+Clock tree and clock gates           1.7674       1.8163       1.472        1.518
+Registers                            2.8370       2.6408       2.344        2.182
+Combinational logic                  8.0360       6.0616       6.400        4.813
+All standard cells                   12.6403      10.5187      10.217       8.513
+Macros, command                                                  33.464       33.478
+One thread, standard cells           3.5134       3.0444                   
+Idle, standard cells                 0.2506       0.2254                   
+Clock-tree cells                     868          1019                     
+Combinational cells                  41970        41403                    
+==================================== ============ ============ ============ ============
 
-The windows and the macros' clock activity are unchanged.
-
-The sign-off command reported 43.68 mW for route-8, of which 33.46 mW for the
-macros and 10.22 mW for the standard cells. Its figure covers its own
-simulation of 19,076 ns with the macro views' tables added to the
-specification's figures, so it is not compared with these reports.
+The windows and the macros' clock activity are unchanged. The logic fell
+most; the clock tree rose, since the new tree has more buffers.
 
 Fault runs
 ----------
@@ -143,8 +140,8 @@ a rebuild of the route-2 database from commit 6cf037b, it gave:
    checks: fault caught, the check failed as it must
 
 By hand on power-1, an idle limit of 1% failed the ratio, and an idle log
-without its clock-gate line failed as unreadable. The fault runs were not
-repeated on route-6 or route-8.
+without its clock-gate line failed as unreadable (run power-1 of release
+1.0). The fault runs were not repeated on later databases.
 
 Not covered
 -----------
@@ -157,5 +154,5 @@ Not covered
 - The simulation has no delays, so glitches are not counted.
 - Only TT was run.
 - The project's own power check (``make check-power``) read the same three
-  power logs in the ``make checks`` run of route-8 and gave the same ratios,
-  1.98% and 27.80%.
+  power logs in the ``make checks`` run of route-10 and gave the same ratios,
+  2.14% and 28.94%.

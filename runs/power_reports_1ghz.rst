@@ -1,16 +1,14 @@
 Power reports of the 1 GHz grade
 ================================
 
-The reports below were taken from run route-1g-2, the 1 GHz grade's routed
-database built from the sources of commit 1a8d5ab, which the sign-off command
-passed. The three activity runs and their power logs came from
-``make GRADE=1ghz checks`` on route-1g-2, and the reports from
-``make GRADE=1ghz power-reports POWER_DATABASE=route-1g-2 POWER_COMMIT=1a8d5ab``,
-which wrote them into ``build/1ghz/checks/power/reports``. The target and its
-checks are those of the 900 MHz grade's record, Power reports of the routed
-database. The bench runs ``clk`` at 1.0 ns, and the macros count at the
-specification's figures scaled to the clock at the same energy per access,
-3.33 mW for each single-port and 2.22 mW for each two-port macro.
+The full-load, one-thread and idle power reports of the 1 GHz grade are
+written by ``make power-reports`` from one routed database, as release 1.1's
+were. The reports below come from run route-1g-4, the 1 GHz grade's routed
+database of release 1.2, built from the sources of commit 848da50, which the
+sign-off command passed. The three activity runs and their power logs came
+from ``make checks`` on route-1g-4, and the reports from ``make power-reports
+POWER_DATABASE=route-1g-4 POWER_COMMIT=848da50``. The release run's database is
+byte-identical to route-1g-4's. The fault runs below date from earlier releases.
 
 Full load
 ---------
@@ -19,93 +17,95 @@ Full load
 
    Jhansi-PPE power report, full_load
 
-   Routed database   route-1g-2
-   Commit            1a8d5ab
-   Netlist           /var/cache/jhansi_build/1ghz/layout/jhansi_ppe_final.v
-                     sha256 26b29c020d8d21edb8f9ec3038ef58cc66ffa614b661714a333b868948ac76a7
-   SPEF              /var/cache/jhansi_build/1ghz/layout/jhansi_ppe_final.spef
-                     sha256 fc5793203997a800908428def34b4aea629e613faf05cb37882f3584dab8ad8f
+   Routed database   route-1g-4
+   Commit            848da50
+   Netlist           /var/cache/jp_r12/1ghz/layout/jhansi_ppe_final.v
+                     sha256 cbe5ed287abbf93d0c6436ff520ed9c7633c0768706681fbd9713dc03d5b2060
+   SPEF              /var/cache/jp_r12/1ghz/layout/jhansi_ppe_final.spef
+                     sha256 5be3a48d55b048c464b7b1e55212c76d13a46a22df74a227617e440e4bf1d60c
    Corner            TT, 0.70 V, 25 C, wires from the SPEF
    Bench run         +test=full_load on the routed netlist, two-state from random start 1
    Window            3405.500 to 13815.500 ns, 10,410 cycles of 1.0 ns
    Whole run         17,511 cycles (limit under 50,000)
-   Activity          50,996 nets on 225,543 pins over 10410.000 ns
+   Activity          50,312 nets on 221,760 pins over 10410.000 ns
 
    Standard cells                               mW   share   cells
-     Clock-tree buffers and inverters       1.8808   13.5%     861
-     Clock gates (ICG cells)                0.0904    0.7%     128
-     Registers                              3.1192   22.5%   6,862
-     Combinational logic                    8.7987   63.3%  42,135
-     All standard cells                    13.8891  100.0%  49,986
+     Clock-tree buffers and inverters       1.9690   16.2%   1,100
+     Clock gates (ICG cells)                0.0902    0.7%     128
+     Registers                              3.0099   24.7%   6,862
+     Combinational logic                    7.1030   58.4%  41,212
+     All standard cells                    12.1720  100.0%  49,302
 
-     Every macro active at the specification figures                26.6400
-     Scaled by clock edges per cycle (estimate)                      8.8807
-     The macro views own placeholder tables (not used)              12.0760
+   Macros                                           master              ports         spec mW  edges/cycle  scaled mW
+     u_core.u_fetch.u_bank0_narrow.u_macro          fakeram_256x64      single-port      3.33       1.0000     3.3300
+     u_core.u_fetch.u_bank0_wide.u_macro            fakeram_256x128     single-port      3.33       1.0000     3.3300
+     u_core.u_fetch.u_bank1_narrow.u_macro          fakeram_256x64      single-port      3.33       0.0000     0.0000
+     u_core.u_fetch.u_bank1_wide.u_macro            fakeram_256x128     single-port      3.33       0.0000     0.0000
+     u_core.u_lsu.g_stack[0].u_stack.u_macro        fakeregfile_64x64   two-port         2.22       0.0937     0.2080
+     u_core.u_lsu.g_stack[1].u_stack.u_macro        fakeregfile_64x64   two-port         2.22       0.0938     0.2082
+     u_core.u_lsu.g_stack[2].u_stack.u_macro        fakeregfile_64x64   two-port         2.22       0.0938     0.2082
+     u_core.u_lsu.g_stack[3].u_stack.u_macro        fakeregfile_64x64   two-port         2.22       0.0939     0.2085
+     u_core.u_lsu.g_window[0].u_window_even.u_macro fakeregfile_128x64  two-port         2.22       0.2501     0.5552
+     u_core.u_lsu.g_window[0].u_window_odd.u_macro  fakeregfile_128x64  two-port         2.22       0.3750     0.8325
+     Every macro active at the specification figures                                                        26.6400
+     Scaled by clock edges per cycle (estimate)                                                              8.8807
+     The macro views own placeholder tables (not used)                                                      12.0760
 
    Total                                                                mW
-     Standard cells                                                13.8891
-     Standard cells and every macro active                         40.5291
-     Standard cells and macros scaled by clock activity            22.7698
-
-The macros are clocked as on the 900 MHz grade: the bank 0 macros every
-cycle, the bank 1 macros never, the stacks in 9% of the cycles and the even
-and odd packet windows in 25% and 37.5%.
+     Standard cells                                                12.1720
+     Standard cells and every macro active                         38.8120
+     Standard cells and macros scaled by clock activity            21.0526
 
 One thread and idle
 -------------------
 
 ================================ ============ ============ ============
-Part, route-1g-2 (mW)            Full load    One thread   Idle
+Part, route-1g-4 (mW)            Full load    One thread   Idle
 ================================ ============ ============ ============
-Clock-tree buffers and inverters 1.8808       1.0408       0.1563
-Clock gates (ICG cells)          0.0904       0.0709       0.0066
-Registers                        3.1192       0.9829       0.0738
-Combinational logic              8.7987       1.8166       0.0682
-All standard cells               13.8891      3.9111       0.3049
-Macros scaled by clock edges     8.8807       3.3300       0.0000
-Window (cycles)                  10,410       6,060        3,000
-Whole run (cycles)               17,511       11,481       4,561
+Clock-tree buffers and inverters 1.9690       1.0260       0.1571
+Clock gates (ICG cells)          0.0902       0.0715       0.0067
+Registers                        3.0099       0.9406       0.0566
+Combinational logic              7.1030       1.4668       0.0448
+All standard cells               12.1720      3.5048       0.2653
 ================================ ============ ============ ============
 
 .. code-block:: text
 
    Jhansi-PPE power ratios
 
-   Routed database   route-1g-2
-   Commit            1a8d5ab
+   Routed database   route-1g-4
+   Commit            848da50
    Corner            TT, standard cells only
 
    Ratio                            mW  full load mW    ratio      limit  result
-   Idle / full load             0.3049       13.8891    2.20%     <= 15%  pass
-   One thread / full load       3.9111       13.8891   28.16%     <= 40%  pass
+   Idle / full load             0.2654       12.1720    2.18%     <= 15%  pass
+   One thread / full load       3.5048       12.1720   28.79%     <= 40%  pass
 
-In the idle window no macro is clocked, and the clock-tree buffers take 51% of
-the remaining 0.30 mW.
+Against release 1.1
+-------------------
 
-Against the 900 MHz grade
--------------------------
+Release 1.1's reports came from run route-1g-2 by the same target. The
+sign-off command's split of its own full-load run is given beside, from its
+power check (``clock_power_mw``, ``sequential_power_mw`` and
+``combinational_power_mw``); it reads the command's extraction and its own
+simulation, so its parts are lower than the report's.
 
-================================ ============ ============
-Figure                           route-8      route-1g-2
-================================ ============ ============
-Standard cells, full load        12.64 mW     13.89 mW
-Standard cells, one thread       3.51 mW      3.91 mW
-Standard cells, idle             0.25 mW      0.30 mW
-Idle / full load                 1.98%        2.20%
-One thread / full load           27.80%       28.16%
-Macros, every one active         24.00 mW     26.64 mW
-Macros scaled by clock edges     8.00 mW      8.88 mW
-Clock-tree cells                 868          861
-Combinational cells              41,970       42,135
-================================ ============ ============
+==================================== ============ ============ ============ ============
+Part, full load (mW)                 route-1g-2   route-1g-4   command 1.1  command 1.2
+==================================== ============ ============ ============ ============
+Clock tree and clock gates           1.9712       2.0592       1.619        1.692
+Registers                            3.1192       3.0099       2.531        2.437
+Combinational logic                  8.7987       7.1030       6.890        5.529
+All standard cells                   13.8891      12.1720      11.038       9.658
+Macros, command                                                  36.852       36.825
+One thread, standard cells           3.9111       3.5048                   
+Idle, standard cells                 0.3049       0.2653                   
+Clock-tree cells                     861          1100                     
+Combinational cells                  42135        41212                    
+==================================== ============ ============ ============ ============
 
-The standard cells take 9.9% more at full load for 11.1% more clock edges a
-second, and idle 21.7% more.
-
-The sign-off command reported 47.89 mW for route-1g-2, of which 36.85 mW for
-the macros and 11.04 mW for the standard cells, from its own simulation of
-17,511 ns. Its figure is not compared with these reports, for the reason given
-in the 900 MHz grade's record.
+The windows and the macros' clock activity are unchanged. The logic fell
+most; the clock tree rose, since the new tree has more buffers.
 
 Not covered
 -----------
@@ -113,6 +113,6 @@ Not covered
 The limits of the 900 MHz grade's record hold here too: the macro figures are
 the specification's, the macros' leakage, fillers, taps, decaps and glitches
 are left out, and only TT was run. The fault runs of the script were not
-repeated on route-1g-2. The project's own power check read the same three
+repeated on route-1g-4. The project's own power check read the same three
 power logs in the ``make GRADE=1ghz checks`` run and gave the same ratios,
-2.20% and 28.16%.
+2.18% and 28.79%.
