@@ -11,11 +11,16 @@ core at 900 MHz or 1 GHz, ``cfg_clk`` at 200 MHz for the register port and
 are synchronous to ``clk``, so your clock tree must bring ``clk`` to every copy
 and its neighbours with the insertion delay given below.
 
-This guide describes release 1.1. Its figures come from two routed databases,
-both built from the sources of commit 1a8d5ab and both passed by the sign-off
-command (see the run record Sign-off of both grades): run route-8 for the
-900 MHz block and run route-1g-2 for the 1 GHz grade. Each figure names its
-run, and a figure that holds for both grades is given once.
+This guide describes release 1.2. Its figures come from two routed databases,
+both built from the sources of commit 848da50 and both passed by the sign-off
+command (see the run record Power recovery, section Result): run route-10 for
+the 900 MHz block and run route-1g-4 for the 1 GHz grade. Each figure names
+its run, and a figure that holds for both grades is given once.
+
+Release 1.2 keeps the function, the cycle counts, the pins, the outline, the
+port budgets and the modes of release 1.1, so you can put it in place of a
+release 1.1 copy. It lowers the power of the standard cells (see `Power`_)
+and comes with new clock trees, whose arrivals are given in `Clocks`_.
 
 Speed grades
 ------------
@@ -26,7 +31,7 @@ modes and the clock names. Only the core clock's period differs, and with it
 the figures below.
 
 ============================================ ====================== ======================
-Item                                         900 MHz (route-8)      1 GHz (route-1g-2)
+Item                                         900 MHz (route-10)     1 GHz (route-1g-4)
 ============================================ ====================== ======================
 ``clk`` period, functional and BIST modes    1.111 ns               1.0 ns
 Setup uncertainty of ``clk``, 3%             33.3 ps                30 ps
@@ -41,7 +46,7 @@ the specification's, scaled with the clock at the same energy per access.
 
 You can place either grade in any of the 32 slots without changing the
 floorplan or your neighbours' clock trees. The 1 GHz grade's sign-off compares
-its ports, pins, pin order and outline with the routed layout of route-8 and
+its ports, pins, pin order and outline with the routed layout of route-10 and
 found no change. The outside budgets of the ports are the same in ns, and the
 mean arrival of ``clk`` at the registers of either grade lies within 5 ps of
 release 1.0's published figures at SS, TT and FF (see `Clocks`_). The 1 GHz
@@ -121,8 +126,9 @@ Pins
 The pins stand in groups centred on the edge of their interface, 0.384 um
 apart, and alternate between two layers. The table is printed from the
 abstract by ``scripts/handoff_figures.py pins``. For this guide the routed
-DEFs of runs route-8 and route-1g-2 were compared with it, and both place each
-of the 493 signal pins on the layer and at the position that it gives.
+DEFs of runs route-10 and route-1g-4 were compared pin by pin with the DEF of
+release 1.1 that this abstract was written from, and both place each of the
+493 signal pins on the layer and at the position that it gives.
 Positions are the pin centres along the edge, from the die's lower-left
 corner.
 
@@ -161,7 +167,7 @@ Clocks
 
 ``clk`` enters at the centre of the south edge and is balanced by the block's
 own tree to all its register and macro clock pins (6,733 sinks in the tree
-builder's log, in both route-8 and route-1g-2). The packet, egress and map
+builder's log, in both route-10 and route-1g-4). The packet, egress and map
 interfaces are synchronous, so your tree must deliver ``clk`` at each
 neighbour's port registers at the same time as at this block's.
 
@@ -170,7 +176,9 @@ Your neighbours balance their trees to release 1.0's published mean arrival,
 5 ps of it. The flow holds the arrival by choosing the core clock gate's cell
 and the number of buffers at the clock root after the tree is built, from
 their estimated mean arrival (the run record Closure of the 1 GHz grade,
-section Core gate and pad chosen per tree).
+section Core gate and pad chosen per tree). Both grades of release 1.2 use a
+super-low-Vt ``ICGx2`` core gate. Route-10 places two ``BUFx12f`` buffers at
+the clock root and route-1g-4 one, where the trees of release 1.1 had none.
 
 The arrivals below are at the port registers, the registers that a ``clk``
 port of those three interfaces reaches or is reached from, and are nominal:
@@ -182,32 +190,32 @@ port driver. ``make port-clock`` prints them for each corner. Each grade has
 Corner Published Grade and run      Range at port  Mean at port   Mean of all    Against
        mean (ps)                    registers (ps) registers (ps) registers (ps) published
 ====== ========= ================== ============== ============== ============== =========
-SS     271.4     900 MHz, route-8   265.8 to 289.5 278.0          272.6          +1.2 ps
-SS     271.4     1 GHz, route-1g-2  272.8 to 289.5 280.0          272.5          +1.1 ps
-TT     200.0     900 MHz, route-8   192.2 to 208.5 202.6          198.8          -1.2 ps
-TT     200.0     1 GHz, route-1g-2  200.6 to 214.2 206.2          200.2          +0.2 ps
-FF     161.4     900 MHz, route-8   152.3 to 167.9 162.0          159.2          -2.2 ps
-FF     161.4     1 GHz, route-1g-2  160.5 to 174.0 166.7          161.5          +0.1 ps
+SS     271.4     900 MHz, route-10  270.8 to 299.3 281.5          275.6          +4.2 ps
+SS     271.4     1 GHz, route-1g-4  266.9 to 295.0 274.6          270.3          -1.1 ps
+TT     200.0     900 MHz, route-10  200.7 to 217.6 208.8          204.3          +4.3 ps
+TT     200.0     1 GHz, route-1g-4  197.9 to 215.7 204.9          201.1          +1.1 ps
+FF     161.4     900 MHz, route-10  161.8 to 175.7 169.8          165.7          +4.3 ps
+FF     161.4     1 GHz, route-1g-4  160.7 to 174.2 167.8          164.1          +2.7 ps
 ====== ========= ================== ============== ============== ============== =========
 
 The port budgets count from the grade's own mean arrival over every register
 of ``clk`` (the macros left out), the second-last column, which the layout's
 constraints take afresh at each corner. The sign-off command measures the
-arrivals in its own way and found the port registers within 12.8 ps of that
-mean on route-8, against a limit of 5% of the period (55.6 ps), and within
-8.8 ps on route-1g-2, against 50 ps.
+arrivals in its own way and found the port registers within 14.1 ps of that
+mean on route-10, against a limit of 5% of the period (55.6 ps), and within
+16.5 ps on route-1g-4, against 50 ps.
 
 The latest arrival at any clock pin, with the sign-off derates, and the skew
 are these (the project's clock-tree check). The limits are 350 ps of insertion
 delay and 80 ps of skew.
 
 ====== ================== ================== ============== ==============
-Corner Latest arrival,    Latest arrival,    Skew, route-8  Skew,
-       route-8 (ps)       route-1g-2 (ps)    (ps)           route-1g-2 (ps)
+Corner Latest arrival,    Latest arrival,    Skew, route-10 Skew,
+       route-10 (ps)      route-1g-4 (ps)    (ps)           route-1g-4 (ps)
 ====== ================== ================== ============== ==============
-SS     304.7              307.3              26.6           23.9
-TT     222.0              225.4              20.9           19.5
-FF     179.0              182.7              20.2           19.4
+SS     314.9              310.2              30.5           30.6
+TT     229.3              227.3              18.6           21.0
+FF     189.3              187.0              19.4           21.5
 ====== ================== ================== ============== ==============
 
 ``cfg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other.
@@ -218,11 +226,11 @@ registers see them this long after the pin (mean at the port registers, from
 
 ====== ================= ================= ================= =================
 Corner ``cfg_clk``,      ``cfg_clk``,      ``tap_tck``,      ``tap_tck``,
-       route-8 (ps)      route-1g-2 (ps)   route-8 (ps)      route-1g-2 (ps)
+       route-10 (ps)     route-1g-4 (ps)   route-10 (ps)     route-1g-4 (ps)
 ====== ================= ================= ================= =================
-SS     68.4              66.8              73.3              72.4
-TT     48.0              46.4              52.9              52.2
-FF     37.1              35.9              42.0              41.5
+SS     76.1              57.0              68.2              69.8
+TT     54.6              39.5              48.7              50.0
+FF     43.3              30.2              38.4              39.6
 ====== ================= ================= ================= =================
 
 ``tap_tdo`` changes on the falling edge of ``tap_tck``. In scan shift,
@@ -277,21 +285,23 @@ were these:
 
 ===================== ============== ============== ============== ==============
 Interface             Setup at SS,   Setup at SS,   Hold at FF,    Hold at FF,
-                      route-8 (ps)   route-1g-2     route-8 (ps)   route-1g-2
+                      route-10 (ps)  route-1g-4     route-10 (ps)  route-1g-4
                                      (ps)                          (ps)
 ===================== ============== ============== ============== ==============
-Packet input, west    +121.9         +80.1          +6.0           +5.4
-Egress, east          +113.8         +49.0          +17.1          +26.7
-Map interface, north  +81.3          +21.6          +16.9          +13.7
-Register port, south  +1,993.5       +1,971.8       +8.5           +9.7
+Packet input, west    +118.6         +93.9          +5.7           +11.7
+Egress, east          +56.9          +39.6          +9.4           +22.3
+Map interface, north  +56.3          +28.9          +6.6           +17.0
+Register port, south  +1,791.6       +1,830.0       +21.7          +13.9
 ===================== ============== ============== ============== ==============
 
-The worst setup path is ``map_rsp_valid`` into the map interface's response
-data registers in both grades, and the worst hold path is ``pkt_data`` into the
-first ingress entry. Hold at SS is at least +22.1 ps on route-8 and +20.3 ps on
-route-1g-2. ``map_req_data[127:109]`` are tied to zero and have no path to
-time. The tables of every port are ``SS.endpoints.txt``, ``TT.endpoints.txt``
-and ``FF.endpoints.txt`` in ``build/layout/port_clock`` and
+On route-10 the worst setup path runs from a thread state register of the
+scheduler to the ``map_rsp_ready`` output. On route-1g-4 it is
+``map_rsp_valid`` into the map interface's response data registers. The worst
+hold path is ``pkt_data`` into the first ingress entry in both grades. Hold at
+SS is at least +24.5 ps on route-10 and +38.9 ps on route-1g-4.
+``map_req_data[127:109]`` are tied to zero and have no path to time. The
+tables of every port are ``SS.endpoints.txt``, ``TT.endpoints.txt`` and
+``FF.endpoints.txt`` in ``build/layout/port_clock`` and
 ``build/1ghz/layout/port_clock``.
 
 The constraints drive every input, the clocks included, with a
@@ -304,12 +314,13 @@ sign-off command (``at_mean_arrival`` in ``interfaces.sdc``). The per-mode
 files replace it with ``-reference_pin`` on a register at that mean. If your
 timer supports neither, count each budget from the ideal clock edge and add
 the grade's mean arrival at the corner from the table in `Clocks`_, for
-example an input delay of 450 + 272.6 ps on the packet input of route-8 at SS.
+example an input delay of 450 + 275.6 ps on the packet input of route-10 at
+SS.
 
 No output depends combinationally on an input, in any mode, because every
 ready output is computed from registers alone. ``make port-paths`` found no
 path from an input to an output in the functional, shift and BIST modes on
-the routed DEFs of route-8 and route-1g-2.
+the routed DEFs of route-10 and route-1g-4.
 
 Power
 -----
@@ -348,52 +359,55 @@ and found these drops at full-load power:
 ======================== ================ ==================== ====================
 Grade and run            Drop, full load  At 1.25 x full load  Left of the 3%
 ======================== ================ ==================== ====================
-900 MHz, route-8         1.61% (11.3 mV)  2.0%                 1.0%
-1 GHz, route-1g-2        1.77% (12.4 mV)  2.2%                 0.8%
+900 MHz, route-10        1.58% (11.1 mV)  1.98%                1.02%
+1 GHz, route-1g-4        1.71% (12.0 mV)  2.14%                0.86%
 ======================== ================ ==================== ====================
 
 The drop of the chip's own supply, from the package through the bumps, adds
-to this, and must stay within what is left. Budget 0.8% for a slot that may
-take either grade.
+to this, and must stay within what is left. Budget 0.86% for a slot that
+may take either grade.
 
 The full-load power of the bench's ``full_load`` run at the typical corner is
-given below (``make power-reports`` on route-8 and route-1g-2). The macros'
+given below (``make power-reports`` on route-10 and route-1g-4). The macros'
 views carry no usable power data, so they count at the specification's
 figures, all active: four single-port macros at 3 or 3.33 mW and six two-port
 macros at 2 or 2.22 mW.
 
 ================================= ========== ========== ============= ==========
-Part, full load at TT             route-8    Cells      route-1g-2    Cells
+Part, full load at TT             route-10   Cells      route-1g-4    Cells
                                   (mW)                  (mW)
 ================================= ========== ========== ============= ==========
-Clock-tree buffers and inverters  1.69       868        1.88          861
+Clock-tree buffers and inverters  1.73       1,019      1.97          1,100
 Clock gates (ICG cells)           0.08       128        0.09          128
-Registers                         2.84       6,862      3.12          6,862
-Combinational logic               8.04       41,970     8.80          42,135
-Standard cells                    12.64      49,828     13.89         49,986
+Registers                         2.64       6,862      3.01          6,862
+Combinational logic               6.06       41,403     7.10          41,212
+Standard cells                    10.52      49,412     12.17         49,302
 Macros, each active               24.00      10         26.64         10
-Block, standard cells and macros  36.64                 40.53
+Block, standard cells and macros  34.52                 38.81
 ================================= ========== ========== ============= ==========
 
 The window is the bench's steady full load, in which all four threads issue a
-full bundle every cycle (10,396 cycles on route-8 and 10,410 on route-1g-2).
+full bundle every cycle (10,396 cycles on route-10 and 10,410 on route-1g-4).
 In it the bundle store's bank 1 is never clocked and the stacks only in 9% of
-the cycles, so the macros' clock edges would give them 8.00 mW (route-8) and
-8.88 mW (route-1g-2) rather than the full figure, an estimate. The one-thread
+the cycles, so the macros' clock edges would give them 8.00 mW (route-10) and
+8.88 mW (route-1g-4) rather than the full figure, an estimate. The one-thread
 and idle runs are given as a share of the standard cells' full-load power:
 
 ====================================== ==================== ====================
-Figure at TT                           route-8              route-1g-2
+Figure at TT                           route-10             route-1g-4
 ====================================== ==================== ====================
-Standard cells, one thread             3.51 mW, 27.80%      3.91 mW, 28.16%
-Standard cells, idle                   0.25 mW, 1.98%       0.30 mW, 2.20%
-32 copies at full load, macros active  1.17 W               1.30 W
+Standard cells, one thread             3.04 mW, 28.94%      3.50 mW, 28.79%
+Standard cells, idle                   0.23 mW, 2.14%       0.27 mW, 2.18%
+32 copies at full load, macros active  1.10 W               1.24 W
 ====================================== ==================== ====================
 
-The sign-off command reported 43.68 mW for route-8 and 47.89 mW for
-route-1g-2, from its own simulation of the same workload, with the
+The sign-off command reported 41.99 mW for route-10 and 46.48 mW for
+route-1g-4, from its own simulation of the same workload, with the
 specification's macro figures added to whatever the macro views give. Its drop
 analysis ran at that power, which lies above the figures of the first table.
+Its standard cells alone (clock, registers and logic) take 8.51 mW on
+route-10 and 9.66 mW on route-1g-4. Release 1.2 lowered them from 10.22 mW
+on route-8 and 11.04 mW on route-1g-2, the runs of release 1.1.
 
 Resets
 ------
@@ -435,7 +449,7 @@ Scan uses 16 chains, each in one clock domain. Chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``cfg_clk`` flops. The TAP, the synchroniser
 flops and the reset synchronisers are left out. ASAP7 scan flops have only an
 inverted output, so a chain with an odd number of flops inverts. The lengths
-were traced from the routed netlists of route-8 and route-1g-2 by
+were traced from the routed netlists of route-10 and route-1g-4 by
 ``scripts/handoff_figures.py chains`` and are the same in both grades.
 
 =============================== ============= =========== =======
@@ -483,7 +497,7 @@ so:
 Bits 5:2 number the failing macro: 0 and 1 are bank 0's wide and narrow
 bundle-store macros, 2 and 3 bank 1's, 4 to 7 the stacks of threads 0 to 3,
 and 8 and 9 the even and odd packet windows. The project's BIST check ran
-these steps on the routed netlists of route-8 and route-1g-2, with a clean
+these steps on the routed netlists of route-10 and route-1g-4, with a clean
 run, the inject bit and a fault planted in a stack, and each gave its expected
 result in both grades. Its simulation has no delays and runs ``clk`` at
 1.111 ns for both.
@@ -521,15 +535,19 @@ Known limits and estimates
   the mean.
 - The mean arrival of ``clk`` is held to release 1.0's by the choice of core
   gate cell and root buffers, made on an estimate whose offsets (-10 ps at
-  the slow and +2 ps at the fast corner) were measured on one tree. A later
-  tree may need them measured again, and ``make port-clock`` fails when the
-  mean is more than 5 ps off.
-- Port hold at FF keeps +6.0 ps on route-8 and +5.4 ps on route-1g-2, just
-  above the 5 ps that a drop-in needs. The sign-off command read hold at FF
-  of +3.3 ps (route-8) and +3.6 ps (route-1g-2) over the whole block.
+  the slow and +2 ps at the fast corner) were measured on one tree. On
+  route-10 and route-1g-4 the estimate came within 0.6 ps of the measured
+  mean at SS and FF. A later tree may need the offsets measured again, and
+  ``make port-clock`` fails when the mean is more than 5 ps off. Route-10's
+  mean lies 4.2 to 4.3 ps late at every corner, so it has little room left.
+- Port hold at FF keeps +5.7 ps on route-10, just above the 5 ps that a
+  drop-in needs, and +11.7 ps on route-1g-4. The sign-off command read hold
+  at FF of +4.7 ps (route-10) and +5.7 ps (route-1g-4) over the whole block.
+  On route-10 that worst path is a port path, ``pkt_data[13]`` into the
+  second ingress entry, for which ``make port-clock`` reads +6.9 ps.
 - The timing models' own timer sessions drop the port drivers, and so read
   less hold slack at the ports than the sign-off, which keeps them. The
-  models of route-8 and route-1g-2 were not timed for this guide, so their
+  models of route-10 and route-1g-4 were not timed for this guide, so their
   hold slack is not given.
 - Scan capture is not timed, and no test patterns exist.
 
