@@ -354,3 +354,23 @@ sign-off command's power check alone; their figures are in
      - 0
      - 12,638
      - ``power_recovery.rst``; sign-off of release 1.2
+   * - route-11
+     - 43,156
+     - ``make -j2 signoff`` with the release bars in a clean clone of commit 1dd87ef, own checks, port clock, port paths, views
+     - +28.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 12,587
+     - ``release_12.rst``; release run of 1.2
+   * - route-1g-5
+     - 42,680
+     - as route-11, 1 GHz grade
+     - +31.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,638
+     - ``release_12.rst``; release run of 1.2

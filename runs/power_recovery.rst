@@ -228,6 +228,9 @@ so the stage tries a list of margins and kinds of moves. On recovery-4 the
 of move at 30 ps. The ECO that follows repairs hold and the electrical
 limits. Clock gates, the XOR and XNOR cells at regular Vt, whose fast-corner
 views lack some timing groups, and flops without a scan twin stay barred.
+The kit's weak (xp) cells, which synthesis and the earlier stages bar, are
+allowed: route-10 holds 32,953 regular-Vt cells of 49,412 and 5,031
+``INVxp33`` among them.
 
 The clock tree (no change kept). The tree costs 1.40 to 1.72 mW, and its
 buffer count moves by 20% between netlists: 868 buffers on route-8 and
