@@ -671,3 +671,15 @@ ingress began after the reset. Nothing forces a load or store to hold the
 window while the ingress queue is full; the random cases reach it by chance.
 The register-port probe binds only to the RTL, so the netlist runs of the
 sign-off go without it.
+
+Three array reads carry index assertions in simulation-only blocks: the
+egress start's ``length`` and ``verdict`` reads and the map queue's ring read
+(``runs/array_reads.rst``). ``make sim-index-fault`` shows each firing on a
+planted fault. No run wraps the ring pointer: only ``random`` at seed 1 reads
+the ring at all, twice, so an error in the wrap itself would pass every run.
+
+The operand isolation of release 1.2 (the register files' write data and the
+multiply/divide operands) changes no value that any register loads, so no
+functional test can see it. A mutant that removes an isolation gate is
+equivalent; the sign-off's draw on release 1.2's RTL picked none, and the
+power check is the only test of the gates.
