@@ -681,5 +681,8 @@ the ring at all, twice, so an error in the wrap itself would pass every run.
 The operand isolation of release 1.2 (the register files' write data and the
 multiply/divide operands) changes no value that any register loads, so no
 functional test can see it. A mutant that removes an isolation gate is
-equivalent; the sign-off's draw on release 1.2's RTL picked none, and the
-power check is the only test of the gates.
+equivalent, and the power check is the only test of the gates. The
+sign-off's draw on release 1.2's RTL picked one mutant in these lines, mutant
+21, an inverted operand bit of the multiply/divide unit, which changes the
+value loaded and was caught in both grades; it picked none that removes a
+gate.
