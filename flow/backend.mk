@@ -18,15 +18,13 @@ export CLOCK_RULE_SPACING = *2
 
 # The clock root: the choices of core gate cell and pad buffers tried after
 # the tree, and the mean arrival of the clk registers that they aim for,
-# release 1.0's published figures at SS and FF. The offsets take the flow's
-# placement-wire estimate to the extracted layout's figure.
-export CLOCK_ROOT_CHOICES = \
-	{ICGx1_ASAP7_75t_R {}} {ICGx1_ASAP7_75t_R BUFx12f_ASAP7_75t_SL} \
-	{ICGx1_ASAP7_75t_R {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}} \
-	{ICGx2_ASAP7_75t_SL {}} {ICGx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-	{ICGx2_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}} \
-	{ICGx4_ASAP7_75t_SL {}} {ICGx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-	{ICGx4_ASAP7_75t_SL {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}}
+# release 1.0's published figures at SS and FF. Every gate is tried with
+# every pad. The gates step by Vt and drive, a few ps apart, and the pads by
+# about 14 ps at SS. The offsets take the flow's placement-wire estimate to
+# the extracted layout's figure.
+export CLOCK_ROOT_GATES = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_R \
+	ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+export CLOCK_ROOT_PADS = {} {BUFx12f_ASAP7_75t_SL} {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export CLOCK_ARRIVAL_TARGET_SLOW = 271.4
 export CLOCK_ARRIVAL_TARGET_FAST = 161.4
 export CLOCK_ARRIVAL_OFFSET_SLOW = -10.0

@@ -71,6 +71,22 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Spare cells
+# Groups of spare gates and a flop, for a later fix in metal alone, are placed
+# on a lattice and fixed before global placement. A group is 2 NAND2, 2 NOR2,
+# 2 INV, AOI21, OAI21, AO22 (a mux with one of the inverters), XOR2, BUF and a
+# flop, with a tie-low and a tie-high cell. 32 groups take 44.32 um2.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_GROUPS = 32
+export SPARE_AREA_LIMIT = 45
+export SPARE_CELLS_LOWER = DFFHQNx1_ASAP7_75t_L BUFx2_ASAP7_75t_L XOR2xp5_ASAP7_75t_L INVx1_ASAP7_75t_L \
+	INVx1_ASAP7_75t_L
+export SPARE_CELLS_UPPER = NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+	AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_CLOCK_GATE = u_core_gate.u_cell
+
 # Placement
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1

@@ -3,6 +3,15 @@
 # Order the scan chains by clock leaf
 source $::env(FLOW_DIR)/scan_restitch.tcl
 
+# Keep the spare flops from repair
+# The tree builder stops on a flop that is kept from changes, so the spare
+# flops are kept only once the tree is built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Set the clock root to the published arrival
 # Neighbours balance their trees to the block's published mean clock arrival,
 # and each new tree lands up to 20 ps apart from it, differently at each
@@ -11,8 +20,8 @@ source $::env(FLOW_DIR)/scan_restitch.tcl
 # port, take the wire to the root gates off the port's driver, which saves
 # more at the slow corner than at the fast one, and each further buffer adds
 # its own delay. A stronger super-low-Vt core gate saves four to six times as much
-# at the slow corner as at the fast one. Every choice of CLOCK_ROOT_CHOICES
-# (core gate cell, pad buffers) is tried on the built tree with placement
+# at the slow corner as at the fast one. Every pair of CLOCK_ROOT_GATES and
+# CLOCK_ROOT_PADS is tried on the built tree with placement
 # wires and no derates, and the one whose mean register arrival at the slow
 # and fast corners, with the flow's known offset from the extracted layout,
 # lies nearest the targets is kept.
@@ -92,7 +101,13 @@ set core_gate [$::pad_block findInst u_core_gate.u_cell]
 if {$core_gate eq "NULL"} { utl::error FLW 933 "No core gate u_core_gate.u_cell." }
 set best {}
 set best_miss 1e9
-foreach choice $::env(CLOCK_ROOT_CHOICES) {
+set choices {}
+foreach gate $::env(CLOCK_ROOT_GATES) {
+  foreach pad $::env(CLOCK_ROOT_PADS) {
+    lappend choices [list $gate $pad]
+  }
+}
+foreach choice $choices {
   lassign $choice gate pad
   $core_gate swapMaster [[ord::get_db] findMaster $gate]
   insert_root_pad $pad

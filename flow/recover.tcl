@@ -58,6 +58,7 @@ remove_fillers
 set masters [cell_masters $block]
 set before [net_pins $block]
 global_route -start_incremental
+set kept {}
 foreach try $::env(RECOVER_TRIES) {
   lassign $try margin moves
   set options [list -recover_power 100 -setup_margin $margin]
@@ -73,9 +74,67 @@ foreach try $::env(RECOVER_TRIES) {
   }
   if {$changes > 0} {
     puts [format "Recovery: %s moves kept at a margin of %s ps, setup %.1f ps" $moves $margin [sta::worst_slack -max]]
+    set kept [list $margin $moves]
     break
   }
   puts "Recovery: $moves moves taken back at a margin of $margin ps"
+}
+# Swap to regular Vt by slack where the repair kept no threshold swaps
+# On some netlists every try with threshold swaps is taken back. The cells
+# with the most setup slack at the slow corner then go to regular Vt in
+# steps, and a step that takes the worst slack under the margin is undone
+# and tried again in halves. Clock cells, kept cells and the barred masters
+# stay.
+lassign $kept kept_margin kept_moves
+if {$kept_moves ne "all" && [lsearch $kept_moves vt_swap] < 0} {
+  set margin [expr {$kept_margin eq "" ? [lindex $::env(RECOVER_TRIES) 0 0] : $kept_margin}]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavor]} continue
+    set regular [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {$regular eq "NULL"} continue
+    set barred 0
+    foreach pattern $::env(RECOVER_DONT_USE) {
+      if {[string match $pattern [$regular getName]]} { set barred 1 }
+    }
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set barred 1 }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin]} {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+    }
+    if {$barred || $slack > 1e8} continue
+    lappend candidates [list $slack $inst $master $regular]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  puts "Recovery: [llength $candidates] cells could go to regular Vt"
+  set swapped 0
+  set step 4096
+  set index 0
+  while {$index < [llength $candidates] && $step >= 64} {
+    set batch [lrange $candidates $index [expr {$index + $step - 1}]]
+    foreach entry $batch {
+      lassign $entry slack inst master regular
+      $inst swapMaster $regular
+    }
+    if {[sta::worst_slack -max] < $margin} {
+      foreach entry $batch {
+        lassign $entry slack inst master regular
+        $inst swapMaster $master
+      }
+      set step [expr {$step / 2}]
+      continue
+    }
+    incr swapped [llength $batch]
+    incr index $step
+  }
+  puts [format "Recovery: %d cells swapped to regular Vt by slack, setup %.1f ps" $swapped [sta::worst_slack -max]]
 }
 detailed_placement
 
