@@ -19,7 +19,7 @@ PLACED_CHECK := $(LAYOUT_DIR)/$(TOP)_placed_check.txt
 PLACED_PICTURE := $(LAYOUT_DIR)/$(TOP)_placed.png
 CONGESTION_PICTURE := $(LAYOUT_DIR)/$(TOP)_congestion.png
 FLOORPLAN_SETTINGS := $(addprefix flow/,config.mk floorplan_start.tcl outline.tcl floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl power_sources.tcl layer_rc.tcl)
-PLACE_SETTINGS := $(addprefix flow/,config.mk scan_stitch.tcl placed_timing.tcl)
+PLACE_SETTINGS := $(addprefix flow/,config.mk spares.tcl scan_stitch.tcl placed_timing.tcl)
 
 # The stock flow reads the netlist as its own synthesis result. make -o keeps
 # it from running synthesis again over the copy, and -j1 keeps a parallel
