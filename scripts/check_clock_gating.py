@@ -75,6 +75,8 @@ def main():
     roots = Counter()
     depths = Counter()
     behind = 0
+    spare_depths = Counter()
+    spares_astray = []
     try:
         for flop in flops:
             port, gates = trace_clock(design, flop)
@@ -83,6 +85,10 @@ def main():
             depths[len(gates)] += 1
             if core_gates.intersection(gates):
                 behind += 1
+            if netlist.spare_group(flop.name) is not None:
+                spare_depths[len(gates)] += 1
+                if not core_gates.intersection(gates):
+                    spares_astray.append(f"{flop.name} on {port} / {root}")
     except netlist.NetlistError as error:
         print(f"clock gating: FAIL, {error}")
         return 1
@@ -94,9 +100,27 @@ def main():
     print("clock gating: flops by number of gates on the clock path: "
           + ", ".join(f"{depth}: {depths[depth]}" for depth in sorted(depths)))
 
+    # Count the layout's spare flops as they are
+    # They hang on the core clock's tree below the core gate with no leaf gate
+    # of their own, so they count as flops behind the gate.
+    spares = sum(spare_depths.values())
+    if spares:
+        print(f"clock gating: {spares} spare flops of the layout, by number of gates on the clock path: "
+              + ", ".join(f"{depth}: {spare_depths[depth]}" for depth in sorted(spare_depths)))
+    else:
+        print("clock gating: no spare flops in the netlist")
+    if spares_astray:
+        print(f"clock gating: {len(spares_astray)} spare flops are not below the core gate, "
+              f"the first: {spares_astray[:4]}")
+
     # Judge the share
     share = 100.0 * behind / len(flops)
-    verdict = "PASS" if share >= args.limit else "FAIL"
+    verdict = "PASS" if share >= args.limit and not spares_astray else "FAIL"
+    if spares:
+        spares_behind = spares - len(spares_astray)
+        print(f"clock gating: the share counts the {spares} spare flops as they are, "
+              f"{spares_behind} behind the core gate; without them {behind - spares_behind} of {len(flops) - spares}, "
+              f"{100.0 * (behind - spares_behind) / (len(flops) - spares):.2f}%")
     print(f"clock gating: {behind} of {len(flops)} flops behind the core gate, {share:.2f}% (limit at least {args.limit:g}%)")
     print(f"clock gating: {verdict}")
     return 0 if verdict == "PASS" else 1

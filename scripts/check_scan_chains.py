@@ -2,10 +2,12 @@
 # Scan chain shift check
 
 import argparse
+import fnmatch
 import re
 import sys
 
 import netlist
+from check_clock_gating import FLOP, trace_clock
 
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -65,6 +67,50 @@ def trace_chains(design, count):
     return chains, chained
 
 
+def spare_flop_fault(design, flop):
+    """What keeps a flop named as a spare from being one of the layout's spare flops, or None."""
+    prefix = "_".join(flop.name.split("_")[:2])
+    if SCAN_FLOP.match(flop.master):
+        return f"{flop.master} is a scan flop"
+    driver = design.driver(flop.net("D")) if flop.net("D") else None
+    if (driver is None or driver[0] == "port" or not driver[0].master.startswith("TIELO")
+            or not driver[0].name.startswith(prefix + "_")):
+        return f"D is not on the tie-low cell of {prefix}"
+    output = flop.net("QN")
+    if output is not None and design.loads(output):
+        return f"QN drives {len(design.loads(output))} pins"
+    return None
+
+
+def sort_unchained(design, chained, settings):
+    """Give every flop outside the chains its reason, and list those that have none."""
+    scan_clocks = settings.get("SCAN_CLOCKS", "").split()
+    excluded = settings.get("SCAN_EXCLUDE", "").split()
+    if not scan_clocks or not excluded:
+        raise netlist.NetlistError("the layout settings give no SCAN_CLOCKS or SCAN_EXCLUDE")
+    reasons = {}
+    strays = []
+    for name, flop in sorted(design.instances.items()):
+        if not FLOP.match(flop.master) or name in chained:
+            continue
+        if netlist.spare_group(name) is not None:
+            fault = spare_flop_fault(design, flop)
+            if fault:
+                strays.append(f"{name}: named as a spare, but {fault}")
+                continue
+            reason = "spare flops of the layout, D tied low, Q open, kept out of the chains by the layout"
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded):
+            reason = "synchroniser and reset synchroniser flops, kept out by the stitch's SCAN_EXCLUDE"
+        else:
+            port, _ = trace_clock(design, flop)
+            if port in scan_clocks:
+                strays.append(f"{name}: {flop.master} on {port}")
+                continue
+            reason = f"flops of the test clock {port}, which no chain shifts"
+        reasons.setdefault(reason, []).append(name)
+    return reasons, strays
+
+
 def read_shift_log(path, count):
     rows = []
     done = False
@@ -113,11 +159,13 @@ def main():
     parser.add_argument("log", help="output of the shift simulation")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's cells and the macros)")
+    parser.add_argument("--settings", default="flow/config.mk", help="layout settings with the stitch's exclusions")
     args = parser.parse_args()
 
     # Trace the chains
     print(f"scan: reading {args.netlist}")
     try:
+        settings = netlist.read_settings(args.settings)
         design = netlist.read(args.netlist, args.lef)
         chains, chained = trace_chains(design, args.chains)
     except netlist.NetlistError as error:
@@ -129,6 +177,25 @@ def main():
     if loose:
         print(f"scan: FAIL, {len(loose)} scan flops are on no chain, the first: {loose[:4]}")
         return 1
+
+    # List the other flops with the reason that they are outside the chains
+    try:
+        reasons, strays = sort_unchained(design, chained, settings)
+    except netlist.NetlistError as error:
+        print(f"scan: FAIL, {error}")
+        return 1
+    chained_spares = sorted(name for name in chained if netlist.spare_group(name) is not None)
+    print(f"scan: {sum(len(names) for names in reasons.values()) + len(strays)} flops outside the chains")
+    for reason, names in sorted(reasons.items(), key=lambda item: -len(item[1])):
+        shown = ", ".join(names[:3]) + (f" ... {names[-1]}" if len(names) > 3 else "")
+        print(f"  {len(names):5d}  {reason}: {shown}")
+    if strays:
+        print(f"scan: {len(strays)} flops are outside the chains with no reason to be:")
+        for stray in strays[:10]:
+            print(f"         {stray}")
+    if chained_spares:
+        print(f"scan: {len(chained_spares)} spare flops are on a chain, the first: {chained_spares[:4]}")
+    misplaced = len(strays) + len(chained_spares)
 
     # Read the shift
     print(f"scan: reading {args.log}")
@@ -161,8 +228,10 @@ def main():
             failed += 1
         print(f"  {index:5d}  {len(flops):5d}  {'yes' if inversion else 'no':>7s}  {shifted:>7s}  {compared!s:>8s}  {result}")
 
-    verdict = "PASS" if failed == 0 else "FAIL"
+    verdict = "PASS" if failed == 0 and misplaced == 0 else "FAIL"
     print(f"scan: {args.chains - failed} of {args.chains} chains shift their pattern through (limit: all)")
+    if misplaced:
+        print(f"scan: {misplaced} flops left out of the chains, or spares put in, against the layout's rules (limit: none)")
     print(f"scan: {verdict}")
     return 0 if verdict == "PASS" else 1
 

@@ -94,6 +94,7 @@ def main():
     # Sum the areas by kind
     areas = Counter()
     counts = Counter()
+    spare_groups = set()
     unplaced = 0
     missing = set()
     for words in layout["components"]:
@@ -107,11 +108,21 @@ def main():
         kind = "macro" if cell.is_macro else "fill, tap and decap" if cell.physical_only else "standard cell"
         areas[kind] += cell.area
         counts[kind] += 1
+        group = netlist.spare_group(words[1])
+        if group is not None and kind == "standard cell":
+            areas["spare"] += cell.area
+            counts["spare"] += 1
+            spare_groups.add(group)
     if missing:
         print(f"utilization: FAIL, no LEF size for {len(missing)} masters: {', '.join(sorted(missing)[:6])}")
         return 1
     for kind in ("standard cell", "macro", "fill, tap and decap"):
         print(f"  {kind:20s} {counts[kind]:7d}  {areas[kind]:10.1f} um2")
+    if counts["spare"]:
+        print(f"utilization: the standard cells hold {counts['spare']} spare cells with their tie cells "
+              f"in {len(spare_groups)} groups, {areas['spare']:.2f} um2")
+    else:
+        print("utilization: no spare cells in the layout")
     if unplaced:
         print(f"utilization: note, {unplaced} components are not placed yet; their area counts")
     print("utilization: fill, tap and decap cells are left out of the used area")
@@ -123,6 +134,9 @@ def main():
     verdict = "PASS" if abs(utilization - args.target) <= args.tolerance else "FAIL"
     print(f"utilization: {used:.1f} um2 of cells and macros over {core_area:.1f} um2 of core = {utilization:.2f}% "
           f"({with_taps:.2f}% with fill, tap and decap)")
+    if counts["spare"]:
+        print(f"utilization: {utilization:.2f}% with the spare cells, "
+              f"{100.0 * (used - areas['spare']) / core_area:.2f}% without them; the limit applies with them")
     print(f"utilization: limit {args.target:g}% +- {args.tolerance:g} points")
     print(f"utilization: {verdict}")
     return 0 if verdict == "PASS" else 1

@@ -5,8 +5,32 @@ import os
 import re
 
 
+SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z]+\d*)_(\d+)$")
+
+
 class NetlistError(Exception):
     pass
+
+
+def spare_group(name):
+    """The group number of a spare cell of the layout, or None for any other instance."""
+    match = SPARE_NAME.match(name)
+    return int(match.group(1)) if match else None
+
+
+def read_settings(path):
+    """Variables of a make settings file, with continued lines joined."""
+    try:
+        with open(path) as handle:
+            text = handle.read().replace("\\\n", " ")
+    except OSError as error:
+        raise NetlistError(f"cannot read settings {path}: {error.strerror}")
+    settings = {}
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = " ".join(match.group(2).split())
+    return settings
 
 
 class Cell:
