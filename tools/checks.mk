@@ -21,10 +21,11 @@ CHECK_SIM_RANDOM = $(CHECK_SIM) --two-state=random:1 --two-state-module $(TOP) -
 # Timing and power in OpenROAD
 CHECK_TIMER = openroad -no_init -exit
 
-.PHONY: checks check-gating check-slvt check-utilization check-clock-tree check-power check-sram-idle \
+.PHONY: checks check-gating check-slvt check-utilization check-spares check-clock-tree check-power check-sram-idle \
 	check-scan check-reset-x check-mbist checks-clean
 
-checks: check-gating check-slvt check-utilization check-clock-tree check-power check-sram-idle check-scan check-reset-x check-mbist
+checks: check-gating check-slvt check-utilization check-spares check-clock-tree check-power check-sram-idle check-scan \
+	check-reset-x check-mbist
 
 # Copy the kit's cell models under every Vt flavour
 $(CHECKS_DIR)/cells/cells.f: scripts/cell_models.py
@@ -38,6 +39,12 @@ check-slvt:
 
 check-utilization:
 	python3 scripts/check_utilization.py $(CHECK_PLACED_DEF)
+
+# Spare groups in the placed and the routed layout
+CHECK_SPARES = python3 scripts/check_spares.py --settings flow/config.mk
+
+check-spares:
+	$(CHECK_SPARES) $(filter-out none,$(CHECK_PLACED_DEF) $(CHECK_DEF))
 
 # One timer session a corner, because corners loaded together mix their latencies
 check-clock-tree:
@@ -161,11 +168,13 @@ checks-clean:
 FAULT_DIR := $(CHECKS_DIR)/faults
 CHECK_MUST_FAIL = && { echo "checks: the fault was NOT caught"; exit 1; } || echo "checks: fault caught, the check failed as it must"
 
-.PHONY: checks-faults checks-fault-gating checks-fault-slvt checks-fault-utilization checks-fault-clock-tree \
-	checks-fault-power checks-fault-sram-idle checks-fault-scan checks-fault-reset-x checks-fault-mbist
+.PHONY: checks-faults checks-fault-gating checks-fault-slvt checks-fault-utilization checks-fault-spares \
+	checks-fault-clock-tree checks-fault-power checks-fault-sram-idle checks-fault-scan checks-fault-scan-unchained \
+	checks-fault-reset-x checks-fault-mbist
 
-checks-faults: checks-fault-gating checks-fault-slvt checks-fault-utilization checks-fault-clock-tree \
-	checks-fault-power checks-fault-sram-idle checks-fault-scan checks-fault-reset-x checks-fault-mbist
+checks-faults: checks-fault-gating checks-fault-slvt checks-fault-utilization checks-fault-spares \
+	checks-fault-clock-tree checks-fault-power checks-fault-sram-idle checks-fault-scan checks-fault-scan-unchained \
+	checks-fault-reset-x checks-fault-mbist
 
 checks-fault-gating:
 	@mkdir -p $(FAULT_DIR)
@@ -181,6 +190,29 @@ checks-fault-utilization:
 	@mkdir -p $(FAULT_DIR)
 	python3 scripts/plant_check_fault.py narrow_rows $(CHECK_PLACED_DEF) $(FAULT_DIR)/utilization.def
 	python3 scripts/check_utilization.py $(FAULT_DIR)/utilization.def $(CHECK_MUST_FAIL)
+
+# Each fault is planted in the placed DEF and must fail the check with the
+# fault line that follows its name. A line that the layout without the fault
+# already gives would show nothing, so the target fails on it.
+SPARE_FAULTS = spare_missing_cell:lacks spare_input_untied:tie-low spare_clock_tied:clock \
+	spare_group_stacked:nearest spare_extra_group:um2
+
+checks-fault-spares:
+	@mkdir -p $(FAULT_DIR)
+	@$(CHECK_SPARES) $(CHECK_PLACED_DEF) > $(FAULT_DIR)/spares_base.log || true
+	@for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; sign=$${entry#*:}; \
+	  if grep -q "^  .*$$sign" $(FAULT_DIR)/spares_base.log; then \
+	    echo "checks: $(CHECK_PLACED_DEF) already fails on '$$sign' without $$fault, see $(FAULT_DIR)/spares_base.log"; \
+	    exit 1; \
+	  fi; \
+	  python3 scripts/plant_check_fault.py $$fault $(CHECK_PLACED_DEF) $(FAULT_DIR)/$$fault.def || exit 1; \
+	  $(CHECK_SPARES) $(FAULT_DIR)/$$fault.def > $(FAULT_DIR)/$$fault.log \
+	    && { echo "checks: $$fault was NOT caught"; exit 1; }; \
+	  grep "^  .*$$sign" $(FAULT_DIR)/$$fault.log \
+	    || { echo "checks: $$fault failed the check, but not on the planted fault, see $(FAULT_DIR)/$$fault.log"; exit 1; }; \
+	  echo "checks: $$fault caught, the check failed as it must"; \
+	done
 
 # The late clock is planted in the netlist, so the timer reads that and the SPEF
 checks-fault-clock-tree:
@@ -208,6 +240,21 @@ checks-fault-scan: $(CHECKS_DIR)/cells/cells.f
 	$(CHECK_SIM) $(FAULT_DIR)/scan.v scripts/scan_shift_tb.sv --top scan_shift_tb +cycles=$(CHECK_SCAN_CYCLES) \
 	  > $(FAULT_DIR)/scan.log 2>&1
 	python3 scripts/check_scan_chains.py $(FAULT_DIR)/scan.v $(FAULT_DIR)/scan.log $(CHECK_MUST_FAIL)
+
+# A functional flop taken out of its chain as a plain flop, with the chain
+# closed round it, so that every chain still shifts and only the list of
+# flops outside the chains can catch it
+checks-fault-scan-unchained: $(CHECKS_DIR)/cells/cells.f
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/plant_check_fault.py unchain_flop $(CHECK_SCAN_NETLIST) $(FAULT_DIR)/scan_unchained.v
+	$(CHECK_SIM) $(FAULT_DIR)/scan_unchained.v scripts/scan_shift_tb.sv --top scan_shift_tb +cycles=$(CHECK_SCAN_CYCLES) \
+	  > $(FAULT_DIR)/scan_unchained.log 2>&1 || { tail -n 5 $(FAULT_DIR)/scan_unchained.log; exit 1; }
+	python3 scripts/check_scan_chains.py $(FAULT_DIR)/scan_unchained.v $(FAULT_DIR)/scan_unchained.log \
+	  > $(FAULT_DIR)/scan_unchained.txt $(CHECK_MUST_FAIL)
+	@grep -A 1 '^scan: .* no reason to be' $(FAULT_DIR)/scan_unchained.txt
+	@grep '^scan: .* chains shift' $(FAULT_DIR)/scan_unchained.txt
+	@grep -q '^scan: \([0-9]*\) of \1 chains shift' $(FAULT_DIR)/scan_unchained.txt \
+	  || { echo "checks: a chain failed too, so the list of flops was not shown to catch the fault alone"; exit 1; }
 
 checks-fault-reset-x: $(CHECKS_DIR)/cells/cells.f
 	@mkdir -p $(FAULT_DIR)
