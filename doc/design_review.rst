@@ -9,7 +9,8 @@ cases through the requirements, the plan, both specifications and the RTL. A
 fourth set, DR-22 to DR-25, came from a review of the plan's 1 GHz grade,
 which recomputed the budgets from release 1.0's timing reports. A fifth set,
 DR-26 to DR-29, came from a review of the plan's power recovery for release
-1.2. Each row gives the
+1.2. A sixth set, DR-30 to DR-34, came from a review of the plan's spare
+cells and the byte-swap ECO for release 1.3. Each row gives the
 failing case, its severity, the fix that the specification now carries, and
 the bench run or layout run that covers it. The state says what that run shows
 on the current design.
@@ -336,3 +337,67 @@ on the current design.
        changed; the new isolation gates are enabled by internal write and
        offer signals, and both grades' sign-off timing and port clock check
        pass
+   * - DR-30
+     - high
+     - A spare flip-flop with its clock tied off stops the own clock-gating
+       check, which traces every flop's clock to a port ("clock gating:
+       FAIL" in both grades), and can show as an unclocked register; using
+       it later would add a sink to the tree, which the ECO's frozen clock
+       tree rejects.
+     - Spare flops are ordinary sinks of the core clock below the core
+       gate, D tied low, Q open, outside the scan chains, and the own
+       checks count them as they are.
+     - the bases' own clock-gating, scan and spare checks, and the placed
+       timing check
+     - closed on runs route-12 and route-1g-7: the gating check finds all
+       32 spare flops below the core gate (96.43% of flops gated with them,
+       96.42% without); the scan check lists them outside the chains with
+       the reason; the placed check finds every endpoint constrained
+   * - DR-31
+     - high
+     - The group asked for a two-input mux, which the kit's libraries do
+       not have, so the spare stage cannot find a master.
+     - The group takes an AO22 with one of its inverters as the select, and
+       every spare master is one the kit ships.
+     - the spare stage's log and the bases' placement check
+     - closed on runs route-12 and route-1g-7: the stage finds every master
+       and places 32 whole groups; the spare check finds each group whole
+   * - DR-32
+     - high
+     - About 1% of the instances at x1 drive is 51 to 60 um2, which takes
+       the 1 GHz grade from 55.73% to 55.96% or more against the band's
+       56.0%; spares added to the routed database are never counted, since
+       the utilization check reads the placed DEF.
+     - At least 32 groups and at most 45 um2 with the tie cells, placed and
+       fixed before global placement, counted by the placed check.
+     - the bases' own utilization and spare checks
+     - closed on runs route-12 and route-1g-7: 32 groups, 448 cells,
+       44.32 um2; placed utilization 55.87% and 55.91% with the spares
+       (55.67% and 55.72% without)
+   * - DR-33
+     - high
+     - The locked bench runs only the test names that it lists and stops on
+       any other, and the model's tests list 0xd7 as illegal, so a patch of
+       the RTL, model, specification and cases alone leaves the byte-swap
+       case unrun and the patched model failing.
+     - The patch in ``eco/`` also changes the bench, the model's tests and
+       the copy's design description, applied to a copy only; the project's
+       own bench and cases stay equal to the locked copies.
+     - the ECO configurations' bench, gate simulation and coverage checks,
+       and the patched model's tests
+     - open: the ECO follows on the bases
+   * - DR-34
+     - high
+     - Edits on existing nets alone cannot join two spares or drive a
+       changed input; making 0xd7 legal alone gives the 0xd4 result, since
+       each lane's swap select is opcode bit 3; and an edit only at the
+       E-stage illegal register lets a 0xd7 that reads a pending load issue
+       unheld.
+     - New nets between spare cells and the pins that they take over are
+       allowed; the swap select becomes bit 3 or an exact match of 0xd7;
+       the legality edit goes into the logic behind the decoder's legal
+       signal.
+     - the byte-swap and illegal-bundle cases on the patched RTL, the model
+       and both grades' final netlists; the ECO configurations' equiv and
+       rtl checks
+     - open: the ECO follows on the bases

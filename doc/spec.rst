@@ -497,6 +497,41 @@ utilization to 57.9%.
   at the centre of the core.
 - Signal pins on the west and east edges use M4 or M6, on the north and south
   edges M5 or M7.
+- Spare cells for a later fix in metal alone stand in 32 groups on a lattice
+  over the standard-cell area, outside the macros and their pin channels
+  (see `Spare cells`_).
+
+Spare cells
+~~~~~~~~~~~
+
+A logic fix that arrives after the base layers are made must be built from
+cells already in them. Both grades therefore carry 32 spare groups, placed
+and fixed before global placement, so that placement, the clock tree and
+the fill form round them. Each group stands in two rows:
+
+============== ===================================================================
+Row            Cells
+============== ===================================================================
+Lower          TIELOx1, DFFHQNx1, BUFx2, XOR2xp5, 2 INVx1
+Upper          TIEHIx1, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AO22x1
+============== ===================================================================
+
+The kit has no two-input mux, so an AO22 with one of the inverters as the
+select stands in for one. Every logic input and the flop's D are tied to the
+group's tie-low cell and every output is left open. The tie-high cell is
+left free for a fix that needs a constant one. The spare flop is an ordinary
+sink of ``clk`` below the core gate, so the tree balances it and a fix can use
+it without adding a sink. It is outside the scan chains. The spare cells are
+kept from sizing, recovery, hold repair and the scan chains. A group takes
+1.385 um2, all 32 take 44.32 um2 (at most 45 um2), and the placed
+utilization with them must stay within 54% +- 2 points.
+
+The groups lie on a staggered lattice laid from the core centre. Each lattice
+point takes the nearest place where a group fits clear of row ends, taps,
+macros and pin channels. Of the pitches and offsets that give exactly 32
+groups, the one with the shortest largest distance from the standard-cell
+area to a group is kept. Every standard cell must lie within about 15 um of
+a group's outline.
 
 Clocks and power
 ----------------

@@ -374,3 +374,33 @@ sign-off command's power check alone; their figures are in
      - 0
      - 12,638
      - ``release_12.rst``; release run of 1.2
+   * - route-12
+     - 43,156
+     - routed with spare cells, whole sign-off with --record, own checks
+     - +20.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,628
+     - ``spare_cells.rst``; base of release 1.3
+   * - route-1g-6
+     - 42,680
+     - as route-12, 1 GHz grade; recovery kept sizing only
+     - +20.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 12,643
+     - ``spare_cells.rst``; 10.31 mW of standard cells, over 9.93; rebuilt
+   * - route-1g-7
+     - 42,680
+     - route-1g-6 with the regular-Vt swap by slack, whole sign-off with --record, own checks
+     - +20.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 12,643
+     - ``spare_cells.rst``; base of release 1.3; 10.25 mW, over 9.93

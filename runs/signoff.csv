@@ -7,19 +7,19 @@ jhansi_ppe,bench_load_to_use_cycles,3
 jhansi_ppe,bench_lost_issue_cycles,0
 jhansi_ppe,bench_window_end_ns,14995.7
 jhansi_ppe,bench_window_start_ns,3445.77
-jhansi_ppe,cell_area_um2,6875.37
+jhansi_ppe,cell_area_um2,6916.08
 jhansi_ppe,core_area_um2,22544.1
 jhansi_ppe,die_area_um2,23860
 jhansi_ppe,excepted_endpoints,3272
 jhansi_ppe,exceptions,17
-jhansi_ppe,hold_slack_ns,0.004654
+jhansi_ppe,hold_slack_ns,0.005787
 jhansi_ppe,max_delays_ns,11.111
 jhansi_ppe,period_ns,1.111
-jhansi_ppe,power_mw,41.9915
-jhansi_ppe,setup_slack_ns,0.028283
+jhansi_ppe,power_mw,42.0494
+jhansi_ppe,setup_slack_ns,0.020256
 jhansi_ppe,synth_cells,43156
 jhansi_ppe,timed_endpoints,45776
-jhansi_ppe,wire_length_um,515653
+jhansi_ppe,wire_length_um,523933
 jhansi_ppe_1ghz,bench_cycles,17511
 jhansi_ppe_1ghz,bench_idle_open_cycles,10
 jhansi_ppe_1ghz,bench_instructions_per_ns,3
@@ -28,16 +28,16 @@ jhansi_ppe_1ghz,bench_load_to_use_cycles,3
 jhansi_ppe_1ghz,bench_lost_issue_cycles,0
 jhansi_ppe_1ghz,bench_window_end_ns,13815.5
 jhansi_ppe_1ghz,bench_window_start_ns,3405.5
-jhansi_ppe_1ghz,cell_area_um2,6925.92
+jhansi_ppe_1ghz,cell_area_um2,6931.51
 jhansi_ppe_1ghz,core_area_um2,22544.1
 jhansi_ppe_1ghz,die_area_um2,23860
 jhansi_ppe_1ghz,excepted_endpoints,3272
 jhansi_ppe_1ghz,exceptions,17
-jhansi_ppe_1ghz,hold_slack_ns,0.005694
+jhansi_ppe_1ghz,hold_slack_ns,0.006425
 jhansi_ppe_1ghz,max_delays_ns,11
 jhansi_ppe_1ghz,period_ns,1
-jhansi_ppe_1ghz,power_mw,46.4832
-jhansi_ppe_1ghz,setup_slack_ns,0.031135
+jhansi_ppe_1ghz,power_mw,47.0758
+jhansi_ppe_1ghz,setup_slack_ns,0.020806
 jhansi_ppe_1ghz,synth_cells,42680
 jhansi_ppe_1ghz,timed_endpoints,45776
-jhansi_ppe_1ghz,wire_length_um,548319
+jhansi_ppe_1ghz,wire_length_um,553840

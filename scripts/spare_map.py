@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Spare group map
-
-Draws the die, its macros and the spare groups of a placed or routed DEF as
-an SVG picture, each group with its number.
-"""
+"""Spare group map"""
 
 import argparse
 import re
