@@ -150,25 +150,25 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/$(TOP)_placed.def --out $(BUILD)/signoff_early
 
 # Continuous integration: sources, then the flow through placement, on the
-# 900 MHz grade, and the 1 GHz grade's lock, design and bench (its full-load
-# run at 1.0 ns)
-ci: model-test function place check-floorplan equiv-placed early function-1ghz
+# 900 MHz grade, the 1 GHz grade's lock, design and bench (its full-load run
+# at 1.0 ns), and the byte-swap ECO's patched copy with its model tests,
+# lock, design and bench
+ci: model-test function place check-floorplan equiv-placed early function-1ghz eco-model-test eco-function
 
 function-1ghz:
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff_function_1ghz
 
 # Whole sign-off on the routed design, then the project's own checks, the
 # clock arrival and port slacks at SS, TT and FF, and the routed layout's
-# input-to-output paths. SIGNOFF_ARGS=--release runs the release bars. With
-# no GRADE, both grades.
-# Both grades: each grade's sign-off command and then its checks. The 1 GHz
-# sign-off reads its frozen pins from the 900 MHz layout, so it waits for
-# that layout. With make -j2 the grades run side by side.
+# input-to-output paths, first of the base and then of the byte-swap ECO on
+# it. SIGNOFF_ARGS=--release runs the release bars. With no GRADE, both
+# grades: the 1 GHz sign-off reads its frozen pins from the 900 MHz layout,
+# so it waits for that layout, and with make -j2 the grades run side by side.
 ifeq ($(GRADE),)
-GRADE_STEPS = gds signoff-command signoff-checks
+GRADE_STEPS = gds signoff-command signoff-checks eco-signoff eco-checks
 .PHONY: $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%-$(grade)))
 
-signoff: signoff-checks-900mhz signoff-checks-1ghz
+signoff: eco-checks-900mhz eco-checks-1ghz
 
 $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%-$(grade))):
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
@@ -177,12 +177,18 @@ signoff-command-900mhz: gds-900mhz
 signoff-command-1ghz: gds-900mhz gds-1ghz
 signoff-checks-900mhz: signoff-command-900mhz
 signoff-checks-1ghz: signoff-command-1ghz
+eco-signoff-900mhz: signoff-checks-900mhz
+eco-signoff-1ghz: signoff-checks-1ghz
+eco-checks-900mhz: eco-signoff-900mhz
+eco-checks-1ghz: eco-signoff-1ghz
 else
 signoff: signoff-grade
 endif
 
 signoff-grade: signoff-command
 	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-checks
 
 signoff-command: gds doc/$(LAYOUT_PICTURE_NAME).png
 	@echo "$(GRADE_SETTINGS)"
@@ -200,12 +206,13 @@ signoff-checks:
 # the mean within 5 ps, and every port path with 5 ps of setup and hold. One
 # timer session a corner, since corners loaded together mix their latencies;
 # make -j3 port-clock runs them side by side.
-PORT_CLOCK_DIR = $(BUILD)/layout/port_clock
+PORT_CLOCK_LAYOUT ?= $(BUILD)/layout
+PORT_CLOCK_DIR ?= $(PORT_CLOCK_LAYOUT)/port_clock
 PORT_CLOCK_CORNERS = SS TT FF
 PORT_CLOCK_REFERENCE_SS = 271.4
 PORT_CLOCK_REFERENCE_TT = 200.0
 PORT_CLOCK_REFERENCE_FF = 161.4
-PORT_CLOCK_RUN = PORT_CLOCK_NETLIST=$(BUILD)/layout/$(TOP)_final.v PORT_CLOCK_SPEF=$(BUILD)/layout/$(TOP)_final.spef \
+PORT_CLOCK_RUN = PORT_CLOCK_NETLIST=$(PORT_CLOCK_LAYOUT)/$(TOP)_final.v PORT_CLOCK_SPEF=$(PORT_CLOCK_LAYOUT)/$(TOP)_final.spef \
 	PORT_CLOCK_SDC="constraints/clocks_func.sdc constraints/derates.sdc constraints/interfaces.sdc constraints/crossings.sdc" \
 	openroad -no_init -exit scripts/port_clock.tcl
 
@@ -222,12 +229,14 @@ $(PORT_CLOCK_CORNERS:%=port-clock-%): port-clock-%:
 	grep -q "^port clock: PASS, $*$$" $(PORT_CLOCK_DIR)/$*.log
 
 # Copy the grade's port tables at SS and FF into the run records
+PORT_CLOCK_RECORD_NAME ?= $(FLOW_GRADE)
+
 port-clock-record:
 	@for corner in SS FF; do \
 	  test -f $(PORT_CLOCK_DIR)/$$corner.endpoints.txt || { echo "port clock: run make port-clock first"; exit 1; }; \
 	  { echo "# Written by make port-clock-record from $(PORT_CLOCK_DIR)/$$corner.endpoints.txt (scripts/port_clock.tcl)"; \
-	    cat $(PORT_CLOCK_DIR)/$$corner.endpoints.txt; } > runs/port_endpoints_$(FLOW_GRADE)_$$corner.txt; \
-	  echo "port clock: wrote runs/port_endpoints_$(FLOW_GRADE)_$$corner.txt"; \
+	    cat $(PORT_CLOCK_DIR)/$$corner.endpoints.txt; } > runs/port_endpoints_$(PORT_CLOCK_RECORD_NAME)_$$corner.txt; \
+	  echo "port clock: wrote runs/port_endpoints_$(PORT_CLOCK_RECORD_NAME)_$$corner.txt"; \
 	done
 
 # The SS mean moved 10 ps later, and a slack floor of 1 ns that no port meets,
@@ -295,6 +304,7 @@ include tools/backend.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/views.mk
+include eco/eco.mk
 
 # Pictures of the grade's routed layout for the README: cells, macros and
 # pins, and the routed view
@@ -302,3 +312,7 @@ doc/$(LAYOUT_PICTURE_NAME).png doc/$(LAYOUT_PICTURE_NAME)_routed.png &: $(BUILD)
 	LAYOUT_DEF=$< LAYOUT_PICTURE=doc/$(LAYOUT_PICTURE_NAME).png ROUTED_PICTURE=doc/$(LAYOUT_PICTURE_NAME)_routed.png \
 	LAYOUT_PICTURE_WIDTH=800 CONGESTION_PICTURE=$(BUILD)/layout/$(TOP)_final_congestion.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -threads 2 -exit flow/render.tcl
+
+# Map of the spare groups, drawn from the placed DEF
+doc/spare_groups.svg: $(PLACED_DEF) scripts/spare_map.py
+	python3 scripts/spare_map.py $(PLACED_DEF) $@ --title "$(FLOW_GRADE) grade:"
