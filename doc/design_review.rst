@@ -385,7 +385,10 @@ on the current design.
        own bench and cases stay equal to the locked copies.
      - the ECO configurations' bench, gate simulation and coverage checks,
        and the patched model's tests
-     - open: the ECO follows on the bases
+     - closed: the patched copy's model tests pass (172), and the bench
+       runs the byte-swap case inside its resets run on the patched RTL
+       (``make eco-function``, both grades) and on the final netlists
+       (runs eco-1 and eco-1g-1)
    * - DR-34
      - high
      - Edits on existing nets alone cannot join two spares or drive a
@@ -400,4 +403,7 @@ on the current design.
      - the byte-swap and illegal-bundle cases on the patched RTL, the model
        and both grades' final netlists; the ECO configurations' equiv and
        rtl checks
-     - open: the ECO follows on the bases
+     - closed on runs eco-1 and eco-1g-1: each lane's legality edit sits at
+       the decoder's opcode test, ahead of the hazard hold, the scoreboard
+       and the pass into E; the swap select register takes bit 3 or 0xd7
+

@@ -11,16 +11,24 @@ core at 900 MHz or 1 GHz, ``cfg_clk`` at 200 MHz for the register port and
 are synchronous to ``clk``, so your clock tree must bring ``clk`` to every copy
 and its neighbours with the insertion delay given below.
 
-This guide describes release 1.2. Its figures come from two routed databases,
-both built from the sources of commit 848da50 and both passed by the sign-off
-command (see the run record Power recovery, section Result): run route-10 for
-the 900 MHz block and run route-1g-4 for the 1 GHz grade. Each figure names
-its run, and a figure that holds for both grades is given once.
+This guide describes release 1.3. Each grade's block is its base with the
+byte-swap ECO made in metal on it: run eco-1 on the base route-12 for the 900
+MHz block and run eco-1g-1 on route-1g-7 for the 1 GHz grade, all passed by
+the sign-off command (see the run records Spare cells in the base and
+Byte-swap ECO). The sections Clocks and Spare cells and later fixes give
+release 1.3's figures. The sections Speed grades, Pins, Port budgets, Power
+and Test still give the figures of release 1.2's runs route-10 and
+route-1g-4, which were not measured again for this guide; release 1.3
+keeps the pins, the outline, the port budgets and the modes, and its own
+figures for timing, ports and power are in the README's table. Each figure
+names its run, and a figure that holds for both grades is given once.
 
-Release 1.2 keeps the function, the cycle counts, the pins, the outline, the
-port budgets and the modes of release 1.1, so you can put it in place of a
-release 1.1 copy. It lowers the power of the standard cells (see `Power`_)
-and comes with new clock trees, whose arrivals are given in `Clocks`_.
+Release 1.3 keeps the function but one instruction, the cycle counts, the
+pins, the outline, the port budgets and the modes of release 1.2, so you can
+put it in place of a release 1.2 copy. It adds spare cells to the base
+layers, makes version 4's byte swap (0xd7) legal, and comes with new clock
+trees, whose arrivals are given in `Clocks`_. The 1 GHz grade's standard
+cells read 10.25 mW at full load, over that grade's target of 9.93 mW.
 
 Speed grades
 ------------
@@ -166,19 +174,22 @@ Clocks
 ------
 
 ``clk`` enters at the centre of the south edge and is balanced by the block's
-own tree to all its register and macro clock pins (6,733 sinks in the tree
-builder's log, in both route-10 and route-1g-4). The packet, egress and map
-interfaces are synchronous, so your tree must deliver ``clk`` at each
-neighbour's port registers at the same time as at this block's.
+own tree to all its register and macro clock pins (6,775 sinks in the tree
+builder's log of release 1.3, the 32 spare flops among them, in both grades).
+The packet, egress and map interfaces are synchronous, so your tree must
+deliver ``clk`` at each neighbour's port registers at the same time as at
+this block's.
 
 Your neighbours balance their trees to release 1.0's published mean arrival,
 271.4, 200.0 and 161.4 ps at SS, TT and FF, and both grades keep theirs within
 5 ps of it. The flow holds the arrival by choosing the core clock gate's cell
 and the number of buffers at the clock root after the tree is built, from
-their estimated mean arrival (the run record Closure of the 1 GHz grade,
-section Core gate and pad chosen per tree). Both grades of release 1.2 use a
-super-low-Vt ``ICGx2`` core gate. Route-10 places two ``BUFx12f`` buffers at
-the clock root and route-1g-4 one, where the trees of release 1.1 had none.
+their estimated mean arrival, among 24 choices (the run record Spare cells in
+the base, section The clock root). Both grades of release 1.3 use a
+super-low-Vt ``ICGx2`` core gate; the 900 MHz grade places one ``BUFx12f``
+buffer at the clock root and the 1 GHz grade none. The ECO leaves the tree as
+its base has it, so the figures below hold for the bases route-12 and
+route-1g-7 as well.
 
 The arrivals below are at the port registers, the registers that a ``clk``
 port of those three interfaces reaches or is reached from, and are nominal:
@@ -190,32 +201,32 @@ port driver. ``make port-clock`` prints them for each corner. Each grade has
 Corner Published Grade and run      Range at port  Mean at port   Mean of all    Against
        mean (ps)                    registers (ps) registers (ps) registers (ps) published
 ====== ========= ================== ============== ============== ============== =========
-SS     271.4     900 MHz, route-10  270.8 to 299.3 281.5          275.6          +4.2 ps
-SS     271.4     1 GHz, route-1g-4  266.9 to 295.0 274.6          270.3          -1.1 ps
-TT     200.0     900 MHz, route-10  200.7 to 217.6 208.8          204.3          +4.3 ps
-TT     200.0     1 GHz, route-1g-4  197.9 to 215.7 204.9          201.1          +1.1 ps
-FF     161.4     900 MHz, route-10  161.8 to 175.7 169.8          165.7          +4.3 ps
-FF     161.4     1 GHz, route-1g-4  160.7 to 174.2 167.8          164.1          +2.7 ps
+SS     271.4     900 MHz, eco-1     270.1 to 292.5  280.8          274.8          +3.4 ps
+SS     271.4     1 GHz, eco-1g-1    268.0 to 289.3  276.6          269.6          -1.8 ps
+TT     200.0     900 MHz, eco-1     197.3 to 213.9  206.1          202.1          +2.1 ps
+TT     200.0     1 GHz, eco-1g-1    198.7 to 211.2  206.4          200.9          +0.9 ps
+FF     161.4     900 MHz, eco-1     157.4 to 173.6  165.4          162.4          +1.0 ps
+FF     161.4     1 GHz, eco-1g-1    161.3 to 174.0  169.0          164.0          +2.6 ps
 ====== ========= ================== ============== ============== ============== =========
 
 The port budgets count from the grade's own mean arrival over every register
 of ``clk`` (the macros left out), the second-last column, which the layout's
 constraints take afresh at each corner. The sign-off command measures the
-arrivals in its own way and found the port registers within 14.1 ps of that
-mean on route-10, against a limit of 5% of the period (55.6 ps), and within
-16.5 ps on route-1g-4, against 50 ps.
+arrivals in its own way and found the port registers within 11.6 ps of that
+mean on eco-1, against a limit of 5% of the period (55.6 ps), and within
+12.5 ps on eco-1g-1, against 50 ps.
 
 The latest arrival at any clock pin, with the sign-off derates, and the skew
 are these (the project's clock-tree check). The limits are 350 ps of insertion
 delay and 80 ps of skew.
 
 ====== ================== ================== ============== ==============
-Corner Latest arrival,    Latest arrival,    Skew, route-10 Skew,
-       route-10 (ps)      route-1g-4 (ps)    (ps)           route-1g-4 (ps)
+Corner Latest arrival,    Latest arrival,    Skew, eco-1    Skew,
+       eco-1 (ps)         eco-1g-1 (ps)      (ps)           eco-1g-1 (ps)
 ====== ================== ================== ============== ==============
-SS     314.9              310.2              30.5           30.6
-TT     229.3              227.3              18.6           21.0
-FF     189.3              187.0              19.4           21.5
+SS     311.0              305.3              31.2           24.7
+TT     229.4              225.7              23.4           18.2
+FF     184.8              187.7              19.7           21.0
 ====== ================== ================== ============== ==============
 
 ``cfg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other.
@@ -226,11 +237,11 @@ registers see them this long after the pin (mean at the port registers, from
 
 ====== ================= ================= ================= =================
 Corner ``cfg_clk``,      ``cfg_clk``,      ``tap_tck``,      ``tap_tck``,
-       route-10 (ps)     route-1g-4 (ps)   route-10 (ps)     route-1g-4 (ps)
+       eco-1 (ps)        eco-1g-1 (ps)     eco-1 (ps)        eco-1g-1 (ps)
 ====== ================= ================= ================= =================
-SS     76.1              57.0              68.2              69.8
-TT     54.6              39.5              48.7              50.0
-FF     43.3              30.2              38.4              39.6
+SS     76.4              56.4              66.0              76.9             
+TT     55.1              39.0              47.3              55.1             
+FF     43.8              29.8              37.6              43.6             
 ====== ================= ================= ================= =================
 
 ``tap_tdo`` changes on the falling edge of ``tap_tck``. In scan shift,
@@ -519,6 +530,37 @@ access may start. An access takes five to six ``cfg_clk`` cycles from
 a core reset. A register-port reset abandons an access, which may or may not
 have been performed.
 
+Spare cells and later fixes
+---------------------------
+
+From release 1.3 both grades carry 32 spare groups in their base layers, so
+that a logic fix can be made in metal and vias alone. Each group holds two
+NAND2, two NOR2, two inverters, an AOI21, an OAI21, an AO22 (a mux with one
+of the inverters), an XOR2, a BUFx2 and a DFFHQNx1, all x1 or smaller and of
+low Vt, with a tie-low cell that holds every input and a free tie-high cell.
+The spare flop is clocked from ``clk`` below the core gate, as an ordinary
+sink of the tree, and is outside the scan chains. ``doc/spare_groups.svg``
+shows where the groups stand in the 900 MHz grade's run route-12. The 1 GHz grade uses
+the same lattice, since the groups are placed before the cells. The groups
+are named ``spare_g00`` to ``spare_g31``, from the south-west corner row by
+row, and every cell of group NN is named ``spare_gNN_KIND_I``.
+
+A fix is a list of edits on the routed database, each connecting a pin to a
+net or disconnecting it: the spare inputs leave their tie-low net, the spare
+outputs drive new nets, and the pins that the fix takes over move to those
+nets. No cell is added, moved or resized, and the tree and the fill stay.
+``eco/make_edits.py`` writes such a list from the base's routed DEF, and
+``flow/eco_bswap.tcl`` makes the edits and routes the touched nets again.
+The fix of release 1.3 takes 13 spare cells of two groups in the 900 MHz
+grade and 15 of two groups in the 1 GHz grade (see the run record Byte-swap
+ECO), and leaves the other 30 groups whole.
+
+The core runs version 3 of the eBPF instruction set, and release 1.3 adds
+version 4's unconditional byte swap (opcode 0xd7 with ``imm`` 16, 32 or 64,
+the result of 0xdc) as that metal-only fix. Other version 4 instructions
+(sign-extending loads and moves, signed division, the 32-bit jump) stay
+illegal and end a program with the aborted verdict.
+
 Known limits and estimates
 --------------------------
 
@@ -536,19 +578,22 @@ Known limits and estimates
 - The mean arrival of ``clk`` is held to release 1.0's by the choice of core
   gate cell and root buffers, made on an estimate whose offsets (-10 ps at
   the slow and +2 ps at the fast corner) were measured on one tree. On
-  route-10 and route-1g-4 the estimate came within 0.6 ps of the measured
-  mean at SS and FF. A later tree may need the offsets measured again, and
-  ``make port-clock`` fails when the mean is more than 5 ps off. Route-10's
-  mean lies 4.2 to 4.3 ps late at every corner, so it has little room left.
-- Port hold at FF keeps +5.7 ps on route-10, just above the 5 ps that a
-  drop-in needs, and +11.7 ps on route-1g-4. The sign-off command read hold
-  at FF of +4.7 ps (route-10) and +5.7 ps (route-1g-4) over the whole block.
-  On route-10 that worst path is a port path, ``pkt_data[13]`` into the
-  second ingress entry, for which ``make port-clock`` reads +6.9 ps.
-- The timing models' own timer sessions drop the port drivers, and so read
-  less hold slack at the ports than the sign-off, which keeps them. The
-  models of route-10 and route-1g-4 were not timed for this guide, so their
-  hold slack is not given.
+  release 1.3's trees the estimate came within 1.1 ps of the measured mean
+  at SS and FF. ``make port-clock`` fails when the mean is more than 5 ps
+  off. Eco-1's mean lies 3.4 ps late at SS.
+- Port hold at FF keeps +7.6 ps on eco-1 and +6.7 ps on eco-1g-1, above the
+  5 ps that a drop-in needs. The sign-off command read hold at FF of +5.8 ps
+  (eco-1, scan shift) and +6.0 ps (eco-1g-1) over the whole block.
+- The timing models are written without the port drivers of
+  ``interfaces.sdc`` (a BUFx4 at every input), so the sessions that write
+  them see an ideal, zero-slew edge at each input. A fast edge reaches the
+  first register earlier, and those sessions read port hold at FF down to
+  -7.8 ps on release 1.2, where the sign-off, with the drivers, reads
+  +4.7 ps or more. The models' hold arcs are tables over the input
+  transition, so a top that gives each input its real driver or transition
+  reads the sign-off's figures. Never time the models with ideal input
+  transitions. The drivers stay out because the model writer would count the
+  clock port's driver into every arc.
 - Scan capture is not timed, and no test patterns exist.
 
 Regenerating the tables

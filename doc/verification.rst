@@ -551,6 +551,42 @@ Run              What three threads add
 ``tap_mbist``    BIST over the nine macros of a three-thread build
 ================ ===========================================================
 
+The byte-swap ECO's bench
+-------------------------
+
+The byte-swap ECO (release 1.3) changes the function in a patched copy of the
+sources, ``build/eco/src`` (``make eco-src``), and leaves the project's
+bench and cases as the lock has them. The patch in ``eco/`` adds the case
+``bswap`` to the copy's generator, bench and model tests, and turns the
+``illegal`` case's 0xd7 form into 0xdf, so that the case keeps an illegal END
+in ALU64. Every other case of the copy must equal the project's byte for
+byte, which ``make eco-src`` checks. The bench already has the sign-off
+command's twelve runs, so ``bswap`` is compared inside the ``resets`` run,
+which already runs with the bundle and instruction counts off, as a case
+with aborts needs.
+
+The case runs 58 bundles on one thread over eight packets:
+
+- every byte-order form (0xd4, 0xdc and 0xd7 with ``imm`` 16, 32 and 64) in
+  both lanes, each read in the next bundle by the other lane through the
+  bypass and by a store, and again two to four bundles later from W;
+- byte swaps that feed a branch, a load address and a map call's arguments,
+  beside a multiply and on its destination, and on a map response;
+- 0xd7 right after a load of the same register in either lane, and in the
+  bundle of that load, which the hazard hold must stop;
+- 0xd7 with ``imm`` 8 and 0, 0xdf in both lanes and 0xd7 in slot 2, each
+  illegal, each followed by an exit that only a missed abort would reach.
+
+The copy's model tests (``make eco-model-test``, 172 tests) add 0xd7 against
+0xdc at every width, the source field ignored, a round trip, and the
+three-cycle wait after a load. Six faulty decoders were built in scratch
+copies and each failed the ``bswap`` run: the unpatched decoder, the swap
+select from bit 3 alone, no load hold for 0xd7, no scoreboard squash for
+0xd7, 0xd7 legal at any ``imm``, and 0xdf taken as 0xdc. The mutant draws on
+the patched RTL of both grades left the same five survivors as release 1.2
+(rows keyed ``jhansi_ppe_bswap`` in ``tb/pending``), and no mutant fell in
+the changed lines.
+
 Readings of the specification
 -----------------------------
 

@@ -11,7 +11,10 @@ The file ``signoff.csv`` beside this one is written by ``signoff run --record``
 on the last whole sign-off, and the command holds later runs to it. The
 recovery runs give the synthesis log's cell count and went through the
 sign-off command's power check alone; their figures are in
-``power_recovery.rst``.
+``power_recovery.rst``. The ECO runs keep their base's cells and give the
+patched RTL's synthesized cell count; the ECO tries were judged on the
+flow's own extraction at SS, which reads about 10 ps worse than the
+sign-off, and were not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +407,63 @@ sign-off command's power check alone; their figures are in
      - 0
      - 12,643
      - ``spare_cells.rst``; base of release 1.3; 10.25 mW, over 9.93
+   * - eco-try-1
+     - 42,882
+     - byte-swap edits on route-12, 0xd7 taken as 0xdc at the decoder's inputs; flow extraction
+     - -261.7
+     - not read
+     - +7.5
+     - 0
+     - not run
+     - 12,628
+     - ``eco_bswap.rst``; x1 spares on the decoder's inputs; dropped
+   * - eco-try-2
+     - 42,882
+     - as eco-try-1, OR at the END gate from an 8-bit match
+     - -85.9
+     - not read
+     - +7.5
+     - 0
+     - not run
+     - 12,628
+     - ``eco_bswap.rst``; long wires on the opcode registers; dropped
+   * - eco-try-3
+     - 42,882
+     - as eco-try-2, swap select from the END test, nearest groups
+     - -37.2
+     - not read
+     - +7.5
+     - 0
+     - not run
+     - 12,628
+     - ``eco_bswap.rst``; dropped
+   * - eco-try-4
+     - 42,882
+     - as eco-try-3, NOR and inverter at the END gate
+     - -13.0
+     - not read
+     - +7.5
+     - 0
+     - not run
+     - 12,628
+     - ``eco_bswap.rst``; dropped
+   * - eco-1
+     - 42,882
+     - byte-swap edits on route-12 (77), new opcode test beside the registers; whole sign-off with --record, own checks
+     - +20.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,628
+     - ``eco_bswap.rst``; ECO of release 1.3, metal only
+   * - eco-1g-1
+     - 42,864
+     - as eco-1 on route-1g-7 (85 edits), 1 GHz grade
+     - +20.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 12,643
+     - ``eco_bswap.rst``; ECO of release 1.3, metal only

@@ -1,0 +1,184 @@
+Byte-swap ECO
+=============
+
+Release 1.3 makes version 4's unconditional byte swap, opcode 0xd7 with
+``imm`` 16, 32 or 64, a legal END with 0xdc's result, as a change in metal
+alone on each grade's base (``runs/spare_cells.rst``). Runs eco-1 (900 MHz)
+and eco-1g-1 (1 GHz) are the fixed layouts, signed off as
+``jhansi_ppe_bswap`` and ``jhansi_ppe_1ghz_bswap``.
+
+The change
+----------
+
+``rtl/``, ``tb/``, ``tests/``, ``model/``, the design descriptions and the
+flow stay as the bases have them, so ``make`` rebuilds the bases. The change
+is a set of patches in ``eco/`` that ``make eco-src`` applies to a copy in
+``build/eco/src``: the RTL, the specification, the model and its tests, the
+case generator and the bench (see the test plan, section The byte-swap ECO's
+bench). In the copy's decoder, two lines of each lane change:
+
+.. code-block:: systemverilog
+
+   assign end_ok = ((opcode == 8'hd4) | (opcode == 8'hdc) | (opcode == 8'hd7)) &
+                   ((imm == 32'd16) | (imm == 32'd32) | (imm == 32'd64));
+   assign lane_swap[s] = opcode[3] | (opcode == 8'hd7);
+
+``end_ok`` feeds the lane's legality, and through it the bundle's legal
+signal, the hazard hold, the scoreboard marks and the pass into E, so a
+0xd7 after a load of its register is held like any other operation. The
+swap select alone would give 0xd7 the 0xd4 result. ``make eco-synth``
+synthesizes the copy with the base's script at the grade's period
+(``files.synth`` of the ECO configurations), and ``make eco-equiv`` proves it
+equal to the copy's RTL.
+
+The edits
+---------
+
+``eco/make_edits.py`` writes each grade's edit list from the base's routed
+DEF, and make checks it against the committed list (``eco/bswap_900mhz.edits``,
+``eco/bswap_1ghz.edits``) before ``flow/eco_bswap.tcl`` makes the edits. Each
+edit connects a pin to a net or disconnects it, with a one-line reason. The
+script finds its points by their function, evaluating the kit's Liberty
+over every input of their cones, against the registers that synthesis keeps
+by name: the lane's opcode registers ``u_core.u_fetch.d_bundle[N]`` and the
+swap select registers ``u_core.u_decode.e_lane_swap[s]``. It checks that the
+patched netlist keeps those registers by the same names.
+
+Synthesis builds the lane's END check as (opcode bits 2:0 are 4) AND (imm
+bits 31:25 clear) in one gate, ANDed later with the low imm test. For each
+lane the edits give that gate's opcode pin (bits 2:0 are 4) OR (bit 3
+clear), which lets 0xd7 through with the same imm test while 0xdf and every
+other opcode read as before (the sign-off's ``equiv`` and ``rtl`` checks prove
+the whole change). The new opcode test is built next to the opcode
+registers from their outputs, an OAI21 of a NAND in the lane with less slack
+and an AO22 with an inverter in the other, and takes the place of the
+decoder's own test at that pin. The swap select register's D pin takes bit 3
+set or (bits 2:0 set and the decoder's own END test on bits 7:4), from two
+NORs, an AOI21 and an inverter.
+
+================================ ============================ ============================
+Edit list                        900 MHz (eco-1)              1 GHz (eco-1g-1)
+================================ ============================ ============================
+Edits                            77                           85
+Spare cells used                 13, of groups 11 and 6       15, of groups 6 and 10
+Nets touched, of them new        27, 13 new                   30, 15 new
+Groups left whole                30 of 32                     30 of 32
+================================ ============================ ============================
+
+``flow/eco_bswap.tcl`` reads the base's final database, makes the edits,
+removes the wires of every touched net and routes them again (incremental
+global route and detailed route), and checks before and after routing that
+every cell keeps its master, place and orientation. The fill and the tree
+are the base's.
+
+Timing in metal
+---------------
+
+The bases keep little setup slack on the decoder's paths: the power recovery
+takes every path to its margin, and the 900 MHz base's opcode registers were
+moved to regular Vt. Five designs of the edits were tried on route-12,
+judged by the flow's own extraction at SS (which reads about 10 ps worse than
+the sign-off):
+
+=== ====================================================================== ====== =============
+Try Edits                                                                  Count  Setup at SS
+=== ====================================================================== ====== =============
+1   0xd7 taken as 0xdc at the decoder's opcode inputs, from an 8-bit match 156    -261.7 ps
+2   OR of bit 3 clear at the END gate (AO22), match from all eight bits    114    -85.9 ps
+3   as 2, swap select from the END test, spares nearest each gate          68     -37.2 ps
+4   NOR and inverter at the END gate, bit 3 from a spare inverter          70     -13.0 ps
+5   new opcode test next to the registers, swap logic without bit taps     77     +10.3 ps
+=== ====================================================================== ====== =============
+
+Try 1 loaded the weak regular-Vt opcode registers with spare inputs 25 um
+away (the QN of bit 64 went from 3.9 to 10.8 fF and 164 ps of slew) and put
+five x1 gates and an XOR2xp5 on every decoder path. Tries 2 to 4 moved the
+edit behind the decoder's END check and shortened the wires; the last miss
+was two gates added after the decoder's own AND3. Try 5 builds the opcode
+test from the registers' outputs in one gate fewer than the decoder's, so
+the changed path is no longer the worst: the fixed layout reads the base's
++10.3 ps. On the 1 GHz base (route-1g-7) the same design reads +8.8 ps
+against the base's +8.7 ps.
+
+Results
+-------
+
+Both fixed layouts passed the whole sign-off command with ``--record``,
+their frozen tables included:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF PASS jhansi_ppe_bswap: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF PASS jhansi_ppe_1ghz_bswap: 30 passed; not applicable: antenna, levels, faults, record
+
+================================== ==================== ==================== ==================== ====================
+Figure                             route-12 (base)      eco-1                route-1g-7 (base)    eco-1g-1
+================================== ==================== ==================== ==================== ====================
+Cells added, removed, moved,       (start)              0, 0, 0, 0           (start)              0, 0, 0, 0
+resized
+Nets rerouted                      (start)              27                   (start)              34
+Base layers, clock tree, pins,     (start)              0 changes each       (start)              0 changes each
+pin order, outline
+Equivalence with the patched       no                   6,873 of 6,873       no                   6,873 of 6,873
+netlist (``equiv``)                                     registers
+RTL proof (``rtl``)                (base RTL)           6,872 of 6,873       (base RTL)           6,872 of 6,873
+                                                        registers, one on    registers, one on
+                                                        20,000 random cycles 20,000 random cycles
+Bench on the final netlist         base bench           patched bench, PASS  base bench           patched bench, PASS
+Setup at SS                        +20.3 ps             +20.3 ps             +20.8 ps             +20.8 ps
+Hold at SS / FF                    +23.2 / +5.8 ps      +23.2 / +5.8 ps      +20.2 / +6.4 ps      +20.2 / +6.0 ps
+Standard cells, command            8.569 mW             8.574 mW             10.249 mW            10.255 mW
+Static drop                        1.58%                1.58%                1.71%                1.71%
+DRC                                0 (52,222 stock)     0 (52,234 stock)     0 (50,545 stock)     0 (50,557 stock)
+================================== ==================== ==================== ==================== ====================
+
+The ``rtl`` check proves every register but ``u_core.u_muldiv.partial_sum[63]``
+in both the bases and the ECOs, which rests on 20,000 random cycles as
+before. The ``equiv`` check compares the fixed layouts with the patched RTL's
+synthesized netlists (``make eco-synth``, 42,882 and 42,864 cells), which
+``make eco-equiv`` proves equal to the patched RTL.
+
+The own checks on the fixed layouts (``make eco-checks``) all passed, but the
+1 GHz grade's power, which carries its base's miss:
+
+====================================== ========================== ==========================
+Own check on the fixed layout          eco-1 (900 MHz)            eco-1g-1 (1 GHz)
+====================================== ========================== ==========================
+Mean clock arrival, SS / TT / FF       274.8 / 202.1 / 162.4 ps   269.6 / 200.9 / 164.0 ps
+Port paths, setup SS / hold FF         +29.7 / +7.6 ps            +27.3 / +6.7 ps
+Insertion delay, SS / TT / FF          311.0 / 229.4 / 184.8 ps   305.3 / 225.7 / 187.7 ps
+Skew, SS / TT / FF                     31.2 / 23.4 / 19.7 ps      24.7 / 18.2 / 21.0 ps
+Standard cells at full load, own       10.61 mW                   12.91 mW (target 12.50)
+Idle, one thread / full load           1.98%, 30.4%               2.36%, 30.3%
+Flops behind clock gates               96.43%                     96.43%
+SRAM enables at idle                   no toggle                  no toggle
+SLVT share                             3.34%                      10.87%
+Scan chains, reset, memory BIST        16 of 16, 8 of 8, pass     16 of 16, 8 of 8, pass
+Input-to-output paths                  none in any mode           none in any mode
+====================================== ========================== ==========================
+
+The spare check is left out on the fixed layouts, since it holds a base's
+groups unused; the utilization check reads the base's placed DEF, which the
+ECO leaves as it is. The port tables of both fixed layouts are
+``runs/port_endpoints_900mhz_bswap_*.txt`` and
+``runs/port_endpoints_1ghz_bswap_*.txt``, and their worst paths
+``runs/worst_paths_13.rst``. The 900 MHz ECO, made again after its base was
+rebuilt with the new ``flow/recover.tcl``, gave the same routed DEF byte for
+byte (MD5 2eeda3d8dc558ed8422e9b390d732afb).
+
+The whole 1 GHz ECO run's mutant check read the patched copy while ``make
+eco-checks`` wrote the copy again, and at that time the copy's rule left the
+base's cases in a new copy until the cases step ran (fixed in
+``eco/eco.mk``: every step that reads the copy now waits for its cases).
+That run reported 30 of 30 mutants caught, which does not stand. A separate
+``signoff run --only coverage,mutants`` on the same configuration, on the
+mended copy, gives 26 of 30 and 19 of 20 caught, the same five survivors as
+the bases, and coverage of 99.1% of lines and 97.6% of branches. Of the run's
+other checks, the gate simulation ended within seconds of the copy being
+written again, and passed; on the base's cases, which hold 0xd7 illegal, its
+steered run fails. The checks that ended later read no cases. The 900 MHz ECO's copy was also written again while its run
+read it, by ``make eco-src``, which writes the cases too; its draw left 26
+of 30 and 19 of 20, the same five survivors (listed in ``tb/pending``),
+which ``make eco-mutants`` gave on its own as well.
