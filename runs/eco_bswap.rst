@@ -166,7 +166,10 @@ ECO leaves as it is. The port tables of both fixed layouts are
 ``runs/port_endpoints_1ghz_bswap_*.txt``, and their worst paths
 ``runs/worst_paths_13.rst``. The 900 MHz ECO, made again after its base was
 rebuilt with the new ``flow/recover.tcl``, gave the same routed DEF byte for
-byte (MD5 2eeda3d8dc558ed8422e9b390d732afb).
+byte (MD5 2eeda3d8dc558ed8422e9b390d732afb). ``make eco-views`` (part of
+``make views``) wrote every hand-off view of both fixed layouts into
+``build/eco/views`` and ``build/1ghz/eco/views``, read the timing models and
+the abstract back, and its GDS equals the fixed layout's.
 
 The whole 1 GHz ECO run's mutant check read the patched copy while ``make
 eco-checks`` wrote the copy again, and at that time the copy's rule left the
