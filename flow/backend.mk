@@ -79,9 +79,21 @@ export GDS_ALLOW_EMPTY = fake.*
 # unbuffered until the slow corner's setup slack on the flow's extraction
 # reaches the margin of the first try that the repair keeps, each try a
 # margin in ps and the moves allowed. Clock gates and flops without a scan
-# twin stay barred.
-export RECOVER_TRIES = {10 all} {10 {size vt_swap}} {15 all} {15 {size vt_swap}} {20 all} {20 {size vt_swap}} \
-	{10 size} {15 size} {20 size}
+# twin stay barred. The repair takes its whole result back when the worst
+# slack lands under the margin, as it did by 0.1 to 2 ps with every move at
+# each margin from 10 to 15 ps on the 1 GHz base with spares. Each try starts
+# from where the tries before it left the timer, so the margins of 11 to 14 ps
+# are tried too; after them the 1 GHz base keeps sizing with threshold swaps,
+# where it kept sizing alone before (runs/spare_cells.rst).
+export RECOVER_TRIES = {10 all} {11 all} {12 all} {13 all} {14 all} {15 all} {10 {size vt_swap}} {15 {size vt_swap}} \
+	{20 all} {20 {size vt_swap}} {10 size} {15 size} {20 size}
+# The threshold swaps by slack keep a larger margin on every path through a
+# swapped cell, so that a later fix in metal finds slack on the paths of the
+# registers that it taps. The byte-swap fix's tap of an opcode register cost
+# that register's paths 38 ps on the flow's extraction of the 1 GHz base,
+# and the fix missed setup by 3.5 ps at sign-off when the swaps kept 10 ps
+# (runs/spare_cells.rst).
+export RECOVER_SWAP_MARGIN = 50
 export RECOVER_DONT_USE = ICG* DFFHQx4* DFFLQx4* XOR*_ASAP7_75t_R XNOR*_ASAP7_75t_R
 
 # Engineering change on the routed database

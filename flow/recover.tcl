@@ -79,62 +79,117 @@ foreach try $::env(RECOVER_TRIES) {
   }
   puts "Recovery: $moves moves taken back at a margin of $margin ps"
 }
-# Swap to regular Vt by slack where the repair kept no threshold swaps
-# On some netlists every try with threshold swaps is taken back. The cells
-# with the most setup slack at the slow corner then go to regular Vt in
-# steps, and a step that takes the worst slack under the margin is undone
-# and tried again in halves. Clock cells, kept cells and the barred masters
-# stay.
-lassign $kept kept_margin kept_moves
-if {$kept_moves ne "all" && [lsearch $kept_moves vt_swap] < 0} {
-  set margin [expr {$kept_margin eq "" ? [lindex $::env(RECOVER_TRIES) 0 0] : $kept_margin}]
+# Swap thresholds by slack where the repair kept no try with every move
+# The try with every move saved the most power, and the repair takes it back
+# whenever its worst slack lands under the margin. Where the kept try is
+# another one, the cells with the most setup slack at the slow corner go one
+# threshold up in steps: super-low to low Vt first, whose cells switch with
+# the most internal energy, then low to regular Vt. A step that takes the
+# worst slack under the margin, a path through a swapped cell under the swap
+# margin, or adds a slew or capacitance violation, is undone and its halves
+# tried in turn, down to single cells. Clock cells, kept cells and the barred
+# masters stay.
+# The worst setup slack of the paths through a cell
+proc cell_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+  }
+  return $slack
+}
+
+proc vt_candidates {block from to swap_margin} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} continue
     set master [$inst getMaster]
-    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavor]} continue
-    set regular [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
-    if {$regular eq "NULL"} continue
+    if {![regexp "^(.*)_ASAP7_75t_${from}\$" [$master getName] -> base]} continue
+    set other [[ord::get_db] findMaster ${base}_ASAP7_75t_${to}]
+    if {$other eq "NULL"} continue
     set barred 0
     foreach pattern $::env(RECOVER_DONT_USE) {
-      if {[string match $pattern [$regular getName]]} { set barred 1 }
+      if {[string match $pattern [$other getName]]} { set barred 1 }
     }
-    set slack 1e9
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set barred 1 }
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[llength $pin]} {
-        set slack [expr {min($slack, [get_property $pin slack_max])}]
-      }
     }
-    if {$barred || $slack > 1e8} continue
-    lappend candidates [list $slack $inst $master $regular]
+    set slack [cell_slack $inst]
+    if {$barred || $slack > 1e8 || $slack < $swap_margin} continue
+    lappend candidates [list $slack $inst $master $other]
   }
-  set candidates [lsort -real -decreasing -index 0 $candidates]
-  puts "Recovery: [llength $candidates] cells could go to regular Vt"
+  return [lsort -real -decreasing -index 0 $candidates]
+}
+
+# A step fits when the worst slack stays at the kept try's margin, no slew
+# or capacitance violation is added, and every path through a swapped cell
+# keeps the swap margin
+proc swap_fits {batch limits} {
+  lassign $limits margin swap_margin slews caps
+  if {[sta::worst_slack -max] < $margin || [sta::max_slew_violation_count] > $slews
+      || [sta::max_capacitance_violation_count] > $caps} {
+    return 0
+  }
+  foreach entry $batch {
+    if {[cell_slack [lindex $entry 1]] < $swap_margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Swap a batch, and where it does not fit, each half of it in turn, down to
+# single cells
+proc swap_batch {batch limits} {
+  foreach entry $batch {
+    lassign $entry slack inst master other
+    $inst swapMaster $other
+  }
+  if {[swap_fits $batch $limits]} {
+    return [llength $batch]
+  }
+  foreach entry $batch {
+    lassign $entry slack inst master other
+    $inst swapMaster $master
+  }
+  if {[llength $batch] == 1} {
+    return 0
+  }
+  set half [expr {[llength $batch] / 2}]
+  set swapped [swap_batch [lrange $batch 0 [expr {$half - 1}]] $limits]
+  incr swapped [swap_batch [lrange $batch $half end] $limits]
+  return $swapped
+}
+
+proc swap_by_slack {candidates margin swap_margin} {
+  set limits [list $margin $swap_margin [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set swapped 0
-  set step 4096
-  set index 0
-  while {$index < [llength $candidates] && $step >= 64} {
-    set batch [lrange $candidates $index [expr {$index + $step - 1}]]
-    foreach entry $batch {
-      lassign $entry slack inst master regular
-      $inst swapMaster $regular
-    }
-    if {[sta::worst_slack -max] < $margin} {
-      foreach entry $batch {
-        lassign $entry slack inst master regular
-        $inst swapMaster $master
-      }
-      set step [expr {$step / 2}]
-      continue
-    }
-    incr swapped [llength $batch]
-    incr index $step
+  # The candidates go by falling slack, so the phase ends at the first
+  # 1,024 of them that take no swap at all
+  for {set index 0} {$index < [llength $candidates]} {incr index 1024} {
+    set taken [swap_batch [lrange $candidates $index [expr {$index + 1023}]] $limits]
+    if {$taken == 0} break
+    incr swapped $taken
   }
-  puts [format "Recovery: %d cells swapped to regular Vt by slack, setup %.1f ps" $swapped [sta::worst_slack -max]]
+  return $swapped
+}
+
+lassign $kept kept_margin kept_moves
+if {$kept_moves ne "all"} {
+  set margin [expr {$kept_margin eq "" ? [lindex $::env(RECOVER_TRIES) 0 0] : $kept_margin}]
+  set swap_margin [expr {max($margin, $::env(RECOVER_SWAP_MARGIN))}]
+  foreach {from to} {SL L L R} {
+    set candidates [vt_candidates $block $from $to $swap_margin]
+    puts "Recovery: [llength $candidates] cells with $swap_margin ps of slack could go from $from to $to Vt"
+    set swapped [swap_by_slack $candidates $margin $swap_margin]
+    puts [format "Recovery: %d cells swapped from %s to %s Vt by slack, setup %.1f ps" $swapped $from $to \
+      [sta::worst_slack -max]]
+  }
 }
 detailed_placement
 
