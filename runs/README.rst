@@ -406,7 +406,7 @@ sign-off, and were not signed off.
      - 0
      - 0
      - 12,643
-     - ``spare_cells.rst``; base of release 1.3; 10.25 mW, over 9.93
+     - ``spare_cells.rst``; 10.25 mW, over 9.93; replaced by route-1g-12
    * - eco-try-1
      - 42,882
      - byte-swap edits on route-12, 0xd7 taken as 0xdc at the decoder's inputs; flow extraction
@@ -466,4 +466,124 @@ sign-off, and were not signed off.
      - 0
      - 0
      - 12,643
-     - ``eco_bswap.rst``; ECO of release 1.3, metal only
+     - ``eco_bswap.rst``; metal only; replaced by eco-1g-2
+   * - route-1g-8
+     - 42,680
+     - route-1g-7 with every move tried at each margin from 10 to 15 ps; power check alone
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; sizing with threshold swaps kept, 9.914 mW
+   * - route-1g-9
+     - 42,680
+     - route-1g-8 with threshold swaps by slack held to the worst slack of 10 ps; slack, electrical and power checks, port clock
+     - +15.6
+     - 0
+     - +7.8
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; 9.744 mW; its ECO misses setup
+   * - eco-1g-try-1
+     - 42,864
+     - byte-swap edits on route-1g-9 (85); slack check
+     - -3.5
+     - -0.02
+     - +7.9
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; the tap of an opcode register cost its paths 38 ps; dropped
+   * - eco-1g-try-2
+     - 42,864
+     - as eco-1g-try-1 with lane 1 nearest its group; flow extraction
+     - -23.7
+     - not read
+     - +7.9
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; dropped
+   * - route-1g-10
+     - 42,680
+     - as route-1g-9, paths through swapped cells kept at 30 ps; power check alone
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; 9.763 mW
+   * - eco-1g-try-3
+     - 42,864
+     - byte-swap edits on route-1g-10; flow extraction
+     - -14.5
+     - not read
+     - +7.4
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; dropped
+   * - route-1g-11
+     - 42,680
+     - as route-1g-9, paths kept at 1,000 ps (33 cells swapped); power check alone
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; 9.913 mW
+   * - eco-1g-try-4
+     - 42,864
+     - byte-swap edits on route-1g-11; flow extraction
+     - +11.0
+     - not read
+     - +7.2
+     - 0
+     - not run
+     - not read
+     - ``spare_cells.rst``; the tap fits when the swaps leave its paths
+   * - route-13
+     - 43,156
+     - route-12's sources rebuilt in the recording run of commit bd9ea77, whole sign-off with --record, own checks
+     - +20.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,628
+     - ``record_13.rst``; routed DEF equal to route-12's; base of release 1.3
+   * - route-1g-12
+     - 42,680
+     - recording run of commit bd9ea77: threshold swaps keep 50 ps on their paths; whole sign-off with --record, own checks
+     - +22.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 12,682
+     - ``record_13.rst``, ``spare_cells.rst``; 9.79 mW; base of release 1.3
+   * - eco-2
+     - 42,882
+     - byte-swap edits on route-13 (77) in the recording run; whole sign-off with --record, own checks
+     - +20.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,628
+     - ``record_13.rst``; routed DEF equal to eco-1's; ECO of release 1.3
+   * - eco-1g-2
+     - 42,864
+     - byte-swap edits on route-1g-12 (85) in the recording run; whole sign-off with --record, own checks
+     - +23.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 12,682
+     - ``record_13.rst``, ``eco_bswap.rst``; ECO of release 1.3, metal only

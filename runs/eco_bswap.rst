@@ -4,8 +4,11 @@ Byte-swap ECO
 Release 1.3 makes version 4's unconditional byte swap, opcode 0xd7 with
 ``imm`` 16, 32 or 64, a legal END with 0xdc's result, as a change in metal
 alone on each grade's base (``runs/spare_cells.rst``). Runs eco-1 (900 MHz)
-and eco-1g-1 (1 GHz) are the fixed layouts, signed off as
-``jhansi_ppe_bswap`` and ``jhansi_ppe_1ghz_bswap``.
+and eco-1g-1 (1 GHz) are the first fixed layouts, signed off as
+``jhansi_ppe_bswap`` and ``jhansi_ppe_1ghz_bswap``. The recording run of
+commit bd9ea77 (``runs/record_13.rst``) made them again as eco-2, on
+route-13, with eco-1's routed DEF byte for byte, and eco-1g-2, on the
+rebuilt 1 GHz base route-1g-12, with the same 85 edits.
 
 The change
 ----------
@@ -57,7 +60,7 @@ set or (bits 2:0 set and the decoder's own END test on bits 7:4), from two
 NORs, an AOI21 and an inverter.
 
 ================================ ============================ ============================
-Edit list                        900 MHz (eco-1)              1 GHz (eco-1g-1)
+Edit list                        900 MHz (eco-1, eco-2)       1 GHz (eco-1g-1, eco-1g-2)
 ================================ ============================ ============================
 Edits                            77                           85
 Spare cells used                 13, of groups 11 and 6       15, of groups 6 and 10
@@ -98,13 +101,22 @@ was two gates added after the decoder's own AND3. Try 5 builds the opcode
 test from the registers' outputs in one gate fewer than the decoder's, so
 the changed path is no longer the worst: the fixed layout reads the base's
 +10.3 ps. On the 1 GHz base (route-1g-7) the same design reads +8.8 ps
-against the base's +8.7 ps.
+against the base's +8.7 ps, and on the rebuilt base route-1g-12 +9.8 ps
+against the base's +9.7 ps (eco-1g-2). On route-1g-9, a 1 GHz base whose
+threshold swaps were held only to the worst slack, the same edits missed
+setup at SS by 3.5 ps in the sign-off command's slack check (eco-1g-try-1):
+the new opcode test's tap adds 4.5 fF to the x1 output of opcode register
+``u_core.u_fetch.d_bundle[65]``, 11.6 um from the nearest group, which cost
+that register's paths 38 ps on the flow's extraction. The power recovery
+now keeps 50 ps on every path through a cell that it swaps
+(``runs/spare_cells.rst``).
 
 Results
 -------
 
 Both fixed layouts passed the whole sign-off command with ``--record``,
-their frozen tables included:
+their frozen tables included, eco-1 and eco-1g-1 first and eco-2 and
+eco-1g-2 again in the recording run of commit bd9ea77:
 
 .. code-block:: text
 
@@ -113,12 +125,16 @@ their frozen tables included:
    PASS  frozen       5 of 5 items passed
    SIGNOFF PASS jhansi_ppe_1ghz_bswap: 30 passed; not applicable: antenna, levels, faults, record
 
+The table gives the 1 GHz grade's recording run. Eco-1g-1, on route-1g-7,
+read setup +20.8 ps, hold +20.2 / +6.0 ps, 10.255 mW and 34 rerouted nets;
+route-13 and eco-2 equal route-12 and eco-1.
+
 ================================== ==================== ==================== ==================== ====================
-Figure                             route-12 (base)      eco-1                route-1g-7 (base)    eco-1g-1
+Figure                             route-12 (base)      eco-1                route-1g-12 (base)   eco-1g-2
 ================================== ==================== ==================== ==================== ====================
 Cells added, removed, moved,       (start)              0, 0, 0, 0           (start)              0, 0, 0, 0
 resized
-Nets rerouted                      (start)              27                   (start)              34
+Nets rerouted                      (start)              27                   (start)              32
 Base layers, clock tree, pins,     (start)              0 changes each       (start)              0 changes each
 pin order, outline
 Equivalence with the patched       no                   6,873 of 6,873       no                   6,873 of 6,873
@@ -127,11 +143,11 @@ RTL proof (``rtl``)                (base RTL)           6,872 of 6,873       (ba
                                                         registers, one on    registers, one on
                                                         20,000 random cycles 20,000 random cycles
 Bench on the final netlist         base bench           patched bench, PASS  base bench           patched bench, PASS
-Setup at SS                        +20.3 ps             +20.3 ps             +20.8 ps             +20.8 ps
-Hold at SS / FF                    +23.2 / +5.8 ps      +23.2 / +5.8 ps      +20.2 / +6.4 ps      +20.2 / +6.0 ps
-Standard cells, command            8.569 mW             8.574 mW             10.249 mW            10.255 mW
+Setup at SS                        +20.3 ps             +20.3 ps             +22.3 ps             +23.8 ps
+Hold at SS / FF                    +23.2 / +5.8 ps      +23.2 / +5.8 ps      +27.7 / +7.1 ps      +27.7 / +7.1 ps
+Standard cells, command            8.569 mW             8.574 mW             9.788 mW             9.793 mW
 Static drop                        1.58%                1.58%                1.71%                1.71%
-DRC                                0 (52,222 stock)     0 (52,234 stock)     0 (50,545 stock)     0 (50,557 stock)
+DRC                                0 (52,222 stock)     0 (52,234 stock)     0 (52,888 stock)     0 (52,892 stock)
 ================================== ==================== ==================== ==================== ====================
 
 The ``rtl`` check proves every register but ``u_core.u_muldiv.partial_sum[63]``
@@ -140,21 +156,22 @@ before. The ``equiv`` check compares the fixed layouts with the patched RTL's
 synthesized netlists (``make eco-synth``, 42,882 and 42,864 cells), which
 ``make eco-equiv`` proves equal to the patched RTL.
 
-The own checks on the fixed layouts (``make eco-checks``) all passed, but the
-1 GHz grade's power, which carries its base's miss:
+The own checks on the fixed layouts (``make eco-checks``) all passed; the
+table gives eco-1 and the 1 GHz grade's recording run eco-1g-2 (eco-1g-1
+passed them all but the power, 12.91 mW against 12.50 mW, its base's miss):
 
 ====================================== ========================== ==========================
-Own check on the fixed layout          eco-1 (900 MHz)            eco-1g-1 (1 GHz)
+Own check on the fixed layout          eco-1 (900 MHz)            eco-1g-2 (1 GHz)
 ====================================== ========================== ==========================
-Mean clock arrival, SS / TT / FF       274.8 / 202.1 / 162.4 ps   269.6 / 200.9 / 164.0 ps
-Port paths, setup SS / hold FF         +29.7 / +7.6 ps            +27.3 / +6.7 ps
-Insertion delay, SS / TT / FF          311.0 / 229.4 / 184.8 ps   305.3 / 225.7 / 187.7 ps
-Skew, SS / TT / FF                     31.2 / 23.4 / 19.7 ps      24.7 / 18.2 / 21.0 ps
-Standard cells at full load, own       10.61 mW                   12.91 mW (target 12.50)
-Idle, one thread / full load           1.98%, 30.4%               2.36%, 30.3%
+Mean clock arrival, SS / TT / FF       274.8 / 202.1 / 162.4 ps   269.8 / 201.0 / 164.1 ps
+Port paths, setup SS / hold FF         +29.7 / +7.6 ps            +21.7 / +13.5 ps
+Insertion delay, SS / TT / FF          311.0 / 229.4 / 184.8 ps   305.2 / 225.8 / 187.9 ps
+Skew, SS / TT / FF                     31.2 / 23.4 / 19.7 ps      24.9 / 18.1 / 21.0 ps
+Standard cells at full load, own       10.61 mW                   12.35 mW
+Idle, one thread / full load           1.98%, 30.4%               1.97%, 30.4%
 Flops behind clock gates               96.43%                     96.43%
 SRAM enables at idle                   no toggle                  no toggle
-SLVT share                             3.34%                      10.87%
+SLVT share                             3.34%                      5.00%
 Scan chains, reset, memory BIST        16 of 16, 8 of 8, pass     16 of 16, 8 of 8, pass
 Input-to-output paths                  none in any mode           none in any mode
 ====================================== ========================== ==========================
@@ -175,6 +192,9 @@ The whole 1 GHz ECO run's mutant check read the patched copy while ``make
 eco-checks`` wrote the copy again, and at that time the copy's rule left the
 base's cases in a new copy until the cases step ran (fixed in
 ``eco/eco.mk``: every step that reads the copy now waits for its cases).
+In the recording run of commit bd9ea77, with that fix, the whole runs of
+eco-2 and eco-1g-2 drew 26 of 30 and 19 of 20 caught, the same five
+survivors.
 That run reported 30 of 30 mutants caught, which does not stand. A separate
 ``signoff run --only coverage,mutants`` on the same configuration, on the
 mended copy, gives 26 of 30 and 19 of 20 caught, the same five survivors as

@@ -28,19 +28,19 @@ jhansi_ppe_1ghz,bench_load_to_use_cycles,3
 jhansi_ppe_1ghz,bench_lost_issue_cycles,0
 jhansi_ppe_1ghz,bench_window_end_ns,13815.5
 jhansi_ppe_1ghz,bench_window_start_ns,3405.5
-jhansi_ppe_1ghz,cell_area_um2,6931.51
+jhansi_ppe_1ghz,cell_area_um2,6970.11
 jhansi_ppe_1ghz,core_area_um2,22544.1
 jhansi_ppe_1ghz,die_area_um2,23860
 jhansi_ppe_1ghz,excepted_endpoints,3272
 jhansi_ppe_1ghz,exceptions,17
-jhansi_ppe_1ghz,hold_slack_ns,0.006425
+jhansi_ppe_1ghz,hold_slack_ns,0.007116
 jhansi_ppe_1ghz,max_delays_ns,11
 jhansi_ppe_1ghz,period_ns,1
-jhansi_ppe_1ghz,power_mw,47.0758
-jhansi_ppe_1ghz,setup_slack_ns,0.020806
+jhansi_ppe_1ghz,power_mw,46.6124
+jhansi_ppe_1ghz,setup_slack_ns,0.022337
 jhansi_ppe_1ghz,synth_cells,42680
 jhansi_ppe_1ghz,timed_endpoints,45776
-jhansi_ppe_1ghz,wire_length_um,553840
+jhansi_ppe_1ghz,wire_length_um,552340
 jhansi_ppe_1ghz_bswap,bench_cycles,17511
 jhansi_ppe_1ghz_bswap,bench_idle_open_cycles,10
 jhansi_ppe_1ghz_bswap,bench_instructions_per_ns,3
@@ -49,19 +49,19 @@ jhansi_ppe_1ghz_bswap,bench_load_to_use_cycles,3
 jhansi_ppe_1ghz_bswap,bench_lost_issue_cycles,0
 jhansi_ppe_1ghz_bswap,bench_window_end_ns,13815.5
 jhansi_ppe_1ghz_bswap,bench_window_start_ns,3405.5
-jhansi_ppe_1ghz_bswap,cell_area_um2,6931.51
+jhansi_ppe_1ghz_bswap,cell_area_um2,6970.11
 jhansi_ppe_1ghz_bswap,core_area_um2,22544.1
 jhansi_ppe_1ghz_bswap,die_area_um2,23860
 jhansi_ppe_1ghz_bswap,excepted_endpoints,3272
 jhansi_ppe_1ghz_bswap,exceptions,17
-jhansi_ppe_1ghz_bswap,hold_slack_ns,0.006018
+jhansi_ppe_1ghz_bswap,hold_slack_ns,0.007108
 jhansi_ppe_1ghz_bswap,max_delays_ns,11
 jhansi_ppe_1ghz_bswap,period_ns,1
-jhansi_ppe_1ghz_bswap,power_mw,47.0811
-jhansi_ppe_1ghz_bswap,setup_slack_ns,0.020794
+jhansi_ppe_1ghz_bswap,power_mw,46.6174
+jhansi_ppe_1ghz_bswap,setup_slack_ns,0.023837
 jhansi_ppe_1ghz_bswap,synth_cells,42854
 jhansi_ppe_1ghz_bswap,timed_endpoints,45776
-jhansi_ppe_1ghz_bswap,wire_length_um,554050
+jhansi_ppe_1ghz_bswap,wire_length_um,552553
 jhansi_ppe_bswap,bench_cycles,17170
 jhansi_ppe_bswap,bench_idle_open_cycles,10
 jhansi_ppe_bswap,bench_instructions_per_ns,2.70027

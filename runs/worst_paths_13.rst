@@ -5,14 +5,17 @@ Worst setup paths of release 1.3
 command's own SS extraction, lists the 20 worst paths with distinct
 endpoints, and sorts them into classes (``scripts/worst_paths.tcl`` and
 ``scripts/path_classes.py``). The tables below are its output on the
-byte-swap ECO's databases, runs eco-1 (900 MHz) and eco-1g-1 (1 GHz), as
+byte-swap ECO's databases, runs eco-1 (900 MHz, whose routed DEF eco-2
+repeats) and eco-1g-2 (1 GHz, in the recording run of commit bd9ea77), as
 ``make eco-records`` runs it.
 
 No path through the ECO's spare cells is among the 20 worst in either grade.
 At 900 MHz the divider's step leads at +20.3 ps, as on the base route-12,
 and the fetch address from the operand bypass follows at +25.8 ps. At 1 GHz
-the fetch address from the operand bypass and from the write-back stage
-leads at +20.8 ps, the base route-1g-7's worst slack.
+the input ``map_req_ready`` into the map interface's head entry leads at
++23.8 ps, followed by the divider's step at +23.9 ps; on eco-1g-1, on the
+earlier base route-1g-7, the fetch address from the operand bypass and from
+the write-back stage had led at +20.8 ps.
 
 900 MHz, eco-1
 --------------
@@ -79,7 +82,7 @@ leads at +20.8 ps, the base route-1g-7's worst slack.
      20        26.2        1150.4     23  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.bypass1[5]$_DFF_P_/QN          u_core.u_fetch.u_bank0_wide.u_leaf_gate.u_cell/ENA
    ====  ==========  ============  =====  ==========================================================  ==============================================  ==================================================
 
-1 GHz, eco-1g-1
+1 GHz, eco-1g-2
 ---------------
 
 .. code-block:: text
@@ -96,50 +99,53 @@ leads at +20.8 ps, the base route-1g-7's worst slack.
    ==========================================================  =====  ================
    Class                                                       Paths  Worst slack (ps)
    ==========================================================  =====  ================
-   Fetch to the scheduler, and operand to fetch and scheduler      6              20.8
-   u_writeback to u_fetch                                          2              23.1
-   Multiply/divide iteration                                      10              27.5
-   Operand bypass to the M-stage lane data (bypass loop)           1              28.4
-   u_writeback to u_writeback                                      1              31.7
+   Port paths, inputs and outputs                                  1              23.8
+   Multiply/divide iteration                                      17              23.9
+   Fetch to the scheduler, and operand to fetch and scheduler      2              28.1
    ==========================================================  =====  ================
 
-   The 93 of 14986 endpoints below 50 ps:
+   The 107 of 14986 endpoints below 50 ps:
 
    ==========================================================  =========  ================
    Class                                                       Endpoints  Worst slack (ps)
    ==========================================================  =========  ================
-   Fetch to the scheduler, and operand to fetch and scheduler         11              20.8
-   u_writeback to u_fetch                                              4              23.1
-   Multiply/divide iteration                                          66              27.5
-   Operand bypass to the M-stage lane data (bypass loop)               2              28.4
-   u_writeback to u_writeback                                          6              31.7
-   Port paths, inputs and outputs                                      1              34.6
-   u_writeback to u_core_regs                                          3              44.3
+   Port paths, inputs and outputs                                     14              23.8
+   Multiply/divide iteration                                          70              23.9
+   Fetch to the scheduler, and operand to fetch and scheduler          9              28.1
+   Bundle fetch to the operand muxes                                   3              41.3
+   Operand bypass to the M-stage lane data (bypass loop)               3              44.5
+   u_scheduler to u_fetch                                              1              45.5
+   u_decode to u_egress                                                1              46.2
+   u_fetch to u_fetch                                                  1              48.2
+   u_scheduler to u_operand                                            1              48.4
+   u_decode to u_fetch                                                 2              48.8
+   u_decode to u_core_regs                                             1              49.7
+   u_scheduler to g_regfile                                            1              49.9
    ==========================================================  =========  ================
 
    The paths:
 
-   ====  ==========  ============  =====  ==========================================================  =============================================  ================================================
-   Rank  Slack (ps)  Arrival (ps)  Depth  Class                                                       Startpoint                                     Endpoint
-   ====  ==========  ============  =====  ==========================================================  =============================================  ================================================
-      1        20.8        1158.4     24  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.bypass1[5]$_DFF_P_/QN         u_core.u_fetch.u_bank0_narrow.u_macro/addr_in[6]
-      2        23.1        1155.5     26  u_writeback to u_fetch                                      u_core.u_writeback.m_lane_data[12]$_DFF_P_/QN  u_core.u_fetch.u_bank1_wide.u_macro/addr_in[7]
-      3        24.7        1154.4     24  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.bypass1[5]$_DFF_P_/QN         u_core.u_fetch.u_bank0_narrow.u_macro/addr_in[1]
-      4        24.9        1154.3     24  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.bypass1[5]$_DFF_P_/QN         u_core.u_fetch.u_bank0_narrow.u_macro/addr_in[3]
-      5        25.3        1153.3     23  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.bypass1[5]$_DFF_P_/QN         u_core.u_fetch.u_bank1_wide.u_macro/addr_in[4]
-      6        25.9        1152.7     26  u_writeback to u_fetch                                      u_core.u_writeback.m_lane_data[12]$_DFF_P_/QN  u_core.u_fetch.u_bank1_wide.u_macro/addr_in[2]
-      7        27.5        1202.5     33  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[52]$_DFFE_PP_/D
-      8        27.5        1203.6     35  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[51]$_DFFE_PP_/D
-      9        28.4        1185.7     24  Operand bypass to the M-stage lane data (bypass loop)       u_core.u_operand.bypass0[1]$_DFF_P_/QN         u_core.u_writeback.m_lane_data[63]$_DFF_P_/D
-     10        29.0        1201.3     33  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[54]$_DFFE_PP_/D
-     11        29.2        1149.5     23  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.bypass1[5]$_DFF_P_/QN         u_core.u_fetch.u_bank1_wide.u_macro/addr_in[0]
-     12        29.5        1201.5     35  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[46]$_DFFE_PP_/D
-     13        30.2        1203.1     34  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[0]$_DFFE_PP_/D
-     14        30.5        1181.5     33  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[62]$_DFFE_PP_/D
-     15        30.5        1148.7     24  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.bypass1[5]$_DFF_P_/QN         u_core.u_fetch.u_bank0_narrow.u_macro/addr_in[0]
-     16        31.0        1197.6     33  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[48]$_DFFE_PP_/D
-     17        31.2        1180.9     33  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[63]$_DFFE_PP_/D
-     18        31.6        1197.0     33  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[47]$_DFFE_PP_/D
-     19        31.7        1203.1     23  u_writeback to u_writeback                                  u_core.u_writeback.m_lane_data[66]$_DFF_P_/QN  u_core.u_writeback.m_lane_data[125]$_DFF_P_/D
-     20        31.8        1197.7     33  Multiply/divide iteration                                   u_core.u_muldiv.remainder[5]$_DFFE_PP_/QN      u_core.u_muldiv.remainder[34]$_DFFE_PP_/D
-   ====  ==========  ============  =====  ==========================================================  =============================================  ================================================
+   ====  ==========  ============  =====  ==========================================================  ==============================================  ================================================
+   Rank  Slack (ps)  Arrival (ps)  Depth  Class                                                       Startpoint                                      Endpoint
+   ====  ==========  ============  =====  ==========================================================  ==============================================  ================================================
+      1        23.8        1156.7      7  Port paths, inputs and outputs                              map_req_ready                                   u_core.u_map_if.head_entry[99]$_DFFE_PP_/D
+      2        23.9        1200.5     22  Multiply/divide iteration                                   u_core.u_muldiv.partial_sum[0]$_DFFE_PP_/QN     u_core.u_muldiv.write_data[63]$_DFFE_PP_/D
+      3        25.2        1199.8     21  Multiply/divide iteration                                   u_core.u_muldiv.partial_sum[0]$_DFFE_PP_/QN     u_core.u_muldiv.write_data[56]$_DFFE_PP_/D
+      4        25.8        1198.5     22  Multiply/divide iteration                                   u_core.u_muldiv.partial_sum[0]$_DFFE_PP_/QN     u_core.u_muldiv.write_data[59]$_DFFE_PP_/D
+      5        26.2        1205.3     38  Multiply/divide iteration                                   u_core.u_muldiv.divisor_triple[0]$_DFFE_PP_/QN  u_core.u_muldiv.remainder[46]$_DFFE_PP_/D
+      6        28.1        1152.2     20  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.captured[371]$_DFF_P_/QN       u_core.u_fetch.u_bank0_narrow.u_macro/addr_in[6]
+      7        29.6        1202.1     38  Multiply/divide iteration                                   u_core.u_muldiv.divisor_triple[0]$_DFFE_PP_/QN  u_core.u_muldiv.remainder[51]$_DFFE_PP_/D
+      8        31.5        1193.2     22  Multiply/divide iteration                                   u_core.u_muldiv.partial_sum[0]$_DFFE_PP_/QN     u_core.u_muldiv.write_data[57]$_DFFE_PP_/D
+      9        31.8        1201.3     37  Multiply/divide iteration                                   u_core.u_muldiv.divisor_triple[0]$_DFFE_PP_/QN  u_core.u_muldiv.remainder[0]$_DFFE_PP_/D
+     10        33.1        1147.2     20  Fetch to the scheduler, and operand to fetch and scheduler  u_core.u_operand.captured[371]$_DFF_P_/QN       u_core.u_fetch.u_bank0_narrow.u_macro/addr_in[3]
+     11        33.7        1192.8     36  Multiply/divide iteration                                   u_core.u_muldiv.divisor_triple[0]$_DFFE_PP_/QN  u_core.u_muldiv.remainder[54]$_DFFE_PP_/D
+     12        34.4        1190.3     35  Multiply/divide iteration                                   u_core.u_muldiv.quotient[63]$_DFFE_PP_/QN       u_core.u_muldiv.remainder[11]$_DFFE_PP_/D
+     13        34.5        1178.1     21  Multiply/divide iteration                                   u_core.u_muldiv.partial_sum[0]$_DFFE_PP_/QN     u_core.u_muldiv.write_data[49]$_DFFE_PP_/D
+     14        35.0        1195.2     35  Multiply/divide iteration                                   u_core.u_muldiv.quotient[63]$_DFFE_PP_/QN       u_core.u_muldiv.remainder[7]$_DFFE_PP_/D
+     15        35.1        1194.4     35  Multiply/divide iteration                                   u_core.u_muldiv.quotient[63]$_DFFE_PP_/QN       u_core.u_muldiv.remainder[20]$_DFFE_PP_/D
+     16        35.4        1193.7     36  Multiply/divide iteration                                   u_core.u_muldiv.divisor_triple[0]$_DFFE_PP_/QN  u_core.u_muldiv.remainder[52]$_DFFE_PP_/D
+     17        35.9        1193.1     35  Multiply/divide iteration                                   u_core.u_muldiv.quotient[63]$_DFFE_PP_/QN       u_core.u_muldiv.remainder[50]$_DFFE_PP_/D
+     18        36.2        1193.4     35  Multiply/divide iteration                                   u_core.u_muldiv.quotient[63]$_DFFE_PP_/QN       u_core.u_muldiv.remainder[16]$_DFFE_PP_/D
+     19        36.3        1192.9     35  Multiply/divide iteration                                   u_core.u_muldiv.quotient[63]$_DFFE_PP_/QN       u_core.u_muldiv.remainder[53]$_DFFE_PP_/D
+     20        37.0        1187.7     22  Multiply/divide iteration                                   u_core.u_muldiv.partial_sum[0]$_DFFE_PP_/QN     u_core.u_muldiv.write_data[60]$_DFFE_PP_/D
+   ====  ==========  ============  =====  ==========================================================  ==============================================  ================================================
