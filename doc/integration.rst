@@ -12,23 +12,20 @@ are synchronous to ``clk``, so your clock tree must bring ``clk`` to every copy
 and its neighbours with the insertion delay given below.
 
 This guide describes release 1.3. Each grade's block is its base with the
-byte-swap ECO made in metal on it: run eco-1 on the base route-12 for the 900
-MHz block and run eco-1g-1 on route-1g-7 for the 1 GHz grade, all passed by
-the sign-off command (see the run records Spare cells in the base and
-Byte-swap ECO). The sections Clocks and Spare cells and later fixes give
-release 1.3's figures. The sections Speed grades, Pins, Port budgets, Power
-and Test still give the figures of release 1.2's runs route-10 and
-route-1g-4, which were not measured again for this guide; release 1.3
-keeps the pins, the outline, the port budgets and the modes, and its own
-figures for timing, ports and power are in the README's table. Each figure
-names its run, and a figure that holds for both grades is given once.
+byte-swap ECO made in metal on it: run eco-2 on the base route-13 for the
+900 MHz block and run eco-1g-2 on route-1g-12 for the 1 GHz grade, all
+passed by the whole sign-off command with ``--record`` (see the run records
+Spare cells in the base and Byte-swap ECO). Route-13 and eco-2 have the
+same routed DEFs, byte for byte, as route-12 and eco-1, the 900 MHz runs
+that first recorded release 1.3, so figures measured on those hold for
+them. Each figure names its run, and a figure that holds for both grades is
+given once. No release run of 1.3 has been made yet.
 
 Release 1.3 keeps the function but one instruction, the cycle counts, the
 pins, the outline, the port budgets and the modes of release 1.2, so you can
 put it in place of a release 1.2 copy. It adds spare cells to the base
 layers, makes version 4's byte swap (0xd7) legal, and comes with new clock
-trees, whose arrivals are given in `Clocks`_. The 1 GHz grade's standard
-cells read 10.25 mW at full load, over that grade's target of 9.93 mW.
+trees, whose arrivals are given in `Clocks`_.
 
 Speed grades
 ------------
@@ -39,13 +36,13 @@ modes and the clock names. Only the core clock's period differs, and with it
 the figures below.
 
 ============================================ ====================== ======================
-Item                                         900 MHz (route-10)     1 GHz (route-1g-4)
+Item                                         900 MHz (eco-2)        1 GHz (eco-1g-2)  
 ============================================ ====================== ======================
 ``clk`` period, functional and BIST modes    1.111 ns               1.0 ns
 Setup uncertainty of ``clk``, 3%             33.3 ps                30 ps
 Macro power, single-port / two-port          3 / 2 mW               3.33 / 2.22 mW
 Peak issue, bench ``full_load``              2.70 instructions/ns   3.0 instructions/ns
-Hand-off views                               ``build/views``        ``build/1ghz/views``
+Hand-off views                               ``build/eco/views``    ``build/1ghz/eco/views``
 ============================================ ====================== ======================
 
 The hold uncertainty of ``clk`` is 8 ps, scan shift runs at 100 MHz, and
@@ -54,8 +51,8 @@ the specification's, scaled with the clock at the same energy per access.
 
 You can place either grade in any of the 32 slots without changing the
 floorplan or your neighbours' clock trees. The 1 GHz grade's sign-off compares
-its ports, pins, pin order and outline with the routed layout of route-10 and
-found no change. The outside budgets of the ports are the same in ns, and the
+its ports, pins, pin order and outline with the routed layout of route-13 and
+found no change, and each ECO's sign-off found its own equal to its base's. The outside budgets of the ports are the same in ns, and the
 mean arrival of ``clk`` at the registers of either grade lies within 5 ps of
 release 1.0's published figures at SS, TT and FF (see `Clocks`_). The 1 GHz
 grade keeps about 108 ps less inside the block at each ``clk`` port, which its
@@ -64,9 +61,11 @@ own sign-off and port checks cover (see `Port budgets`_).
 Hand-off views
 --------------
 
-After ``make gds``, ``make views`` writes the 900 MHz block's views into
-``build/views``, and ``make GRADE=1ghz views`` writes the 1 GHz grade's views
-into ``build/1ghz/views`` under the same file names. ``make views`` also reads
+After ``make gds``, ``make views`` writes the 900 MHz base's views into
+``build/views`` and those of the byte-swap ECO on it into
+``build/eco/views``, and ``make GRADE=1ghz views`` writes the 1 GHz grade's
+into ``build/1ghz/views`` and ``build/1ghz/eco/views``, all under the same
+file names. The chip takes the ECO's views. ``make views`` also reads
 the timing models and the abstract back and compares their ports, size and
 supply pins with the layout.
 
@@ -133,10 +132,14 @@ Pins
 
 The pins stand in groups centred on the edge of their interface, 0.384 um
 apart, and alternate between two layers. The table is printed from the
-abstract by ``scripts/handoff_figures.py pins``. For this guide the routed
-DEFs of runs route-10 and route-1g-4 were compared pin by pin with the DEF of
-release 1.1 that this abstract was written from, and both place each of the
-493 signal pins on the layer and at the position that it gives.
+abstract by ``scripts/handoff_figures.py pins``. For release 1.2's guide the
+routed DEFs of runs route-10 and route-1g-4 were compared pin by pin with the
+DEF of release 1.1 that this abstract was written from, and both place each
+of the 493 signal pins on the layer and at the position that it gives. For
+release 1.3 the sign-off command's frozen check found the 1 GHz base's
+ports, pins and pin order equal to those of the 900 MHz base route-13, and
+each ECO's equal to its base's. Route-13's pins were not compared with
+route-10's for this guide, since route-10's DEF was not kept.
 Positions are the pin centres along the edge, from the die's lower-left
 corner.
 
@@ -188,8 +191,9 @@ their estimated mean arrival, among 24 choices (the run record Spare cells in
 the base, section The clock root). Both grades of release 1.3 use a
 super-low-Vt ``ICGx2`` core gate; the 900 MHz grade places one ``BUFx12f``
 buffer at the clock root and the 1 GHz grade none. The ECO leaves the tree as
-its base has it, so the figures below hold for the bases route-12 and
-route-1g-7 as well.
+its base has it, so the figures below hold for the bases route-13 and
+route-1g-12 as well. Eco-2's figures are eco-1's, whose routed DEF it
+repeats.
 
 The arrivals below are at the port registers, the registers that a ``clk``
 port of those three interfaces reaches or is reached from, and are nominal:
@@ -201,32 +205,32 @@ port driver. ``make port-clock`` prints them for each corner. Each grade has
 Corner Published Grade and run      Range at port  Mean at port   Mean of all    Against
        mean (ps)                    registers (ps) registers (ps) registers (ps) published
 ====== ========= ================== ============== ============== ============== =========
-SS     271.4     900 MHz, eco-1     270.1 to 292.5  280.8          274.8          +3.4 ps
-SS     271.4     1 GHz, eco-1g-1    268.0 to 289.3  276.6          269.6          -1.8 ps
-TT     200.0     900 MHz, eco-1     197.3 to 213.9  206.1          202.1          +2.1 ps
-TT     200.0     1 GHz, eco-1g-1    198.7 to 211.2  206.4          200.9          +0.9 ps
-FF     161.4     900 MHz, eco-1     157.4 to 173.6  165.4          162.4          +1.0 ps
-FF     161.4     1 GHz, eco-1g-1    161.3 to 174.0  169.0          164.0          +2.6 ps
+SS     271.4     900 MHz, eco-2     270.1 to 292.5  280.8          274.8          +3.4 ps
+SS     271.4     1 GHz, eco-1g-2    268.3 to 289.7  276.6          269.8          -1.6 ps
+TT     200.0     900 MHz, eco-2     197.3 to 213.9  206.1          202.1          +2.1 ps
+TT     200.0     1 GHz, eco-1g-2    198.6 to 211.5  206.3          201.0          +1.0 ps
+FF     161.4     900 MHz, eco-2     157.4 to 173.6  165.4          162.4          +1.0 ps
+FF     161.4     1 GHz, eco-1g-2    161.3 to 174.2  168.9          164.1          +2.7 ps
 ====== ========= ================== ============== ============== ============== =========
 
 The port budgets count from the grade's own mean arrival over every register
 of ``clk`` (the macros left out), the second-last column, which the layout's
 constraints take afresh at each corner. The sign-off command measures the
 arrivals in its own way and found the port registers within 11.6 ps of that
-mean on eco-1, against a limit of 5% of the period (55.6 ps), and within
-12.5 ps on eco-1g-1, against 50 ps.
+mean on eco-2, against a limit of 5% of the period (55.6 ps), and within
+12.5 ps on eco-1g-2, against 50 ps.
 
 The latest arrival at any clock pin, with the sign-off derates, and the skew
 are these (the project's clock-tree check). The limits are 350 ps of insertion
 delay and 80 ps of skew.
 
 ====== ================== ================== ============== ==============
-Corner Latest arrival,    Latest arrival,    Skew, eco-1    Skew,
-       eco-1 (ps)         eco-1g-1 (ps)      (ps)           eco-1g-1 (ps)
+Corner Latest arrival,    Latest arrival,    Skew, eco-2    Skew,
+       eco-2 (ps)         eco-1g-2 (ps)      (ps)           eco-1g-2 (ps)
 ====== ================== ================== ============== ==============
-SS     311.0              305.3              31.2           24.7
-TT     229.4              225.7              23.4           18.2
-FF     184.8              187.7              19.7           21.0
+SS     311.0              305.2              31.2           24.9
+TT     229.4              225.8              23.4           18.1
+FF     184.8              187.9              19.7           21.0
 ====== ================== ================== ============== ==============
 
 ``cfg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other.
@@ -237,11 +241,11 @@ registers see them this long after the pin (mean at the port registers, from
 
 ====== ================= ================= ================= =================
 Corner ``cfg_clk``,      ``cfg_clk``,      ``tap_tck``,      ``tap_tck``,
-       eco-1 (ps)        eco-1g-1 (ps)     eco-1 (ps)        eco-1g-1 (ps)
+       eco-2 (ps)        eco-1g-2 (ps)     eco-2 (ps)        eco-1g-2 (ps)
 ====== ================= ================= ================= =================
-SS     76.4              56.4              66.0              76.9             
-TT     55.1              39.0              47.3              55.1             
-FF     43.8              29.8              37.6              43.6             
+SS     76.4              56.5              66.0              77.0
+TT     55.1              39.1              47.3              55.2
+FF     43.8              29.9              37.6              43.7
 ====== ================= ================= ================= =================
 
 ``tap_tdo`` changes on the falling edge of ``tap_tck``. In scan shift,
@@ -296,24 +300,27 @@ were these:
 
 ===================== ============== ============== ============== ==============
 Interface             Setup at SS,   Setup at SS,   Hold at FF,    Hold at FF,
-                      route-10 (ps)  route-1g-4     route-10 (ps)  route-1g-4
-                                     (ps)                          (ps)
+                      eco-2 (ps)     eco-1g-2 (ps)  eco-2 (ps)     eco-1g-2 (ps)
 ===================== ============== ============== ============== ==============
-Packet input, west    +118.6         +93.9          +5.7           +11.7
-Egress, east          +56.9          +39.6          +9.4           +22.3
-Map interface, north  +56.3          +28.9          +6.6           +17.0
-Register port, south  +1,791.6       +1,830.0       +21.7          +13.9
+Packet input, west    +54.1          +64.6          +7.6           +20.5
+Egress, east          +29.7          +33.3          +14.9          +39.1
+Map interface, north  +43.4          +21.7          +14.1          +15.0
+Register port, south  +1,780.8       +1,806.7       +21.5          +13.5
 ===================== ============== ============== ============== ==============
 
-On route-10 the worst setup path runs from a thread state register of the
-scheduler to the ``map_rsp_ready`` output. On route-1g-4 it is
-``map_rsp_valid`` into the map interface's response data registers. The worst
-hold path is ``pkt_data`` into the first ingress entry in both grades. Hold at
-SS is at least +24.5 ps on route-10 and +38.9 ps on route-1g-4.
-``map_req_data[127:109]`` are tied to zero and have no path to time. The
-tables of every port are ``SS.endpoints.txt``, ``TT.endpoints.txt`` and
-``FF.endpoints.txt`` in ``build/layout/port_clock`` and
-``build/1ghz/layout/port_clock``.
+On eco-2 the worst setup path is the ``egr_ready`` input into the
+scheduler's wait marks, and on eco-1g-2 the ``map_req_ready`` input into
+the map interface's head entry. The worst hold path is ``pkt_data[6]`` into
+the first ingress entry on eco-2 and ``cfg_wdata[26]`` into the register
+port's held write data on eco-1g-2. Hold at SS is at least +30.9 ps on
+eco-2 and +43.0 ps on eco-1g-2. ``map_req_data[127:109]`` are tied to zero
+and have no path to time. The tables of every port are
+``SS.endpoints.txt``, ``TT.endpoints.txt`` and ``FF.endpoints.txt`` in
+``build/eco/layout/port_clock`` and ``build/1ghz/eco/layout/port_clock``
+(``make eco-checks``), and the run records keep those at SS and FF
+(``runs/port_endpoints_*_bswap_*.txt``). Release 1.2's runs route-10 and
+route-1g-4 read +56.3 and +28.9 ps of setup and +5.7 and +11.7 ps of hold
+at the worst port.
 
 The constraints drive every input, the clocks included, with a
 ``BUFx4_ASAP7_75t_R``, and load every output with 5 fF. Every input also
@@ -325,13 +332,13 @@ sign-off command (``at_mean_arrival`` in ``interfaces.sdc``). The per-mode
 files replace it with ``-reference_pin`` on a register at that mean. If your
 timer supports neither, count each budget from the ideal clock edge and add
 the grade's mean arrival at the corner from the table in `Clocks`_, for
-example an input delay of 450 + 275.6 ps on the packet input of route-10 at
+example an input delay of 450 + 274.8 ps on the packet input of eco-2 at
 SS.
 
 No output depends combinationally on an input, in any mode, because every
 ready output is computed from registers alone. ``make port-paths`` found no
 path from an input to an output in the functional, shift and BIST modes on
-the routed DEFs of route-10 and route-1g-4.
+the routed DEFs of route-13, route-1g-12, eco-2 and eco-1g-2.
 
 Power
 -----
@@ -370,8 +377,8 @@ and found these drops at full-load power:
 ======================== ================ ==================== ====================
 Grade and run            Drop, full load  At 1.25 x full load  Left of the 3%
 ======================== ================ ==================== ====================
-900 MHz, route-10        1.58% (11.1 mV)  1.98%                1.02%
-1 GHz, route-1g-4        1.71% (12.0 mV)  2.14%                0.86%
+900 MHz, eco-2           1.58% (11.1 mV)  1.98%                1.02%
+1 GHz, eco-1g-2          1.71% (12.0 mV)  2.14%                0.86%
 ======================== ================ ==================== ====================
 
 The drop of the chip's own supply, from the package through the bumps, adds
@@ -379,46 +386,48 @@ to this, and must stay within what is left. Budget 0.86% for a slot that
 may take either grade.
 
 The full-load power of the bench's ``full_load`` run at the typical corner is
-given below (``make power-reports`` on route-10 and route-1g-4). The macros'
+given below (``make power-reports`` on eco-2 and eco-1g-2). The macros'
 views carry no usable power data, so they count at the specification's
 figures, all active: four single-port macros at 3 or 3.33 mW and six two-port
 macros at 2 or 2.22 mW.
 
 ================================= ========== ========== ============= ==========
-Part, full load at TT             route-10   Cells      route-1g-4    Cells
+Part, full load at TT             eco-2      Cells      eco-1g-2      Cells
                                   (mW)                  (mW)
 ================================= ========== ========== ============= ==========
-Clock-tree buffers and inverters  1.73       1,019      1.97          1,100
+Clock-tree buffers and inverters  1.89       1,060      2.20          1,167
 Clock gates (ICG cells)           0.08       128        0.09          128
-Registers                         2.64       6,862      3.01          6,862
-Combinational logic               6.06       41,403     7.10          41,212
-Standard cells                    10.52      49,412     12.17         49,302
+Registers                         2.67       6,894      3.05          6,894
+Combinational logic               5.96       41,906     7.00          41,362
+Standard cells                    10.61      49,988     12.35         49,551
 Macros, each active               24.00      10         26.64         10
-Block, standard cells and macros  34.52                 38.81
+Block, standard cells and macros  34.61                 38.99
 ================================= ========== ========== ============= ==========
 
 The window is the bench's steady full load, in which all four threads issue a
-full bundle every cycle (10,396 cycles on route-10 and 10,410 on route-1g-4).
+full bundle every cycle (10,396 cycles on eco-2 and 10,410 on eco-1g-2).
 In it the bundle store's bank 1 is never clocked and the stacks only in 9% of
-the cycles, so the macros' clock edges would give them 8.00 mW (route-10) and
-8.88 mW (route-1g-4) rather than the full figure, an estimate. The one-thread
+the cycles, so the macros' clock edges would give them 8.00 mW (eco-2) and
+8.88 mW (eco-1g-2) rather than the full figure, an estimate. The one-thread
 and idle runs are given as a share of the standard cells' full-load power:
 
 ====================================== ==================== ====================
-Figure at TT                           route-10             route-1g-4
+Figure at TT                           eco-2                eco-1g-2
 ====================================== ==================== ====================
-Standard cells, one thread             3.04 mW, 28.94%      3.50 mW, 28.79%
-Standard cells, idle                   0.23 mW, 2.14%       0.27 mW, 2.18%
-32 copies at full load, macros active  1.10 W               1.24 W
+Standard cells, one thread             3.22 mW, 30.36%      3.75 mW, 30.41%
+Standard cells, idle                   0.21 mW, 1.98%       0.24 mW, 1.97%
+32 copies at full load, macros active  1.11 W               1.25 W
 ====================================== ==================== ====================
 
-The sign-off command reported 41.99 mW for route-10 and 46.48 mW for
-route-1g-4, from its own simulation of the same workload, with the
+The sign-off command reported 42.05 mW for eco-2 and 46.62 mW for
+eco-1g-2, from its own simulation of the same workload, with the
 specification's macro figures added to whatever the macro views give. Its drop
 analysis ran at that power, which lies above the figures of the first table.
-Its standard cells alone (clock, registers and logic) take 8.51 mW on
-route-10 and 9.66 mW on route-1g-4. Release 1.2 lowered them from 10.22 mW
-on route-8 and 11.04 mW on route-1g-2, the runs of release 1.1.
+Its standard cells alone (clock, registers and logic) take 8.57 mW on
+eco-2 and 9.79 mW on eco-1g-2, against the grades' 9.19 and 9.93 mW
+targets; the own report's 10.61 and 12.35 mW lie under its 11.38 and
+12.50 mW. Release 1.2 had 8.51 mW on route-10 and 9.66 mW on route-1g-4,
+and release 1.1 10.22 mW on route-8 and 11.04 mW on route-1g-2.
 
 Resets
 ------
@@ -460,8 +469,9 @@ Scan uses 16 chains, each in one clock domain. Chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``cfg_clk`` flops. The TAP, the synchroniser
 flops and the reset synchronisers are left out. ASAP7 scan flops have only an
 inverted output, so a chain with an odd number of flops inverts. The lengths
-were traced from the routed netlists of route-10 and route-1g-4 by
-``scripts/handoff_figures.py chains`` and are the same in both grades.
+were traced from the routed netlists of eco-2 and eco-1g-2 by
+``scripts/handoff_figures.py chains`` and are the same in both grades, and
+as in release 1.2.
 
 =============================== ============= =========== =======
 Chains                          Flops a chain Clock       Inverts
@@ -508,9 +518,9 @@ so:
 Bits 5:2 number the failing macro: 0 and 1 are bank 0's wide and narrow
 bundle-store macros, 2 and 3 bank 1's, 4 to 7 the stacks of threads 0 to 3,
 and 8 and 9 the even and odd packet windows. The project's BIST check ran
-these steps on the routed netlists of route-10 and route-1g-4, with a clean
-run, the inject bit and a fault planted in a stack, and each gave its expected
-result in both grades. Its simulation has no delays and runs ``clk`` at
+these steps on the routed netlists of route-13, route-1g-12, eco-2 and
+eco-1g-2, with a clean run, the inject bit and a fault planted in a stack,
+and each gave its expected result in both grades. Its simulation has no delays and runs ``clk`` at
 1.111 ns for both.
 
 Register port
@@ -540,7 +550,8 @@ of the inverters), an XOR2, a BUFx2 and a DFFHQNx1, all x1 or smaller and of
 low Vt, with a tie-low cell that holds every input and a free tie-high cell.
 The spare flop is clocked from ``clk`` below the core gate, as an ordinary
 sink of the tree, and is outside the scan chains. ``doc/spare_groups.svg``
-shows where the groups stand in the 900 MHz grade's run route-12. The 1 GHz grade uses
+shows where the groups stand in the 900 MHz grade's run route-12 (route-13
+repeats its DEF). The 1 GHz grade uses
 the same lattice, since the groups are placed before the cells. The groups
 are named ``spare_g00`` to ``spare_g31``, from the south-west corner row by
 row, and every cell of group NN is named ``spare_gNN_KIND_I``.
@@ -580,10 +591,10 @@ Known limits and estimates
   the slow and +2 ps at the fast corner) were measured on one tree. On
   release 1.3's trees the estimate came within 1.1 ps of the measured mean
   at SS and FF. ``make port-clock`` fails when the mean is more than 5 ps
-  off. Eco-1's mean lies 3.4 ps late at SS.
-- Port hold at FF keeps +7.6 ps on eco-1 and +6.7 ps on eco-1g-1, above the
-  5 ps that a drop-in needs. The sign-off command read hold at FF of +5.8 ps
-  (eco-1, scan shift) and +6.0 ps (eco-1g-1) over the whole block.
+  off. Eco-2's mean lies 3.4 ps late at SS.
+- Port hold at FF keeps +7.6 ps on eco-2 and +13.5 ps on eco-1g-2, above
+  the 5 ps that a drop-in needs. The sign-off command read hold at FF of
+  +5.8 ps (eco-2, scan shift) and +7.1 ps (eco-1g-2) over the whole block.
 - The timing models are written without the port drivers of
   ``interfaces.sdc`` (a BUFx4 at every input), so the sessions that write
   them see an ideal, zero-slew edge at each input. A fast edge reaches the
