@@ -109,6 +109,6 @@ record, and gave the same results; ``make power-reports`` wrote the ECOs'
 power reports from the run's own power logs, and ``make GRADE=1ghz
 port-clock-record`` and ``make GRADE=1ghz eco-records`` wrote the 1 GHz
 grade's port tables (``runs/port_endpoints_1ghz_*.txt``) and worst paths
-(``runs/worst_paths_13.rst``). The machine ran a scratch job of the 1 GHz
-power work beside the first half hour of the run, and a three-minute
-scratch ECO on route-1g-12's database at about 16:00.
+(``runs/worst_paths_13.rst``). Scratch jobs of the 1 GHz power work ran beside the
+first invocation, and a three-minute scratch ECO on route-1g-12's database
+beside the second, at about 16:00.
