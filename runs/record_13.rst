@@ -104,8 +104,9 @@ After the run, ``make views`` and ``make GRADE=1ghz views`` in the same
 clone wrote every hand-off view of the four databases, each ECO's GDS equal
 to its layout's, and read the timing models and abstracts back. The
 gating, SLVT, utilization, spare and clock-tree checks of both bases were
-run once more in the clone after the run, to print their figures for this
-record, and gave the same results; ``make power-reports`` wrote the ECOs'
+run once more in the clone at about 16:57, after the bases' own step and
+while the ECO steps ran, to print their figures for this record, and gave
+the same results; ``make power-reports`` wrote the ECOs'
 power reports from the run's own power logs, and ``make GRADE=1ghz
 port-clock-record`` and ``make GRADE=1ghz eco-records`` wrote the 1 GHz
 grade's port tables (``runs/port_endpoints_1ghz_*.txt``) and worst paths
