@@ -628,4 +628,18 @@ come from ``make power-reports POWER_DATABASE=RUN`` after ``make checks``,
 with ``GRADE=1ghz`` on both for the 1 GHz grade. They write their reports into
 ``build/checks/power/reports`` and ``build/1ghz/checks/power/reports``. The
 insertion delay, skew, drop and BIST figures come from ``make signoff`` and
-``make checks``.
+``make checks``. The tables of this guide are the ECOs', for which
+``make power-reports`` takes the ECO's check folder and layout after
+``make eco-checks``:
+
+.. code-block:: sh
+
+   make power-reports CHECKS_DIR=build/eco/checks \
+     CHECK_NETLIST=build/eco/layout/jhansi_ppe_final.v \
+     CHECK_DEF=build/eco/layout/jhansi_ppe_final.def \
+     CHECK_SPEF=build/eco/layout/jhansi_ppe_final.spef POWER_DATABASE=$PWD/build/eco/layout
+
+For the 1 GHz grade add ``GRADE=1ghz`` and read ``build/1ghz/eco`` for
+``build/eco``. ``make eco-checks`` also writes the ECOs' clock-arrival and
+port tables into ``build/eco/layout/port_clock`` and
+``build/1ghz/eco/layout/port_clock``.
