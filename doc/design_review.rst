@@ -354,6 +354,7 @@ on the current design.
        96.42% without); the scan check lists them outside the chains with
        the reason; the placed check finds every endpoint constrained; held
        again on route-13 and route-1g-12 (recording run of commit bd9ea77)
+       and on route-14 and route-1g-13 (release run of commit 8ca9c22)
    * - DR-31
      - high
      - The group asked for a two-input mux, which the kit's libraries do
@@ -363,7 +364,8 @@ on the current design.
      - the spare stage's log and the bases' placement check
      - closed on runs route-12 and route-1g-7: the stage finds every master
        and places 32 whole groups; the spare check finds each group whole;
-       held again on route-13 and route-1g-12
+       held again on route-13 and route-1g-12, and on route-14 and
+       route-1g-13
    * - DR-32
      - high
      - About 1% of the instances at x1 drive is 51 to 60 um2, which takes
@@ -375,7 +377,8 @@ on the current design.
      - the bases' own utilization and spare checks
      - closed on runs route-12 and route-1g-7: 32 groups, 448 cells,
        44.32 um2; placed utilization 55.87% and 55.91% with the spares
-       (55.67% and 55.72% without); the same on route-13 and route-1g-12
+       (55.67% and 55.72% without); the same on route-13 and route-1g-12,
+       and on route-14 and route-1g-13
    * - DR-33
      - high
      - The locked bench runs only the test names that it lists and stops on
@@ -390,7 +393,8 @@ on the current design.
      - closed: the patched copy's model tests pass (172), and the bench
        runs the byte-swap case inside its resets run on the patched RTL
        (``make eco-function``, both grades) and on the final netlists
-       (runs eco-1 and eco-1g-1, and again eco-2 and eco-1g-2)
+       (runs eco-1 and eco-1g-1, again eco-2 and eco-1g-2, and eco-3 and
+       eco-1g-3 in the release run)
    * - DR-34
      - high
      - Edits on existing nets alone cannot join two spares or drive a
@@ -408,5 +412,6 @@ on the current design.
      - closed on runs eco-1 and eco-1g-1: each lane's legality edit sits at
        the decoder's opcode test, ahead of the hazard hold, the scoreboard
        and the pass into E; the swap select register takes bit 3 or 0xd7;
-       the same edits pass again on eco-2 and eco-1g-2
+       the same edits pass again on eco-2 and eco-1g-2, and on eco-3 and
+       eco-1g-3 in the release run
 

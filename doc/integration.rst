@@ -19,7 +19,10 @@ Spare cells in the base and Byte-swap ECO). Route-13 and eco-2 have the
 same routed DEFs, byte for byte, as route-12 and eco-1, the 900 MHz runs
 that first recorded release 1.3, so figures measured on those hold for
 them. Each figure names its run, and a figure that holds for both grades is
-given once. No release run of 1.3 has been made yet.
+given once. The release run of 1.3 (runs route-14, eco-3, route-1g-13
+and eco-1g-3, run record Release run of 1.3) built the same four routed
+DEFs, byte for byte, and passed the whole sign-off command with
+``--release`` on each, so every figure here holds for the release.
 
 Release 1.3 keeps the function but one instruction, the cycle counts, the
 pins, the outline, the port budgets and the modes of release 1.2, so you can
@@ -598,9 +601,10 @@ Known limits and estimates
 - The timing models are written without the port drivers of
   ``interfaces.sdc`` (a BUFx4 at every input), so the sessions that write
   them see an ideal, zero-slew edge at each input. A fast edge reaches the
-  first register earlier, and those sessions read port hold at FF down to
-  -7.8 ps on release 1.2, where the sign-off, with the drivers, reads
-  +4.7 ps or more. The models' hold arcs are tables over the input
+  first register earlier, and those sessions read worst hold at FF of
+  -6.19 ps (route-14) and -5.53 ps (eco-3) in release 1.3's release run,
+  where the sign-off, with the drivers, reads +5.8 ps or more; the 1 GHz
+  grade's sessions read +4.85 ps (route-1g-13) and +4.71 ps (eco-1g-3). The models' hold arcs are tables over the input
   transition, so a top that gives each input its real driver or transition
   reads the sign-off's figures. Never time the models with ideal input
   transitions. The drivers stay out because the model writer would count the

@@ -587,3 +587,43 @@ sign-off, and were not signed off.
      - 0
      - 12,682
      - ``record_13.rst``, ``eco_bswap.rst``; ECO of release 1.3, metal only
+   * - route-14
+     - 43,156
+     - ``make -j2 signoff`` with the release bars in a clean clone of commit 8ca9c22, own checks, port clock, port paths, views
+     - +20.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,628
+     - ``release_13.rst``; release run of 1.3; routed DEF equal to route-13's
+   * - route-1g-13
+     - 42,680
+     - as route-14, 1 GHz grade
+     - +22.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 12,682
+     - ``release_13.rst``; release run of 1.3; routed DEF equal to route-1g-12's
+   * - eco-3
+     - 42,882
+     - as route-14, byte-swap edits on route-14 (77)
+     - +20.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,628
+     - ``release_13.rst``; release run of 1.3; routed DEF equal to eco-2's
+   * - eco-1g-3
+     - 42,864
+     - as route-14, byte-swap edits on route-1g-13 (85)
+     - +23.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 12,682
+     - ``release_13.rst``; release run of 1.3; routed DEF equal to eco-1g-2's

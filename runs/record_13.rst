@@ -19,8 +19,8 @@ it, an empty build folder and an empty home folder, by two invocations:
   port-clock`` and ``make port-paths`` of each, as ``make signoff`` does for
   a release. It wrote ``runs/signoff.csv``.
 
-The release run of 1.3, with ``--release``, must follow on the same sources
-and has not been made.
+The release run of 1.3, with ``--release``, followed on the same sources
+(commit 8ca9c22) and built the same four routed DEFs (``release_13.rst``).
 
 Results
 -------
