@@ -16,19 +16,20 @@ byte-swap ECO made in metal on it: run eco-2 on the base route-13 for the
 900 MHz block and run eco-1g-2 on route-1g-12 for the 1 GHz grade, all
 passed by the whole sign-off command with ``--record`` (see the run records
 Spare cells in the base and Byte-swap ECO). Route-13 and eco-2 have the
-same routed DEFs, byte for byte, as route-12 and eco-1, the 900 MHz runs
-that first recorded release 1.3, so figures measured on those hold for
-them. Each figure names its run, and a figure that holds for both grades is
-given once. The release run of 1.3 (runs route-14, eco-3, route-1g-13
-and eco-1g-3, run record Release run of 1.3) built the same four routed
-DEFs, byte for byte, and passed the whole sign-off command with
-``--release`` on each, so every figure here holds for the release.
+same routed DEFs, byte for byte, as the earlier 900 MHz runs route-12 and
+eco-1, so figures measured on those hold for them. Each figure names its
+run, and a figure that holds for both grades is given once. The release run
+of 1.3 (runs route-14, eco-3, route-1g-13 and eco-1g-3, run record Release
+run of 1.3) built the same four routed DEFs, byte for byte, and passed the
+whole sign-off command with ``--release`` on each, so every figure here
+holds for the release.
 
 Release 1.3 keeps the function but one instruction, the cycle counts, the
 pins, the outline, the port budgets and the modes of release 1.2, so you can
 put it in place of a release 1.2 copy. It adds spare cells to the base
 layers, makes version 4's byte swap (0xd7) legal, and comes with new clock
-trees, whose arrivals are given in `Clocks`_.
+trees, whose arrivals are given in `Clocks`_. Section Release 1.3 of
+``doc/releases.rst`` lists the release's changes, commits and runs.
 
 Speed grades
 ------------
@@ -321,9 +322,8 @@ and have no path to time. The tables of every port are
 ``SS.endpoints.txt``, ``TT.endpoints.txt`` and ``FF.endpoints.txt`` in
 ``build/eco/layout/port_clock`` and ``build/1ghz/eco/layout/port_clock``
 (``make eco-checks``), and the run records keep those at SS and FF
-(``runs/port_endpoints_*_bswap_*.txt``). Release 1.2's runs route-10 and
-route-1g-4 read +56.3 and +28.9 ps of setup and +5.7 and +11.7 ps of hold
-at the worst port.
+(``runs/port_endpoints_*_bswap_*.txt``). Section Release 1.2 of
+``doc/releases.rst`` gives the worst port slacks of release 1.2.
 
 The constraints drive every input, the clocks included, with a
 ``BUFx4_ASAP7_75t_R``, and load every output with 5 fF. Every input also
@@ -429,8 +429,8 @@ analysis ran at that power, which lies above the figures of the first table.
 Its standard cells alone (clock, registers and logic) take 8.57 mW on
 eco-2 and 9.79 mW on eco-1g-2, against the grades' 9.19 and 9.93 mW
 targets; the own report's 10.61 and 12.35 mW lie under its 11.38 and
-12.50 mW. Release 1.2 had 8.51 mW on route-10 and 9.66 mW on route-1g-4,
-and release 1.1 10.22 mW on route-8 and 11.04 mW on route-1g-2.
+12.50 mW. Section Release 1.2 of ``doc/releases.rst`` gives the
+standard cells' figures of releases 1.1 and 1.2.
 
 Resets
 ------
@@ -546,11 +546,11 @@ have been performed.
 Spare cells and later fixes
 ---------------------------
 
-From release 1.3 both grades carry 32 spare groups in their base layers, so
-that a logic fix can be made in metal and vias alone. Each group holds two
-NAND2, two NOR2, two inverters, an AOI21, an OAI21, an AO22 (a mux with one
-of the inverters), an XOR2, a BUFx2 and a DFFHQNx1, all x1 or smaller and of
-low Vt, with a tie-low cell that holds every input and a free tie-high cell.
+Both grades carry 32 spare groups in their base layers, so that a logic fix
+can be made in metal and vias alone. Each group holds two NAND2, two NOR2,
+two inverters, an AOI21, an OAI21, an AO22 (a mux with one of the
+inverters), an XOR2, a BUFx2 and a DFFHQNx1, all x1 or smaller and of low
+Vt, with a tie-low cell that holds every input and a free tie-high cell.
 The spare flop is clocked from ``clk`` below the core gate, as an ordinary
 sink of the tree, and is outside the scan chains. ``doc/spare_groups.svg``
 shows where the groups stand in the 900 MHz grade's run route-12 (route-13
