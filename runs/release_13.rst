@@ -123,7 +123,10 @@ folder, and of the script that ran the invocation.
 ECO's GDS, abstract, netlist, SPEF, timing models at SS, TT and FF, and
 constraints, and read the models and the abstracts back. Each ECO's GDS in
 its views equals its layout's (MD5 f5cdd4d221a881064a3f09d0f401e512 for
-eco-3 and 3d3bf229e86c44f9f9c062030c320e3f for eco-1g-3). The sessions
+eco-3 and 3d3bf229e86c44f9f9c062030c320e3f for eco-1g-3). These GDS
+checksums hold for this build alone, because each GDS carries the time at
+which it was written. A rebuild gives other GDS checksums, and the routed
+DEF's checksum in the table above is the one that repeats. The sessions
 that write the timing models run without the port drivers and read worst
 hold slack of:
 

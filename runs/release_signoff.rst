@@ -20,7 +20,9 @@ Results
 
 The routed DEF equals that of route-6 byte for byte (MD5
 f9c305253ce5a45161b70d978fedcd3f). The GDS files differ only in the time
-stamps of their headers. The sign-off command compared the lock, held the run
+stamps of their headers, because each GDS carries the time at which it was
+written, so the routed DEF's checksum is the one that repeats from build to
+build. The sign-off command compared the lock, held the run
 to ``runs/signoff.csv`` and passed:
 
 .. code-block:: text
