@@ -2,14 +2,14 @@ Jhansi-PPE releases
 ===================
 
 Jhansi-PPE has had four releases, each signed off by the sign-off command
-with its release bars in a clean clone. Each release commit holds the build
-and sign-off inputs of an earlier commit, from which its release run was
-built, and the commits between the two change only documents and run
-records. The release run of each release gave routed DEFs equal byte for
-byte to those of the runs that its figures come from.
+with its release bars in a clean clone. Each release run was built from an
+earlier commit than the release commit, and each section below says what
+the commits between the two change. The release run of each release gave
+routed DEFs equal byte for byte to those of the runs that its figures come
+from.
 
 ======= ======= ===================== ========================= ========================= =========
-Release Commit  Build inputs of       Runs behind the figures   Release run               Elapsed
+Release Commit  Release run from      Runs behind the figures   Release run               Elapsed
 ======= ======= ===================== ========================= ========================= =========
 1.3     97d0241 8ca9c22 (sources of   route-13, eco-2,          route-14, eco-3,          129 min
                 bd9ea77)              route-1g-12, eco-1g-2     route-1g-13, eco-1g-3
@@ -81,7 +81,8 @@ route-12 and eco-1, which first signed off the 900 MHz grade of release
 from a clean clone of 8ca9c22, which has the same sources, in one
 invocation of 129 minutes, and ``make views`` followed
 (``runs/release_13.rst``). All four gave SIGNOFF PASS with the release bars,
-each held to the record.
+each held to the record. The commits after 8ca9c22 change only documents and
+run records.
 
 Closed in this release: DR-28's finer root option, DR-30 to DR-34, the
 1 GHz base's power targets and the release run. The items that stay open
