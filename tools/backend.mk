@@ -8,6 +8,7 @@ BACKEND_CORES = 8
 BACKEND_SETTINGS := $(addprefix flow/,config.mk backend.mk clock.tcl cts.tcl scan_restitch.tcl global_route.tcl)
 
 FINAL_GDS := $(LAYOUT_DIR)/$(TOP)_final.gds
+MERGED_GDS := $(LAYOUT_DIR)/$(TOP)_merged.gds
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # it takes the bound in the time unit of the libraries, ps on this kit. The
@@ -98,13 +99,22 @@ $(ECO_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.odb flow/recover.tcl flow
 
 # The GDS is streamed from the ECO's database, and the DEF and netlist for
 # sign-off are written from the same one.
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.odb flow/export.tcl
+$(MERGED_GDS): $(ECO_RESULTS)/6_final.odb flow/export.tcl
 	@echo "backend: GDS merge"
 	$(BACKEND_FLOW) FLOW_VARIANT=eco do-gds
 	$(BACKEND_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=6_3_export \
 		EXPORT_DIR=$(abspath $(LAYOUT_DIR)) run
 	cp $(ECO_RESULTS)/6_final.spef $(LAYOUT_DIR)/$(TOP)_final.spef
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# The merge stamps the library and every cell with the time of writing, so
+# the GDS is written again without the stamps, and two builds of one commit
+# give the same checksum.
+GDS_REPEATABLE = $(or $(PYTHON_EXE),python3) scripts/gds_repeatable.py
+
+$(FINAL_GDS): $(MERGED_GDS) scripts/gds_repeatable.py
+	@echo "backend: GDS without time stamps"
+	$(GDS_REPEATABLE) $< $@
 
 backend-clean:
 	rm -rf $(BACKEND_DIR)
