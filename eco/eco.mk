@@ -96,6 +96,7 @@ BSWAP_NEAR_LANE_1ghz := 0
 BSWAP_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/bswap
 BSWAP_LAYOUT_DIR := $(ECO_BUILD)/layout
 BSWAP_GDS := $(BSWAP_LAYOUT_DIR)/$(TOP)_final.gds
+BSWAP_MERGED_GDS := $(BSWAP_LAYOUT_DIR)/$(TOP)_merged.gds
 BSWAP_PERIOD_CHECK = $(PERIOD_CHECK) sdc $(BSWAP_RESULTS)/6_final.sdc --clock clk --unit ps --period-ps $(CLK_PERIOD_PS)
 
 .PHONY: eco-edits eco-layout
@@ -104,7 +105,7 @@ eco-edits: $(ECO_BUILD)/bswap.edits
 
 eco-layout: $(BSWAP_GDS)
 
-$(ECO_BUILD)/bswap.edits: $(FINAL_GDS) $(ECO_SYNTH_NETLIST) eco/make_edits.py
+$(ECO_BUILD)/bswap.edits: $(FINAL_DEF) $(ECO_SYNTH_NETLIST) eco/make_edits.py
 	@mkdir -p $(@D)
 	python3 eco/make_edits.py $(LAYOUT_DIR)/$(TOP)_final.def $(ECO_SYNTH_NETLIST) $(FLOW_GRADE) $@.new \
 		--near-lane $(BSWAP_NEAR_LANE_$(FLOW_GRADE))
@@ -124,7 +125,7 @@ $(BSWAP_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/bswap.edit
 	$(BSWAP_PERIOD_CHECK)
 	$(BACKEND_FLOW) FLOW_VARIANT=bswap do-6_report
 
-$(BSWAP_GDS): $(BSWAP_RESULTS)/6_final.odb flow/export.tcl
+$(BSWAP_MERGED_GDS): $(BSWAP_RESULTS)/6_final.odb flow/export.tcl
 	@echo "eco: GDS merge of the fixed layout"
 	@mkdir -p $(@D)
 	$(BACKEND_FLOW) FLOW_VARIANT=bswap do-gds
@@ -132,6 +133,10 @@ $(BSWAP_GDS): $(BSWAP_RESULTS)/6_final.odb flow/export.tcl
 		EXPORT_DIR=$(abspath $(BSWAP_LAYOUT_DIR)) run
 	cp $(BSWAP_RESULTS)/6_final.spef $(BSWAP_LAYOUT_DIR)/$(TOP)_final.spef
 	cp $(BSWAP_RESULTS)/6_final.gds $@
+
+$(BSWAP_GDS): $(BSWAP_MERGED_GDS) scripts/gds_repeatable.py
+	@echo "eco: GDS of the fixed layout without time stamps"
+	$(GDS_REPEATABLE) $< $@
 
 # Sign-off of the fixed layout
 ECO_SIGNOFF_NAME = $(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
@@ -158,11 +163,13 @@ eco-checks: $(BSWAP_GDS)
 		PORT_PATHS_DIR=$(BSWAP_LAYOUT_DIR)/port_paths
 
 # Hand-off views of the fixed layout, the chip's GDS among them, and its
-# port tables and worst paths for the run records
+# port tables and worst paths for the run records. The views' make takes the
+# merged GDS as old, so that it starts no layout step. Given the final GDS
+# instead, it would keep a stale copy of it.
 .PHONY: eco-views eco-records
 
 eco-views: $(BSWAP_GDS)
-	$(MAKE) --no-print-directory -o $(BSWAP_GDS) views ECO_VIEWS_RUN=1 LAYOUT_DIR=$(BSWAP_LAYOUT_DIR) \
+	$(MAKE) --no-print-directory -o $(BSWAP_MERGED_GDS) views ECO_VIEWS_RUN=1 LAYOUT_DIR=$(BSWAP_LAYOUT_DIR) \
 		VIEWS_DIR=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views_work
 
 eco-records:
