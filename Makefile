@@ -302,6 +302,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/backend.mk
 include tools/sim.mk
+include sim_wraps.mk
 include tools/checks.mk
 include tools/views.mk
 include eco/eco.mk

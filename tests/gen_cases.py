@@ -25,6 +25,9 @@ FLAG_COUNTS = 0x8
 # Cases laid out for four threads
 FOUR_THREAD_CASES = {"full_load", "idle", "illegal", "cut_busy", "egress_order"}
 
+# Cases that enable every thread of the build
+RING_CASES = {"random3", "random4"}
+
 
 @dataclass
 class Case:
@@ -982,6 +985,94 @@ def random_case(name, seed, origin, units, packet_count, thread_enable, map_dela
     return Case(name, program, packets, bounds, origin, thread_enable, map_delay, 0, writer.illegal_pcs)
 
 
+# Map request queue kept full
+
+def ring_case(name, seed, origin, body, trips, packet_count, map_delay):
+    """Every thread calls in back-to-back bundles, each key folded from the answers before it.
+
+    A loop of identical call bundles keeps the program at 34 bundles, which
+    the testbench loads in about 2,400 cycles.
+    """
+    rng = random.Random(seed)
+    function = rng.randrange(256)
+    program = Program(origin).text(f"""
+        mov r6, 0       | mov r8, r1     | loopset c0, 0
+        mov r9, 0       | mov r1, 0x2f   | ldxdw r2, [r6+0]
+                        |                | ldxdw r3, [r6+8]
+        add r8, r3      | xor r2, r3     | call {function}
+    top:
+        add r9, 1       | xor r2, r0     | call {function}
+    """)
+    for _ in range(body - 1):
+        program.text(f"add r8, r0 | xor r2, r0 | call {function}")
+    program.text(f"""
+        add r8, r0      | xor r2, r0     | jge r9, {trips}, done
+                        |                | loop c0, top
+    done:
+        xor r8, r9      | mov r0, r8     | stxdw [r6+16], r2
+        and r0, 1       | add r9, r1     | stxdw [r6+24], r8
+        add r0, 2       |                | stxdw [r6+8], r9
+                        |                | exit
+    """)
+    packets = [(index & 0xFF, random_packet(rng, rng.randrange(32, 72))) for index in range(packet_count)]
+    return Case(name, program, packets, [trips] + [0] * 15, origin, 0xF, map_delay, 0)
+
+
+# Branch targets and a call return across bundle 511. The body runs from 503
+# to the call at 511, and every jump but the exit test crosses the wrap.
+def targets_case(name):
+    rng = random.Random(201)
+    program = Program(500).text("""
+        mov r6, 0      | mov r3, r1     | jge r1, 1, forward
+        mov r0, 1      |                | exit
+    never:
+        mov r0, 1      |                | exit
+    body:
+        add r9, 1      | xor r3, 0x55   |
+        add r3, r9     | mov r1, 3      | stxdw [r6+8], r3
+        lsh r3, 1      | mov r2, r3     |
+        add r3, 0x1234 |                |
+        sub r3, r9     |                |
+        rsh r3, 3      |                |
+        or r3, 0x100   |                |
+        mov r2, r3     |                |
+                       |                | call 5
+        add r3, r0     |                | jge r9, r8, out
+        mov r7, r9     |                | loop c1, body
+    forward:
+        add r3, 3      | mov r9, 0      | jlt r3, 0, never
+        mov r8, 3      | mov r7, 0      | loopset c1, 0
+        xor r3, r9     |                | ja body
+        mov r0, 1      |                | exit
+    out:
+        mov r0, 3      |                | stxdw [r6+16], r3
+                       |                | ja +513
+        mov r0, 1      |                | exit
+                       |                | stxdw [r6+24], r7
+                       |                | exit
+    """)
+    packets = [(0xC0 + i, ipv4_packet(rng, 64 + 8 * i)) for i in range(8)]
+    return Case(name, program, packets, [4] + [0] * 15, 500, 0xF, (1, 8), 0)
+
+
+# Loads and stores whose base plus offset passes 2^64 into the window and the stack
+def address_overflow_case(name):
+    rng = random.Random(203)
+    program = Program(0).text("""
+        mov r6, 0      | mov r4, -8     |
+        mov r7, -4096  | mov r3, r1     | ldxdw r5, [r4+16]
+        xor r3, 0x77   |                | stxdw [r4+24], r3
+        add r3, r5     |                | stxdw [r7+8200], r3
+                       |                | ldxw r8, [r4+40]
+        mov r2, -1     |                | ldxdw r9, [r10-504]
+        xor r9, r8     |                | sth [r2+33], 0x1234
+        mov r0, 3      |                | stxdw [r6+48], r9
+                       |                | exit
+    """)
+    packets = [(0xE0 + i, ipv4_packet(rng, 64)) for i in range(4)]
+    return Case(name, program, packets, [0] * 16, 0, 0xF, (1, 1), 0)
+
+
 # Moderate traffic
 
 def traffic_case():
@@ -1372,6 +1463,10 @@ def all_cases():
         loops_case(),
         random_case("random1", 1, 200, 50, 20, 0xF, (1, 40), False),
         random_case("random2", 2, 470, 54, 24, 0xB, (1, 60), True),
+        ring_case("random3", 3, 300, 24, 10, 24, (1, 1)),
+        ring_case("random4", 4, 300, 24, 16, 24, (1, 3)),
+        targets_case("random5"),
+        address_overflow_case("random6"),
         traffic_case(),
         divide_alone_case(),
         cut_one_case(),
@@ -1406,6 +1501,9 @@ def main():
         for case in cases:
             case.thread_enable &= (1 << arguments.threads) - 1
         print(f"cases for {arguments.threads} threads, without {', '.join(sorted(FOUR_THREAD_CASES))}")
+    for case in cases:
+        if case.name in RING_CASES:
+            case.thread_enable = (1 << arguments.threads) - 1
 
     failed = []
     for case in cases:
