@@ -1,8 +1,9 @@
-Byte-swap ECO: the byte-swap case and the bench run that compares it
+Byte-swap ECO: the byte-swap case and the bench run that compares it, and the
+wrap cases compared in the random run
 
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -422,7 +422,7 @@
+@@ -425,7 +425,7 @@
      ("slot 0 writes R0 beside a call", "mov r0, 1 | | call 3"),
      ("slot 1 writes R0 beside a call", "| add r0, r2 | call 3"),
      ("ALU code 0xe", "raw 0xe7, 3, 0, 0, 1 | |"),
@@ -11,7 +12,7 @@ Byte-swap ECO: the byte-swap case and the bench run that compares it
      ("END of 8 bits", "| raw 0xd4, 3, 0, 0, 8 |"),
      ("wide immediate load", "| | raw 0x18, 3, 0, 0, 1"),
      ("sign-extended double load", "| | raw 0x99, 3, 6, 0, 0"),
-@@ -455,6 +455,7 @@
+@@ -458,6 +458,7 @@
      ("exit with R0 of 0", 0, ["mov r0, 0 | |", "| | exit"]),
      ("exit with DROP", 0, ["mov r0, 1 | |", "| | exit"]),
      ("exit with REDIRECT", 0, ["mov r0, 4 | |", "| | exit"]),
@@ -19,7 +20,7 @@ Byte-swap ECO: the byte-swap case and the bench run that compares it
  ]
  
  
-@@ -510,6 +511,115 @@
+@@ -513,6 +514,115 @@
                  illegal_pcs)
  
  
@@ -135,7 +136,7 @@ Byte-swap ECO: the byte-swap case and the bench run that compares it
  # Loop counters
  
  LOOP_BOUNDS = [2, 3, 5, 2, 1, 6, 4, 0x104, 0x8000, 0x4000, 0x2000, 0x1000, 0x800, 0x400, 0x40, 0]
-@@ -1378,6 +1488,7 @@
+@@ -1473,6 +1583,7 @@
          cut_busy_case(),
          egress_order_case(),
          stream_case(),
@@ -145,7 +146,18 @@ Byte-swap ECO: the byte-swap case and the bench run that compares it
  
 --- a/tb/jhansi_ppe_tb.sv
 +++ b/tb/jhansi_ppe_tb.sv
-@@ -2248,7 +2248,7 @@
+@@ -12,7 +12,9 @@
+   localparam int RESET_ACTED = 6;
+   localparam int CFG_TIMEOUT = 400;
+   localparam int MAX_REPORTED = 40;
+-  localparam longint RUN_CYCLES = 49500;
++  // The random run compares three wrap cases after random1 and random2,
++  // which take 37,300 cycles of the limit on their own
++  localparam longint RUN_CYCLES = 69500;
+   localparam int LOAD_USE_PAIRS = 14;
+   localparam int SPECIFIED_LOAD_TO_USE = 3;
+   localparam int RELEASE_HOLD = 4;
+@@ -2248,7 +2250,7 @@
  
      power_up();
      check_registers();
@@ -154,7 +166,22 @@ Byte-swap ECO: the byte-swap case and the bench run that compares it
      -> test_start;
      @(test_end);
      finish_run();
-@@ -2346,6 +2346,19 @@
+@@ -2321,6 +2323,14 @@
+       else begin
+         test_compare("random1");
+         test_compare("random2");
++
++        // Compare the wrap cases too: the map request ring filled and wrapped,
++        // branch targets across bundle 511 and addresses past 2^64. Only this
++        // run stalls the map port, and the sign-off bench has no room for a
++        // run of their own.
++        test_compare("random3");
++        test_compare("random5");
++        test_compare("random6");
+       end
+       -> test_end;
+     end
+@@ -2346,6 +2356,19 @@
      @(test_start);
      if (test_name == "resets") begin
        test_resets();

@@ -81,6 +81,14 @@ eco-function: $(ECO_CASES)
 eco-mutants: $(ECO_CASES)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only coverage,mutants -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff_mutants
 
+# Ring counts of the copy's bench, whose random run compares the wrap cases
+# after random1 and random2, as the sign-off bench of the ECO runs it
+.PHONY: eco-sim-ring
+
+eco-sim-ring: $(ECO_CASES)
+	$(MAKE) --no-print-directory sim-ring SIM_DESIGN=$(ECO_DESIGN) RING_DIR=$(ECO_BUILD)/sim_ring \
+		RING_RUNS="test=random test=random,seed=3 test=random,seed=4"
+
 include tools/eco.mk
 
 # Byte-swap fix in metal on the base's routed database
