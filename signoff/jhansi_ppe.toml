@@ -33,3 +33,11 @@ sdc = ["constraints/clocks_mbist.sdc", "constraints/derates.sdc", "constraints/i
 vars = { CLK_PERIOD_PS = "1111" }
 
 # Memories, crossings, structure and scan: signoff/jhansi_ppe.common.toml
+
+# Planted faults. The map ring's tail wraps one entry early: only the ring
+# cases catch it, and they run in the own ring runs, because the bench's
+# twelve runs leave none free for them.
+[[fault]]
+patch = "tests/faults/ring_tail_early.patch"
+command = "make sim-ring"
+says = "failed in"

@@ -44,3 +44,11 @@ vars = { CLK_PERIOD_PS = "1000" }
 start = "build/layout/jhansi_ppe_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1 GHz grade is a drop-in for the 900 MHz block: same ports, pins, pin order and outline"
+
+# Planted faults. The map ring's tail wraps one entry early: only the ring
+# cases catch it, and they run in the own ring runs, because the bench's
+# twelve runs leave none free for them.
+[[fault]]
+patch = "tests/faults/ring_tail_early.patch"
+command = "make GRADE=1ghz sim-ring"
+says = "failed in"

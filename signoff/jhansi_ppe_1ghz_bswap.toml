@@ -43,3 +43,10 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the byte swap is a metal-only ECO on the 1 GHz base, wired from the spare cells already in its base layers"
 
 # Memories, crossings, structure and scan: signoff/jhansi_ppe.common.toml
+
+# Planted faults. The map ring's tail wraps one entry early: only the wrap
+# cases of the copy's random run catch it.
+[[fault]]
+patch = "tests/faults/ring_tail_early.patch"
+build = "make GRADE=1ghz eco-src"
+fails = "bench:run/test=random"
