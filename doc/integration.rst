@@ -105,6 +105,20 @@ File                       Corner and mode        Contents and what it leaves ou
                                                   command, so read the per-mode files instead.
 ========================== ====================== ==============================================
 
+The GDS carries no time stamps. The flow's merge writes the time of writing
+into the library header and into every cell, so ``make gds`` writes the
+merged layout again with KLayout and leaves those fields at zero. The step
+then reads the new file back and checks that it has the merge's library name,
+units, cells, instances, properties and shapes on every layer. Two builds of
+one commit therefore give GDS files with equal checksums, as their routed
+DEFs already did, and you can compare the GDS that you received with a
+rebuild of the same commit and the release record's checksums. KLayout writes
+the cells in an order of its own, which no GDS reader depends on. The layout
+folders keep the flow's own merge, with its time stamps, as
+``jhansi_ppe_merged.gds``, which is not part of the hand-off. The merge comes
+from the flow's installation, so compare checksums only between builds made
+with the same flow.
+
 Each grade has its own routed layout, so its GDS, netlist, SPEF, timing models
 and per-mode constraints are its own. The 1 GHz grade's timing models and its
 ``jhansi_ppe_func.sdc`` and ``jhansi_ppe_mbist.sdc`` give ``clk`` a period of

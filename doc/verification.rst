@@ -74,6 +74,10 @@ out for four threads:
 
    python3 tests/gen_cases.py --threads 3 --out build/sim_threads3/cases
 
+The ring cases ``random3`` and ``random4`` enable every thread of the build
+they are written for, at three, four or five threads, and the five-thread
+cases are written with ``--threads 5`` the same way.
+
 Case files
 ----------
 
@@ -169,6 +173,10 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
 ``loops``        0xF    171     48      151     131     3,100     1 to 4
 ``random1``      0xF    144     20      231     140     3,300     1 to 40
 ``random2``      0xB    127     24      364     198     4,600     1 to 60
+``random3``      0xF    34      24      162     186     9,400     1 to 1
+``random4``      0xF    34      24      175     199     19,400    1 to 3
+``random5``      0xF    23      8       92      100     400       1 to 8
+``random6``      0xF    9       4       32      36      60        1 to 1
 ``traffic``      0xF    41      24      510     403     1,700     2 to 30
 ``divide_alone`` 0x1    15      1       8       9       450       --
 ``load_use_*``   0x1    74      1       8       9       80, 50    --
@@ -247,6 +255,35 @@ Case             Enable Bundles Packets Ingress Egress  Cycles    Delay
    programs. ``random1`` starts at bundle 200 and crosses from bank 0 to bank
    1. ``random2`` starts at bundle 470 and wraps from 511 to 0, enables threads
    0, 1 and 3, and carries a packet of 66 words whose length stops at 512.
+
+``random3``, ``random4``
+   Map calls in back-to-back bundles on every thread of the build, which
+   fill and wrap the map request queue (see Map request ring). Each program
+   makes one call and then runs a loop of 24 call bundles, 10 times in
+   ``random3`` (241 calls a packet) and 16 times in ``random4`` (385 calls).
+   Every key is folded from the answers before it, so a request that is
+   lost, sent twice or sent with another thread's tag changes the stored
+   words or leaves a thread parked. In ``random3`` every answer is due one
+   cycle after its request, and in ``random4`` 1 to 3 cycles after it, so
+   that answers overtake one another. The bench reads them with
+   ``+test=random +seed=3`` and ``+seed=4``.
+
+``random5``
+   Branch targets and a call return across bundle 511. The entry is at 500,
+   the body runs from 503 to a CALL in bundle 511, a LOOP goes back across 0,
+   a compare is taken across 511, an untaken one points back across 0, and a
+   ``ja +513`` wraps the whole space. Eight IPv4 packets of 64 to 120 bytes.
+
+``random6``
+   Loads and stores whose base plus offset passes 2^64 and lands in range:
+   ``-8 + 16`` and ``-8 + 40`` into the window, ``-4096 + 8200`` into the
+   stack and a half-word store at ``-1 + 33``. Four IPv4 packets.
+
+The sign-off bench of the bases reads none of the four, since its twelve runs
+are all taken and ``+test=random`` without a seed reads ``random1`` and
+``random2`` alone. The byte-swap ECO's patched bench compares ``random3``,
+``random5`` and ``random6`` after them in its random run (The byte-swap ECO's
+bench).
 
 ``traffic``
    Parses Ethernet, IPv4 and IPv6 headers, sums the first eight words in a
@@ -485,6 +522,13 @@ reset                       core reset: all 30 bundles store cleared staging
 Reset overlap               ``+test=core_reset +bad=overlap``, which asserts
                             the register-port reset over the core reset with
                             a lookup held
+Ring cases                  ``make sim-ring-fault``: three wrap faults in
+                            copies of ``jp_map_if.sv`` (Map request ring)
+Ring cover bar              ``make sim-ring-fault``: ``test=random`` of the
+                            unchanged copy, which never wraps
+Ring counts on a netlist    The reference compare of ``make
+                            sim-ring-gates``: route-14's counts held against
+                            the RTL's at 1.0 ns
 Stuck bit in each macro     ``make probe-faults``: the windows' BIST
                             compare held idle
 ``MBIST_STAT`` during a     The TAP's fail bit taken while a newer start
@@ -544,12 +588,369 @@ Run              What three threads add
 ``one_thread``   One thread of three issuing on a quarter of cycles
 ``loops``        Steering over three threads, counters left by each
                  thread's previous program
-``random``       Both seeds; ``random2`` runs on threads 0 and 1
+``random``       Seeds 1 and 2; ``random2`` runs on threads 0 and 1.
+                 Seeds 3 and 4 fill the map ring of two entries, which is
+                 full at three requests
 ``core_reset``,  ``traffic`` on three threads, with the resets and the core
 ``cfg_reset``,   gate
 ``gating``
 ``tap_mbist``    BIST over the nine macros of a three-thread build
 ================ ===========================================================
+
+Map request ring
+----------------
+
+The map interface keeps the requests in CALL order. The oldest waits in a
+head register, and the others wait in a ring of ``THREADS`` - 1 entries
+behind it, three at four threads. ``ring_head`` and ``ring_tail`` step from
+``RING`` - 1 back to 0, so at four threads the 2-bit pointers wrap at 2 and
+not at a power of two. Each thread has at most one lookup outstanding, so the
+queue is full (``fill`` equal to ``THREADS``, with ``RING`` entries in the
+ring) only when every thread has called and no request has left. Only
+``test=random`` refuses pops, with ``map_req_ready`` low in one cycle in five,
+so the ring cases are named ``random3`` and ``random4`` and run as
+``+test=random +seed=3`` and ``+seed=4``.
+
+A thread calls again about eight cycles after its last call, for the pop,
+the answer, the write of R0 and the next bundle's way from T to E. Four
+threads therefore offer at most one request every two cycles, against 0.8
+pops a cycle. The ring fills only when four calls in a row meet three refused
+pops in a row, one chance in 125 for each such group of calls, so a ring case
+fills it one to five times a run. The pointers wrap far more
+often, since every call that finds a request waiting moves the tail.
+
+Ring monitor
+~~~~~~~~~~~~
+
+``tb/jp_ring_watch.sv`` counts the ring's moves in each run and prints them at
+the end of the run as one line that starts with ``COVER map_ring``. It is not
+part of the sign-off bench. It is bound into ``jp_map_if`` and samples on the
+falling edge of the core clock. A move counts only when the core reset was low
+before the edge that made it, so a reset in mid-traffic is not taken for a
+wrap. Built with ``JP_RING_NETLIST``, it binds into a flat netlist's
+``jhansi_ppe`` instead and reads the same flops by the names that synthesis
+keeps (``\u_core.u_map_if.ring_head[0]$_DFFE_PP_`` and the like). The scan
+flops give only QN, so every bit is inverted back.
+
+=============== ==========================================================
+Count           Meaning
+=============== ==========================================================
+``head_steps``  Moves of ``ring_head``
+``head_wraps``  Moves of ``ring_head`` from ``RING`` - 1 to 0
+``tail_steps``  Moves of ``ring_tail``
+``tail_wraps``  Moves of ``ring_tail`` from ``RING`` - 1 to 0
+``full_cycles`` Cycles with ``fill`` equal to ``THREADS``
+``full_times``  Times that ``fill`` rose to ``THREADS``
+``max_fill``    Largest ``fill``
+=============== ==========================================================
+
+Running the ring cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make sim-ring
+   make sim-threads3
+   make sim-threads5
+   make sim-ring-gates RING_NETLIST=build/layout/jhansi_ppe_final.v
+   make sim-ring-fault
+
+``make sim-ring`` builds the sign-off bench with the monitor in Verilator, as
+the sign-off command builds it, runs both ring cases and then every sign-off
+run once for the census of counts. It fails unless every run passes and each
+ring case wraps each pointer at least 50 times and fills the ring at least
+once. ``make sim-threads3`` holds the ring cases to the same bar with a ring
+of two entries. ``make sim-threads5`` copies the top with ``THREADS`` at 5 as
+the three-thread build does and runs the ring cases alone. A ring of four
+fills only when four pops in a row are refused, so at five threads only the
+wraps are held.
+
+``make sim-ring-gates`` runs the ring cases on a routed netlist
+(``RING_NETLIST``, by default the grade's ``layout/jhansi_ppe_final.v``),
+two-state from a random start with the kit's cell models, as the own checks
+run the bench. It runs each case on the RTL in the same simulator too, and
+fails unless the netlist's counts equal the RTL's, which shows that the
+monitor reads the right flops. Give ``GRADE=1ghz`` for a 1 GHz netlist, so
+that the clock runs at 1.0 ns, and ``RING_GATES_DIR`` for a folder of each
+netlist's own. Verilator with the kit's Verilog cell models was tried first
+on route-14's netlist. It gave a wrong egress word in nearly every packet of
+``hazards``, ``random`` and a ring case, where the sign-off command's own
+netlist runs pass, so the ring's netlist runs do not use it.
+
+Measured counts
+~~~~~~~~~~~~~~~
+
+The counts below are from the RTL in Verilator (``make sim-ring``,
+``make sim-threads3`` and ``make sim-threads5``) at 1.111 ns, with the
+times of each run. Every run passed.
+
+=============== ======= ====== ====== ====== ======= ====== ===== =====
+Case            Threads Head   Head   Tail   Full    Full   Max   Time
+                        steps  wraps  wraps  times   cycles fill  (s)
+=============== ======= ====== ====== ====== ======= ====== ===== =====
+``random3``     4       803    267    267    1       1      4     0.4
+``random4``     4       1,140  380    380    5       6      4     0.6
+``random3``     3       498    249    249    24      29     3     0.4
+``random4``     3       715    357    357    22      27     3     0.7
+``random3``     5       1,183  295    295    1       1      5     0.4
+``random4``     5       1,608  402    402    0       0      4     0.6
+=============== ======= ====== ====== ====== ======= ====== ===== =====
+
+At 1.0 ns (``make GRADE=1ghz sim-ring``) ``random3`` wraps each pointer 265
+times and ``random4`` 368 times, and each fills the ring once.
+
+In the census no sign-off run wraps either pointer. ``test=random`` moves
+each pointer once (twice in the four-state simulator of ``make sim``) and holds
+two requests at most. ``idle``, ``hazards``,
+``resets``, ``gating``, ``ingress_cut`` and ``egress_order`` hold one request
+at most, and ``full_load``, ``one_thread``, ``steered``, ``tap_mbist`` and
+``reset_access`` send none. The twelve runs took 4.5 s together.
+
+The byte-swap ECO's random run compares ``random3``, ``random5`` and
+``random6`` after ``random1`` and ``random2`` (``make eco-sim-ring``, which
+runs the patched bench with the monitor). In it each pointer wraps 263 times
+and the ring fills 3 times at 1.111 ns, and 254 times and once at 1.0 ns
+(``make GRADE=1ghz eco-sim-ring``).
+
+On the release 1.3 netlists (``make sim-ring-gates``), both ring cases
+passed, and the counts equalled those of the RTL in the same simulator at the
+grade's clock. The routed DEF beside each netlist has the MD5 that the
+release record gives for its run, and release 1.4 builds the same DEFs. The
+counts differ from Verilator's, since the stalls come from each simulator's
+own random stream.
+
+============= ======== ===== ===== ===== ===== =====
+Run           Case     Head  Tail  Full  Max   Time
+                       wraps wraps times fill  (s)
+============= ======== ===== ===== ===== ===== =====
+route-14      random3  262   262   2     4     41
+route-14      random4  384   384   5     4     64
+eco-3         random3  262   262   2     4     32
+eco-3         random4  384   384   5     4     54
+route-1g-13   random3  273   273   5     4     44
+route-1g-13   random4  370   370   1     4     76
+eco-1g-3      random3  273   273   5     4     43
+eco-1g-3      random4  370   370   1     4     69
+============= ======== ===== ===== ===== ===== =====
+
+The byte-swap ECO's netlists are built from the patched sources, and the ring
+cases hold no 0xd7, so the project's bench and cases serve for them too. The
+sign-off command's own gate simulation of each ECO runs the patched random
+run, with ``random3``, on the synthesized and the final netlist.
+
+Ring faults
+~~~~~~~~~~~
+
+``make sim-ring-fault`` plants each fault below in a copy of
+``rtl/jp_map_if.sv`` and runs every sign-off run and both ring cases on it.
+Every sign-off run must pass and every ring case must fail on the bench's own
+checks, with the index assertion silent. It runs the unchanged copy first,
+where the ring cases must pass and the ring check must fail on
+``test=random``, which never wraps. The tail fault is also the patch
+``tests/faults/ring_tail_early.patch``, which must give the same copy.
+
+============== ================================== ========== =====================================
+Fault          Change                             Sign-off   Ring cases
+============== ================================== ========== =====================================
+``tail_early`` The tail wraps at ``RING`` - 2,    12 passed  Caught in both at cycles 2,634 and
+               the head still at ``RING`` - 1                2,666: the head reads an entry that
+                                                             was never written
+``head_skip``  The head steps from ``RING`` - 1   12 passed  Caught in both at cycles 2,649 and
+               to 1, skipping entry 0                        2,676: a second request with one tag
+``ring_short`` Both pointers wrap at ``RING`` -   12 passed  Caught in both, at the first full
+               2, a ring one entry short                     ring (cycles 9,408 and 15,241): a
+                                                             request overwritten, a thread left
+                                                             parked
+============== ================================== ========== =====================================
+
+The short ring is the fault that only a full ring shows: the copy passes
+every sign-off run and runs 597 and 915 head steps of the ring cases before
+the first fill loses a request.
+
+The tail patch is also a planted fault of every sign-off configuration. For
+the bases, ``make sim-ring`` must fail on it, and for the ECOs the patched
+random run of the sign-off bench must fail on it (``signoff run --only
+faults`` passed on ``jhansi_ppe`` and ``jhansi_ppe_bswap``).
+
+Wrap and saturation census
+--------------------------
+
+Several registers of the core wrap at a point that is not a power of two, or
+stop at a limit, and a fault at that point passes every run that never gets
+there. The census measures, from the runs themselves, which run takes each
+such register to its point and how often. ``tb/jp_wrap_census.sv`` binds a
+monitor to every module that holds one, counts the events at the point and
+keeps the largest value, and prints one line for each register when the run
+ends:
+
+.. code-block:: text
+
+   COVER wrap jp_map_if.ring_head at=2->0 reached=267 max=2 pops_from_ring=803
+
+``reached`` counts the events at the point (wraps, or entries into the full or
+saturated state), ``max`` is the largest value seen, and some registers give
+one further count. The monitor is not part of the sign-off bench, whose check
+counts a ``bind`` as reaching inside. You run the census with:
+
+.. code-block:: sh
+
+   make sim-wraps
+
+It builds the bench with the monitor in Verilator in ``build/sim_wraps``, as
+the three-thread build does, and runs the twelve
+runs of ``design.json`` and the four wrap cases with ``+period_ns=1.111``,
+four at a time. It prints a table of the events of every register in every
+run, and fails when a run does not end with ``BENCH PASS`` or a log lacks the
+line of a register that the monitor names. The build takes about 50 s and
+each run 0.06 to 1.2 s. The monitor only reads: the twelve runs print the
+same log with and without it, census lines aside.
+
+Registers
+~~~~~~~~~
+
+======================================== ============== ===================================== =====================================
+Register                                 Width          Wrap or saturation point              Steps on
+======================================== ============== ===================================== =====================================
+``jp_ingress.count``                     7              stops at 64 words, length at 512      each word of a packet
+``jp_ingress.held``                      2              full at two words                     push and pop of the queue
+``jp_ingress.write_slot``, ``read_slot`` 1              1 to 0, a power of two                push, pop
+``jp_egress.head``, ``tail_slot``        2              2 to 0, three slots                   pop, push
+``jp_egress.fill``                       2              full at 3                             push and pop
+``jp_egress.waiting``                    3              THREADS - 1 at most, list of THREADS  program end, packet start
+``jp_egress.word``                       6              63 to 0 after a 64-word packet        each packet word read
+``jp_egress.final_word``                 6              64 words wraps to 0, less 1 gives 63  each start with a length of 505 to 512
+``jp_map_if.epoch``                      2              3 to 0                                each release of the core reset
+``jp_map_if.ring_head``, ``ring_tail``   2              RING - 1 = 2 to 0                     pop from the ring, CALL into the ring
+``jp_map_if.fill``                       3              full at DEPTH = THREADS = 4           CALL and pop
+``jp_map_if.dropped``                    32             stops at 2^32 - 1                     each dropped response
+``jp_scheduler.next_pc``                 9 a thread     511 to 0                              issue, and the return of a CALL
+``jp_fetch.fetch_addr``                  8              255 to 0 at each change of bank       the scheduler's PC
+``jp_decode.e_target``                   9              PC + 1 + ``off``, modulo 512          each bundle into E
+``jp_branch.counters``                   16, 4 a thread stops at 0, LOOP at 0 aborts          LOOPSET, LOOP
+``jp_core_regs.cycles``                  32             2^32 to 0                             each cycle of the core gate
+``jp_core_regs.bundles``                 32             2^32 to 0                             each issued bundle
+``jp_core_regs.instructions``            32             2^32 to 0                             1 to 3 for each issued bundle
+``jp_core_regs.squashed``                32             2^32 to 0                             0 to 3 each cycle
+``jp_muldiv.count``                      6              0 to 63 at every completion           each step of the unit
+``jp_lsu.address``                       64, an adder   base + offset, modulo 2^64            each load and store
+``jp_lsu.even_word``                     5, an adder    word 63 + 1 = 32 to 0                 each window access that spans
+``jp_mbist.address``                     8              255 ascending, 0 descending           each March C- step
+``jp_mbist.element``                     3              5, the last of six elements           each element end
+``jp_mbist.drain_count``                 2              2, then held at 3                     each cycle of the drain
+======================================== ============== ===================================== =====================================
+
+The register port (``jp_cfg_port``) holds no counter, only its two handshake
+state machines and the held access. The TAP holds its controller state and
+its instruction and data shift registers, and no counter. The top's
+``release_delay`` is a shift register of ones, and the scheduler's
+least-recently-issued matrix has no count either.
+
+Runs that reach each point
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counts are events at the point in each run under Verilator. The largest value
+is taken over the twelve runs.
+
+================================= ============================================================ =======
+Register                          Runs that reach the point, with events                       Largest
+================================= ============================================================ =======
+``jp_ingress.count``              ``egress_order`` 32, ``random`` 1 (2 words dropped),         64
+                                  ``ingress_cut`` 1
+``jp_ingress.held``               ``resets`` 224, ``gating`` 93, ``random`` 83, ``hazards``    2
+                                  74, ``reset_access`` 53, ``egress_order`` 35, ``full_load``
+                                  11, ``ingress_cut`` 9
+``jp_ingress.write_slot``         every run, 4 to 1,024                                        1
+``jp_egress.head``, ``tail_slot`` every run but ``idle``, 3 to 693                             2
+``jp_egress.fill``                ``egress_order`` 31, ``random`` 4, ``resets`` 1              3
+``jp_egress.waiting``             ``egress_order`` 27                                          3
+``jp_egress.word``                ``egress_order`` 32, ``ingress_cut`` 1                       63
+``jp_egress.final_word``          ``egress_order`` 32, ``random`` 1, ``ingress_cut`` 1         63
+``jp_map_if.epoch``               ``reset_access`` 30 (121 advances)                           3
+``jp_map_if.ring_head``           none; ``random`` pops the ring once                          1
+``jp_map_if.ring_tail``           none; ``random`` writes the ring once                        1
+``jp_map_if.fill``                none                                                         2
+``jp_map_if.dropped``             none                                                         1
+``jp_scheduler.next_pc``          ``random`` 21, all by sequence                               511
+``jp_fetch.fetch_addr``           ``random`` 21 into bank 0, ``hazards`` 9 into bank 1         255
+``jp_decode.e_target``            none                                                         509
+``jp_branch.counters``            ``steered`` 35, ``random`` 2; largest value loaded           32,768
+``jp_core_regs`` counters         none                                                         41,988
+``jp_muldiv.count``               ``hazards`` 120, ``random`` 99, ``resets`` 93,               33
+                                  ``gating`` 54, ``steered`` 12, ``tap_mbist`` 9
+``jp_lsu.address``                ``steered`` 2, both below 0 and aborted                      8 below
+``jp_lsu.even_word``              none                                                         25
+``jp_mbist.address``              ``tap_mbist`` 26                                             255
+``jp_mbist.element``              ``tap_mbist`` 4, one run stopped by the TAP reset            5
+``jp_mbist.drain_count``          ``tap_mbist`` 4                                              3
+================================= ============================================================ =======
+
+Points that no run reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ===================================================================
+Register                        Can a case reach it?
+=============================== ===================================================================
+``jp_map_if.ring_head``,        Yes, with ``+test=random``, the only run that stalls the map
+``ring_tail``, ``fill``         port. Requests queue only while ``map_req_ready`` is low, so every
+                                other run keeps the queue at one request. ``random3``, ``random4``.
+``jp_decode.e_target``,         Yes. No case jumps across bundle 511 or puts a CALL in bundle 511.
+``next_pc`` after a CALL        ``random5``.
+``jp_lsu.address`` in range     Yes. A base near 2^64 with a positive offset lands in the window
+                                or the stack and does not abort. ``random6``.
+``jp_map_if.dropped``           No. It needs 2^32 - 1 dropped responses, and only a core reset
+                                with a lookup outstanding makes one (``resets`` makes one). The
+                                bench stops a run at 49,500 cycles.
+``jp_core_regs`` counters       No. ``cycles`` needs 2^32 cycles of the core gate, about 4.8 s
+                                of core time, against the bench's limit of 49,500 cycles.
+``jp_egress.waiting`` at        No, by construction. A start follows in the same cycle whenever
+THREADS                         no packet is active and a thread waits, and the active thread is
+                                draining, so at most THREADS - 1 threads wait.
+``jp_lsu.even_word``            No, by construction. It wraps only for an access that spans from
+                                word 63 into word 64, which ends past byte 511 and aborts.
+=============================== ===================================================================
+
+Wrap cases
+~~~~~~~~~~
+
+Three points that no sign-off run reaches are reached by the wrap cases
+(Cases): the map ring by ``random3`` and ``random4`` (Map request ring), the
+branch targets and the PC after a CALL across bundle 511 by ``random5``, and
+load and store addresses past 2^64 by ``random6``. Each passes against the
+model:
+
+============ ======= ========= ==============================================
+Case         Threads Map delay Events
+============ ======= ========= ==============================================
+``random3``  0xF     1         ``ring_head`` and ``ring_tail`` 267 each,
+                               ``fill`` at 4 once
+``random4``  0xF     1 to 3    ``ring_head`` and ``ring_tail`` 380 each,
+                               ``fill`` at 4 five times
+``random5``  0xF     1 to 8    ``e_target`` 48 (40 taken), ``next_pc`` 48
+                               (24 after the CALL), ``fetch_addr`` 48
+``random6``  0xF     1         ``address`` 20, all in range
+============ ======= ========= ==============================================
+
+Findings
+~~~~~~~~
+
+* The epoch wraps only in ``reset_access``, 30 times in its 120 core resets,
+  and that run makes no lookup. ``resets`` takes it from 1 to 3, with lookups
+  checked at each value. No run therefore checks a lookup's tag after the
+  wrap, and no case can: only ``resets`` makes lookups across a core reset,
+  with the two resets that the bench gives, and a lookup during the sweep of
+  ``reset_access`` would be flagged, because the bench reads ``EPOCH`` only
+  when the sweep ends.
+* The counts of ``random`` and the ring cases follow the simulator's random
+  stream, which the stalls come from. Under Verilator ``random`` pops the map
+  ring once, where the four-state simulator pops it twice (run record "Array
+  reads past the end"). Neither wraps it.
+* Entry THREADS - 1 of the egress order list is never written, since
+  ``waiting`` stops at THREADS - 1. It is shifted into entry THREADS - 2 at
+  each start, where it is never read. Its flops serve no function.
+* ``jp_muldiv.count`` steps from 0 to 63 at the end of every operation. The
+  unit reads the count only while it runs and loads it at each start, so the
+  wrap is harmless.
+* No run showed a fault of the design. Every run passed with the monitor.
 
 The byte-swap ECO's bench
 -------------------------
@@ -564,6 +965,13 @@ byte, which ``make eco-src`` checks. The bench already has the sign-off
 command's twelve runs, so ``bswap`` is compared inside the ``resets`` run,
 which already runs with the bundle and instruction counts off, as a case
 with aborts needs.
+
+From release 1.4 the copy's random run also compares the wrap cases
+``random3``, ``random5`` and ``random6`` after ``random1`` and ``random2``,
+since only that run stalls the map port. The five cases take about 57,500
+cycles, so the patched bench's cycle limit is 69,500 cycles in place of the
+project bench's 49,500. ``random4`` runs in the own ring runs alone, because
+with it the random run would pass 80,000 cycles.
 
 The case runs 58 bundles on one thread over eight packets:
 
@@ -711,8 +1119,29 @@ sign-off go without it.
 Three array reads carry index assertions in simulation-only blocks: the
 egress start's ``length`` and ``verdict`` reads and the map queue's ring read
 (``runs/array_reads.rst``). ``make sim-index-fault`` shows each firing on a
-planted fault. No run wraps the ring pointer: only ``random`` at seed 1 reads
-the ring at all, twice, so an error in the wrap itself would pass every run.
+planted fault. The bases' sign-off runs never wrap the ring pointers: only
+``random`` at seed 1 reads the ring at all. The ring cases wrap and fill the
+ring and catch such errors, but for the bases they run in the own ring runs
+alone, since the locked bench's twelve runs are all taken and its random run
+reads ``random1`` and ``random2`` only. The ECOs' patched random run holds
+``random3``. The cases fill the ring only one to five times a run, and at
+five threads ``random4`` never fills it.
+
+The census leaves these points unreached, with the reason:
+
+- ``jp_map_if.epoch`` wraps only in ``reset_access``, which makes no lookup,
+  so no run checks a lookup's tag after the epoch wraps. Only ``resets``
+  makes lookups across a core reset, with the two resets of the bench.
+- ``jp_map_if.dropped`` and the four performance counters need about 2^32
+  events, against the bench's limit of 49,500 cycles a run.
+- ``jp_egress.waiting`` never reaches ``THREADS`` and ``jp_lsu.even_word``
+  never wraps, by construction, so the last entry of the egress order list is
+  never written.
+- Verilator with the kit's Verilog cell models gave a wrong egress word in
+  nearly every packet of ``hazards``, ``random`` and a ring case on route-14's
+  netlist, where the sign-off command's netlist runs and the own netlist runs
+  in the four-state simulator pass. The cause was not found, and the own
+  netlist runs do not use that combination.
 
 The operand isolation of release 1.2 (the register files' write data and the
 multiply/divide operands) changes no value that any register loads, so no

@@ -44,7 +44,26 @@ passes only when the bench run fails on the assertion's message:
    simulator: test=random with the thread fault
      caught, exit 1: ERROR: build/sim_index_fault/jp_egress.sv:206: jp_egress: start reads thread 4 past the end of length and verdict
 
-Weakness: no bench run wraps the ring pointer. Only ``test=random`` at
+Weakness: no sign-off run wraps the ring pointers. Only ``test=random`` at
 seed 1 reads the ring at all (two pops, at most two requests queued), so an
-error in the wrap itself would pass every run. The ring fault therefore
-jumps past the end rather than stepping there.
+error in the wrap itself passes every sign-off run, and the index fault
+therefore jumps past the end rather than stepping there. The ring cases
+``random3`` and ``random4`` were added for the wrap in release 1.4
+(Jhansi-PPE verification, Map request ring). For the bases they run outside
+the sign-off bench, whose twelve runs are all taken, with ``+test=random
++seed=3`` and ``+seed=4``, and the ECOs' patched random run compares
+``random3``. Each wraps both pointers 262 to 384 times and fills the ring
+one to five times a run, in Verilator and on all four release 1.3 netlists. ``make
+sim-ring-fault`` plants three wrap faults that every sign-off run passes,
+and both ring cases fail on each of them:
+
+============== ====================================== =========================
+Fault          Change                                 First error in random3
+============== ====================================== =========================
+``tail_early`` the tail wraps at ``RING`` - 2         cycle 2,634, a map
+                                                      request that is unknown
+``head_skip``  the head steps from ``RING`` - 1 to 1  cycle 2,649, a second
+                                                      request with one tag
+``ring_short`` both pointers wrap at ``RING`` - 2     cycle 9,408, at the
+                                                      first full ring
+============== ====================================== =========================
