@@ -1,7 +1,7 @@
 Jhansi-PPE releases
 ===================
 
-Jhansi-PPE has had four releases, each signed off by the sign-off command
+Jhansi-PPE has had five releases, each signed off by the sign-off command
 with its release bars in a clean clone. Each release run was built from an
 earlier commit than the release commit, and each section below says what
 the commits between the two change. The release run of each release gave
@@ -11,6 +11,8 @@ from.
 ======= ======= ===================== ========================= ========================= =========
 Release Commit  Release run from      Runs behind the figures   Release run               Elapsed
 ======= ======= ===================== ========================= ========================= =========
+1.4     (below) 7fd9b02               route-14, eco-3,          route-15, eco-4,          103 min
+                                      route-1g-13, eco-1g-3     route-1g-14, eco-1g-4
 1.3     97d0241 8ca9c22 (sources of   route-13, eco-2,          route-14, eco-3,          129 min
                 bd9ea77)              route-1g-12, eco-1g-2     route-1g-13, eco-1g-3
 1.2     0f6f7cd 1dd87ef (sources of   route-10, route-1g-4      route-11, route-1g-5      131 min
@@ -20,10 +22,53 @@ Release Commit  Release run from      Runs behind the figures   Release run     
 ======= ======= ===================== ========================= ========================= =========
 
 The run table in ``runs/README.rst`` gives every run's figures, and each
-release run has a record of its own (``runs/release_13.rst``,
+release run has a record of its own (``runs/release_14.rst``,
+``runs/release_13.rst``,
 ``runs/release_12.rst``, ``runs/release_11.rst`` and
 ``runs/release_signoff.rst``). The design review's findings that each
 release closed are in ``doc/design_review.rst``.
+
+Release 1.4
+-----------
+
+Release 1.4 changes no layout. It adds the test cases that wrap the map
+request ring and the other pointers that a case can reach, and it writes
+every GDS without time stamps, so that a rebuild gives the same checksums.
+
+- The cases ``random3`` and ``random4`` make back-to-back map calls on every
+  thread, so that the ring behind the head register fills and both of its
+  pointers wrap 262 to 384 times a run. ``random5`` takes branch targets and
+  a call return across bundle 511, and ``random6`` takes addresses past
+  2^64. ``make sim-ring`` runs them with a monitor of the ring, at three,
+  four and five threads, on the routed netlists of both grades' bases and
+  ECOs, and with three planted wrap faults that every bench run passes and
+  the ring cases fail. ``make sim-wraps`` counts, in every run, each register
+  that wraps or saturates (``doc/verification.rst``, Map request ring and
+  Wrap and saturation census).
+- The locked bench has twelve runs, the most that the sign-off command
+  takes, and its random run reads ``random1`` and ``random2`` alone, so the
+  bases' sign-off bench holds none of the new cases. The byte-swap ECO's
+  patched bench compares ``random3``, ``random5`` and ``random6`` in its
+  random run, with a cycle limit of 69,500 cycles in place of 49,500. Every
+  configuration plants the early tail wrap as a fault: for the bases
+  ``make sim-ring`` must fail on it, and for the ECOs the sign-off bench's
+  random run.
+- ``make gds`` writes the flow's merged GDS again without time stamps
+  (``scripts/gds_repeatable.py``), for each base, each ECO and the views,
+  and the layout folders keep the merge as ``jhansi_ppe_merged.gds``.
+
+The recording run took the release 1.3 databases route-14, eco-3,
+route-1g-13 and eco-1g-3 at commit 7fd9b02, wrote their GDS again and ran the
+ECOs' bench, coverage, gate simulation, mutants and faults with ``--record``.
+It left ``runs/signoff.csv`` as it was. The release run built route-15,
+eco-4, route-1g-14 and eco-1g-4 from a clean clone of 7fd9b02 in one
+invocation of 103 minutes, beside the recording run for its first 45
+minutes, since it reads nothing that the recording run writes
+(``runs/release_14.rst``). All four gave
+SIGNOFF PASS with the release bars, their routed DEFs equal release 1.3's,
+and their GDS files equal the recording run's byte for byte. The commits
+after 7fd9b02 change only documents and run records, and the release
+commit of 1.4 is the one that adds ``runs/release_14.rst``.
 
 Release 1.3
 -----------

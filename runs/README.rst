@@ -91,6 +91,10 @@ a figure whose step was not run, *not kept* a figure that was not kept and
    route-1g-13,"42,680",as route-14,+22.3,0,+7.1,0,0,"12,682","``release_13.rst``, same DEF as route-1g-12"
    eco-3,"42,882","as route-14, 77 edits on route-14",+20.3,0,+7.2,0,0,"12,628","``release_13.rst``, same DEF as eco-2"
    eco-1g-3,"42,864","as route-14, 85 edits on route-1g-13",+23.8,0,+7.1,0,0,"12,682","``release_13.rst``, same DEF as eco-1g-2"
+   route-15,"43,156",release run of 7fd9b02 [#gds]_,+20.3,0,+7.2,0,0,"12,628","``release_14.rst``, same DEF as route-14"
+   route-1g-14,"42,680",as route-15,+22.3,0,+7.1,0,0,"12,682","``release_14.rst``, same DEF as route-1g-13"
+   eco-4,"42,882","as route-15, 77 edits on route-15",+20.3,0,+7.2,0,0,"12,628","``release_14.rst``, same DEF as eco-3"
+   eco-1g-4,"42,864","as route-15, 85 edits on route-1g-14",+23.8,0,+7.1,0,0,"12,682","``release_14.rst``, same DEF as eco-1g-3"
 
 .. [#drop] The static drop of place-2 is in ``placement_ir_drop.rst``.
 .. [#cap] The global route of route-2 and route-3 left 3 edges over the
@@ -127,6 +131,11 @@ a figure whose step was not run, *not kept* a figure that was not kept and
 .. [#tap] In eco-1g-try-1 the tap of an opcode register cost its paths
    38 ps, and eco-1g-try-4 shows that the tap fits when the swaps leave its
    paths.
+.. [#gds] The run wrote every GDS without time stamps. Before it, the
+   recording run of 1.4 wrote route-14's, eco-3's, route-1g-13's and
+   eco-1g-3's GDS again the same way at 7fd9b02, and ran the ECOs' bench,
+   coverage, gate simulation, mutants and faults checks with ``--record``,
+   with no new layout.
 .. [#rec] The recording run of commit bd9ea77 rebuilt route-12's sources as
    route-13 and the 1 GHz base as route-1g-12, whose threshold swaps keep
    50 ps on their paths (``spare_cells.rst``). It made eco-2 and eco-1g-2 on
