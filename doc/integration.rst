@@ -460,7 +460,8 @@ Reset           Clock        What it does alone
                              and the map interface. Clears the registers but
                              ``BUNDLE_DATA``, keeps the bundle store and completes a
                              bundle write that was acknowledged. The ready outputs are
-                             low during the reset and the four cycles after it.
+                             low during the reset and the four cycles after it. A BIST
+                             run in progress starts again from its beginning.
 ``cfg_rst_n``   ``cfg_clk``  Abandons a register access in progress, in both halves of
                              the register port. The core runs on and keeps its epoch.
 ``tap_trst_n``  ``tap_tck``  Puts the TAP in Test-Logic-Reset and stops a BIST run.
@@ -532,6 +533,10 @@ so:
    one write to macro 0 and must end with 0x0003, which shows that the
    comparators detect a fault.
 
+Every bundle write during a run is acknowledged and dropped, so you must not
+write the bundle store while a run is in progress. Load it after the run ends
+(MBIST_STAT reads done) or a TAP reset has stopped it.
+
 Bits 5:2 number the failing macro: 0 and 1 are bank 0's wide and narrow
 bundle-store macros, 2 and 3 bank 1's, 4 to 7 the stacks of threads 0 to 3,
 and 8 and 9 the even and odd packet windows. The project's BIST check ran
@@ -552,10 +557,11 @@ An access is a four-phase handshake. You raise ``cfg_req`` with ``cfg_we``,
 request into ``clk``, performs the access there, and returns an acknowledge
 through a second synchroniser, raising ``cfg_ack`` with ``cfg_rdata`` valid for
 a read. You then lower ``cfg_req``, the block lowers ``cfg_ack``, and the next
-access may start. An access takes five to six ``cfg_clk`` cycles from
-``cfg_req`` to ``cfg_ack``. Every access is performed exactly once, also across
-a core reset. A register-port reset abandons an access, which may or may not
-have been performed.
+access may start. An access takes five or six rising edges of ``cfg_clk``,
+counted from the first that samples ``cfg_req`` high to the first that
+samples ``cfg_ack`` high, both included. Every access is performed exactly
+once, also across a core reset. A register-port reset abandons an access,
+which may or may not have been performed.
 
 Spare cells and later fixes
 ---------------------------
@@ -585,9 +591,11 @@ ECO), and leaves the other 30 groups whole.
 
 The core runs version 3 of the eBPF instruction set, and release 1.3 adds
 version 4's unconditional byte swap (opcode 0xd7 with ``imm`` 16, 32 or 64,
-the result of 0xdc) as that metal-only fix. Other version 4 instructions
-(sign-extending loads and moves, signed division, the 32-bit jump) stay
-illegal and end a program with the aborted verdict.
+the result of 0xdc) as that metal-only fix. Version 4's sign-extending loads
+(0x81, 0x89 and 0x91) also run, and its 32-bit jump stays illegal and ends a
+program with the aborted verdict. The core does not read ``off`` in ALU
+instructions, so version 4's signed division and modulo run as the unsigned
+DIV and MOD, and its sign-extending moves as a plain MOV.
 
 Known limits and estimates
 --------------------------

@@ -92,7 +92,8 @@ A packet is one to 64 words, from a word with ``pkt_first`` to a word with
 before the last, plus ``pkt_bytes`` of the last. Words past the 64th are taken
 and dropped, and the length stops at 512. Words that arrive before any
 ``pkt_first`` after a core reset are taken and dropped. A ``pkt_first`` in the
-middle of a packet ends the old packet there and starts a new one.
+middle of a packet ends the old packet there and starts a new one. The cut
+packet's length is eight bytes for every word taken, up to 512.
 
 A word is taken whenever the core's queue of two words has room, a first word
 too. A taken word is written into the packet window in a later cycle in which
@@ -177,8 +178,9 @@ An access is a four-phase handshake on ``cfg_clk``. You raise ``cfg_req`` with
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and hold them. The core performs the
 access in its own clock domain and raises ``cfg_ack``, with ``cfg_rdata`` valid
 for a read. You then lower ``cfg_req``, and the core lowers ``cfg_ack``. The
-next access may start once ``cfg_ack`` is low. From ``cfg_req`` to
-``cfg_ack`` an access takes five to six ``cfg_clk`` cycles.
+next access may start once ``cfg_ack`` is low. An access takes five or six
+rising edges of ``cfg_clk``, counted from the first edge that samples
+``cfg_req`` high to the first that samples ``cfg_ack`` high, both included.
 
 Every access is performed exactly once. While the core is in reset, an access
 that has not been performed waits, and is performed and answered after the
@@ -230,9 +232,11 @@ bundle that are not no-ops. ``PERF_CYCLES``, ``PERF_BUNDLES``, ``PERF_INSTRS`` a
 ``PERF_SQUASHES`` read the values held at the last snapshot, all taken in the
 same cycle. ``MAP_DROPPED`` reads the live count.
 
-Writing ``CORE_CTRL.ENABLE`` to 0 stops all issue, ingress, egress and map
-traffic at the next cycle, and the twin gate closes. Writing it to 1 starts
-them again, with all thread state kept.
+Writing ``CORE_CTRL.ENABLE`` to 0 stops issue, ingress and map responses at
+the next cycle, and the twin gate closes. Egress and map requests then offer
+no new word, but a word already offered stays valid and may be taken while
+``ENABLE`` is 0. Writing ``CORE_CTRL.ENABLE`` to 1 starts them again, with all
+thread state kept.
 
 Test access port
 ----------------

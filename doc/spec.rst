@@ -70,7 +70,7 @@ ALU operations
 Class 0x07 (ALU64) works on 64 bits and class 0x04 (ALU32) on the low 32 bits,
 with the result zero-extended to 64 bits. Bit 3 selects the second operand: 0
 takes ``imm`` sign-extended to 64 bits, 1 takes register ``src``. Bits 7:4 give
-the operation.
+the operation. ``off`` is not read.
 
 ==== ====== ======================================================
 Code Name   Result in dst
@@ -83,7 +83,8 @@ Code Name   Result in dst
 0x5  AND    dst & operand
 0x6  LSH    dst << (operand mod 64, or mod 32 in ALU32)
 0x7  RSH    logical right shift, same amount
-0x8  NEG    -dst (the operand is not read)
+0x8  NEG    -dst; bit 3 and the operand are not read, so 0x8c and
+            0x8f run as 0x84 and 0x87
 0x9  MOD    dst mod operand, unsigned; dst when the operand is 0; long operation
 0xa  XOR    dst ^ operand
 0xb  MOV    operand
@@ -171,8 +172,7 @@ Registers and memory
 Each thread has eleven 64-bit registers, R0 to R10. R10 is the read-only frame
 pointer and always reads 0x1200, so it is a constant and holds no flip-flops.
 When a program starts, R1 holds the packet length in bytes. R0 and R2 to R9
-keep the values that the thread's previous program left (zero after a core
-reset is not promised), so a program must write them before it reads them, as
+hold no promised value, so a program must write them before it reads them, as
 the eBPF verifier requires.
 
 Loads and stores address a 64-bit byte address, ``src + off`` or ``dst + off``,
@@ -187,9 +187,15 @@ Address                     Space            Rule
 anything else               none             aborted verdict
 =========================== ================ ===================================
 
+An access is classed by its first byte, wherever it ends. A misaligned access
+that starts in the stack ends the program with cause 2, and one that starts
+outside the window and the stack with cause 3.
+
 Each thread has its own 512-byte packet window and 512-byte stack. A program
-may read and write any byte of its window, also past the packet's end. The
-packet that leaves is the window's first ``length`` bytes after the program.
+may read and write any byte of its window, also past the packet's end. Window
+bytes past the packet's end and stack bytes that the program has not written
+hold no promised value. The packet that leaves is the window's first
+``length`` bytes after the program.
 
 Memory is little-endian. A store writes only its own bytes. A load that
 follows a store of the same thread sees the store.
@@ -210,8 +216,10 @@ Code  Verdict       Egress
 ===== ============= ========================================
 
 A program also ends with the aborted verdict for these causes, which the
-descriptor reports. A bundle that ends its program so takes no effect in any
-slot, as an illegal bundle does.
+descriptor reports. An illegal bundle takes no effect in any slot. A bundle
+that ends its program by causes 2 to 5 makes no memory access and changes no
+loop counter, but its ALU slots write their registers, which hold no promised
+value for the next program.
 
 ===== ============================================================
 Cause Meaning
@@ -317,9 +325,13 @@ Hazards:
   replayed when the unit is free.
 - A thread issues back to back only when no other thread is ready.
 
-Multiply takes at most 4 cycles and divide at most 34. The unit writes its
-result through the third write port and wakes its thread. The third write port
-gives loads priority, then the multiply/divide unit, then map responses.
+The multiply/divide unit takes 4 cycles for a multiply and at most 34 for a
+divide, counted from the cycle after the operation's E stage. It writes its
+result through the third write port, which clears the scoreboard mark and
+wakes its thread. A bundle of the same thread that uses the result therefore
+executes at the earliest 10 cycles after a multiply's E stage and 40 cycles
+after a 64-bit divide's. The third write port gives loads priority, then the
+multiply/divide unit, then map responses.
 
 With four threads ready in turn, no squash or hold costs an issue cycle, so
 peak issue is one full bundle a cycle: 3 / 1.111 ns = 2.7 instructions/ns, and
@@ -336,7 +348,9 @@ core        ``clk``      ``rst_n``       Stops all threads and empties the
                                          interface. Clears the registers of the
                                          register map but ``BUNDLE_DATA``. Keeps
                                          the bundle store, and completes a bundle
-                                         write that was acknowledged.
+                                         write that was acknowledged. A BIST run
+                                         in progress starts again from its
+                                         beginning.
 register    ``cfg_clk``  ``cfg_rst_n``   Abandons an access in progress, in both
 port                                     halves of the register port. The core
                                          runs on and the epoch is kept.
@@ -346,9 +360,10 @@ access                                   stops a BIST run.
 
 Each reset input is asynchronous and is synchronised into its domain, where
 logic resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. No port accepts a transfer while the logic behind it is in reset. After
-a core reset, ingress drops words until the next ``pkt_first``, and egress
-starts its next packet with ``egr_first``.
+reset. No port accepts a transfer while the logic behind it is in reset. A
+core reset pulse shorter than a ``clk`` period may be missed, and the core then
+resets in full or not at all. After a core reset, ingress drops words until
+the next ``pkt_first``, and egress starts its next packet with ``egr_first``.
 
 The register port's crossing has a half in each clock domain, and both halves
 are reset by the register-port reset alone. A core reset does not clear the
@@ -374,8 +389,8 @@ depth. The root level has three gates:
 Root gate        Enable
 ================ ==============================================================
 core gate        a thread ready, a pipeline stage valid, a load outstanding,
-                 the multiply/divide unit busy, a transfer on any port, a
-                 register-port access or a BIST run
+                 the multiply/divide unit busy, a word offered or taken on
+                 any port, a register-port access or a BIST run
 twin gate        ``CORE_CTRL.ENABLE``, held one more cycle when it clears
 port gate        always on; clocks the register-port crossing,
                  ``CORE_CTRL`` and the reset synchronisers
@@ -430,10 +445,12 @@ Memory BIST
 
 A March C- test runs on all ten macros at once, at core speed, from the TAP. It
 takes the macros through the BIST muxes in their wrappers, so it must run while
-``CORE_CTRL.ENABLE`` is 0 and no packet is held. The TAP instructions and data
-registers are in the interface specification. The fault-injection bit inverts
-bit 0 of one write to macro 0, so that a run can show that the comparators
-detect a fault.
+``CORE_CTRL.ENABLE`` is 0 and no packet is held. The bundle store must not be
+written while a run is in progress, because every bundle write is then
+acknowledged and dropped. Load it after the run ends (MBIST_STAT reads done)
+or a TAP reset has stopped it. The TAP instructions and data registers are in
+the interface specification. The fault-injection bit inverts bit 0 of one
+write to macro 0, so that a run can show that the comparators detect a fault.
 
 Memories
 --------
