@@ -160,6 +160,7 @@ module jhansi_ppe_tb;
   bit tap_checks;
   realtime tck_fall_time;
   realtime tap_release_time;
+  bit tck_stopped;
 
   // Ingress driver
   typedef struct {
@@ -317,10 +318,11 @@ module jhansi_ppe_tb;
     forever #2.5 cfg_clk = ~cfg_clk;
   end
 
+  // Stop tap_tck low while a test asks, as a board does between scans
   initial begin
     tap_tck = 1'b0;
     #3.71;
-    forever #5.0 tap_tck = ~tap_tck;
+    forever #5.0 if (!tck_stopped || tap_tck) tap_tck = ~tap_tck;
   end
 
   // Core-side monitor
@@ -1662,6 +1664,40 @@ module jhansi_ppe_tb;
     count_case();
   endtask
 
+  // Register-port resets of one and two cfg_clk cycles in the middle of a
+  // write, each followed at once by a read of ID and of the written word
+  task automatic test_cfg_reset_short();
+    logic [31:0] value;
+    logic [31:0] address;
+
+    for (int length = 1; length <= 2; length++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        address = ADDR_BUNDLE_DATA + 32'(4 * (delay % 6));
+        value = 32'hA5C3_0000 | 32'(16 * length + delay);
+
+        // Raise the write and abandon it with the reset
+        @(negedge cfg_clk);
+        cfg_we = 1'b1;
+        cfg_addr = address;
+        cfg_wdata = value;
+        cfg_req = 1'b1;
+        repeat (delay) @(negedge cfg_clk);
+        #0.8 cfg_rst_n = 1'b0;
+        cfg_req = 1'b0;
+        foreach (staged[w]) staged[w] = '0;
+        repeat (length) @(posedge cfg_clk);
+        #1.0 cfg_rst_n = 1'b1;
+
+        // Read at once after the release
+        cfg_expect(ADDR_ID, ID_BASE | (32'(threads) << 8),
+                   $sformatf("ID after a %0d-cycle register-port reset %0d cycles into a write", length, delay));
+        cfg_expect(address, 32'h0,
+                   $sformatf("BUNDLE_DATA after a %0d-cycle register-port reset %0d cycles into its write", length, delay));
+      end
+    end
+    note("short register-port resets abandon the write and the next read is answered");
+  endtask
+
   // TAP, memory BIST with and without a fault, and a TAP reset mid-run
   task automatic mbist_start(input bit inject, input int pause_after);
     logic [31:0] unused;
@@ -1774,6 +1810,23 @@ module jhansi_ppe_tb;
     wait_cycles(64);
     foreach (store_known[i]) store_known[i] = 1'b0;
     run_case("divide_alone", 8000);
+
+    // Stop a run by the TAP reset while tap_tck is stopped, and load the program at once
+    set_enable(1'b0);
+    mbist_start(1'b0, 0);
+    wait_cycles(1000);
+    tck_stopped = 1'b1;
+    #40 tap_trst_n = 1'b0;
+    note("TAP reset asserted with tap_tck stopped during a BIST run");
+    #40 tap_trst_n = 1'b1;
+    tap_release_time = $realtime;
+    foreach (store_known[i]) store_known[i] = 1'b0;
+    run_case("divide_alone", 8000);
+
+    // Start tap_tck again and read IDCODE from Test-Logic-Reset
+    tck_stopped = 1'b0;
+    tap_move(1'b0);
+    expect_idcode("after a TAP reset with tap_tck stopped");
   endtask
 
   // Core gate: lone divide, wake-up in the first closed cycle, enable off and on
@@ -2139,6 +2192,7 @@ module jhansi_ppe_tb;
   task automatic test_resets();
     test_core_reset();
     test_cfg_reset();
+    test_cfg_reset_short();
   endtask
 
   // Run selection
@@ -2153,6 +2207,7 @@ module jhansi_ppe_tb;
     cfg_reset_cycles = 0;
     tap_release_time = 0.0;
     tck_fall_time = 0.0;
+    tck_stopped = 1'b0;
     epoch = 2'd0;
     bench_enabled = 1'b0;
     cfg_accesses = 0;
