@@ -49,6 +49,10 @@ set_dont_use {FAx1_ASAP7_75t_*}
 # Allow the clock gate cell that the RTL places
 unset_dont_use ICGx1_ASAP7_75t_R
 
+# Allow the flop with an asynchronous reset for the TAP, which is outside the
+# scan chains and is cleared by its test reset without a clock
+unset_dont_use DFFASRHQNx1_ASAP7_75t_L
+
 # Tie cells
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
