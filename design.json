@@ -24,6 +24,7 @@
     "rtl/jp_scheduler.sv",
     "rtl/jp_stack_ram.sv",
     "rtl/jp_sync.sv",
+    "rtl/jp_sync_clear.sv",
     "rtl/jp_tap.sv",
     "rtl/jp_window_ram.sv",
     "rtl/jp_writeback.sv",

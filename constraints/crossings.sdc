@@ -19,9 +19,12 @@ set_max_delay $tap_bound -ignore_clock_latency -from [get_clocks clk] -to [get_c
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
 
-# Reset inputs. Each is asynchronous to every clock and enters its domains
-# through a reset synchroniser, or through the test_mode bypass in scan, so it
-# is bounded to a core clock period and has no hold check.
+# Reset inputs. Each is asynchronous to every clock. The core and
+# register-port resets enter their domains through reset synchronisers, or
+# through the test_mode bypass in scan, and the test reset clears the TAP's
+# flops directly. Each is bounded to a core clock period, which also bounds the
+# test reset's recovery to tap_tck, and none has a hold or removal check,
+# because the TAP is released with TMS high and stays in Test-Logic-Reset.
 set resets [get_ports {rst_n cfg_rst_n tap_trst_n}]
 set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -449,9 +449,11 @@ standard cells' figures of releases 1.1 and 1.2.
 Resets
 ------
 
-Each reset input is asynchronous and active low, and enters its clock domain
-through a two-flop synchroniser. The logic behind it resets synchronously, so
-its clock must run while the reset is asserted.
+Each reset input is asynchronous and active low. ``rst_n`` and ``cfg_rst_n``
+enter their clock domains through two-flop synchronisers, and the logic behind
+them resets synchronously, so ``clk`` and ``cfg_clk`` must run while they are
+asserted. ``tap_trst_n`` clears the TAP at once, also with ``tap_tck``
+stopped, as IEEE 1149.1 has TRST* do. Release it with ``tap_tms`` high.
 
 =============== ============ ===========================================================
 Reset           Clock        What it does alone
@@ -464,11 +466,13 @@ Reset           Clock        What it does alone
                              run in progress starts again from its beginning.
 ``cfg_rst_n``   ``cfg_clk``  Abandons a register access in progress, in both halves of
                              the register port. The core runs on and keeps its epoch.
-``tap_trst_n``  ``tap_tck``  Puts the TAP in Test-Logic-Reset and stops a BIST run.
+``tap_trst_n``  ``tap_tck``  Puts the TAP in Test-Logic-Reset and stops a BIST run, at once
+                             and also with ``tap_tck`` stopped.
 =============== ============ ===========================================================
 
-At power-up you must assert all three resets together, with all three clocks
-running, and hold them until the supply and the clocks are stable. The
+At power-up you must assert all three resets together, with ``clk`` and
+``cfg_clk`` running, and hold them until the supply and the clocks are stable.
+``tap_tck`` may be stopped. The
 testbench holds them 40 ``clk`` cycles and releases ``tap_trst_n``, then
 ``cfg_rst_n``, then ``rst_n``, each at an unrelated phase. Both the core and
 the register-port reset must be asserted together at power-up, because the
@@ -561,7 +565,9 @@ access may start. An access takes five or six rising edges of ``cfg_clk``,
 counted from the first that samples ``cfg_req`` high to the first that
 samples ``cfg_ack`` high, both included. Every access is performed exactly
 once, also across a core reset. A register-port reset abandons an access,
-which may or may not have been performed.
+which may or may not have been performed and is never answered. The port
+takes a request from the third rising edge of ``cfg_clk`` after ``cfg_rst_n``
+rises, as the interface specification's section Register port gives.
 
 Spare cells and later fixes
 ---------------------------

@@ -78,7 +78,7 @@ Port            Dir Width Meaning
 ``scan_in``     in  16    chain inputs
 ``scan_out``    out 16    chain outputs
 ``tap_tck``     in  1     TAP clock, 100 MHz
-``tap_trst_n``  in  1     TAP reset, asynchronous, active low
+``tap_trst_n``  in  1     TAP reset, asynchronous, active low, acts without ``tap_tck``
 ``tap_tms``     in  1     TAP mode select
 ``tap_tdi``     in  1     TAP data in
 ``tap_tdo``     out 1     TAP data out, changes on the falling edge of ``tap_tck``
@@ -188,7 +188,11 @@ reset ends. An access that the core had already performed when its reset began
 is answered with its data, also while the reset lasts, and is not performed
 again. While the register port is in reset, ``cfg_ack`` is
 low and ``cfg_req`` is ignored. An access abandoned by a register-port reset
-may or may not have been performed.
+may or may not have been performed, and is never answered. After
+``cfg_rst_n`` rises, the port takes a request from the third rising edge of
+``cfg_clk`` (the fourth if the rise is too close to an edge to be seen by it).
+A request raised earlier waits for that edge, and its access then takes five
+or six edges counted from it.
 
 Registers
 ---------

@@ -355,18 +355,28 @@ register    ``cfg_clk``  ``cfg_rst_n``   Abandons an access in progress, in both
 port                                     halves of the register port. The core
                                          runs on and the epoch is kept.
 test        ``tap_tck``  ``tap_trst_n``  Puts the TAP in Test-Logic-Reset and
-access                                   stops a BIST run.
+access                                   stops a BIST run, at once and also with
+                                         ``tap_tck`` stopped.
 =========== ============ =============== =========================================
 
-Each reset input is asynchronous and is synchronised into its domain, where
-logic resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. No port accepts a transfer while the logic behind it is in reset. A
-core reset pulse shorter than a ``clk`` period may be missed, and the core then
-resets in full or not at all. After a core reset, ingress drops words until
+The core and register-port reset inputs are asynchronous and are synchronised
+into their domains, where logic resets synchronously, because no ASAP7 scan
+flop has an asynchronous reset. The test reset clears the TAP's flops
+asynchronously, as IEEE 1149.1 has TRST* do, and must be released with
+``tap_tms`` high. The TAP is outside the scan chains. No port accepts a
+transfer while the logic behind it is in reset. A core reset pulse shorter
+than a ``clk`` period may be missed, and the core then resets in full or not at
+all. A register-port reset pulse shorter than a ``cfg_clk`` period may be
+missed likewise, and then neither half of the register port resets. After a core reset, ingress drops words until
 the next ``pkt_first``, and egress starts its next packet with ``egr_first``.
 
 The register port's crossing has a half in each clock domain, and both halves
-are reset by the register-port reset alone. A core reset does not clear the
+are reset by the register-port reset alone. Only the ``cfg_clk`` half
+synchronises ``cfg_rst_n``. The core half takes its reset from the ``cfg_clk``
+half's through a second synchroniser, so it enters reset after that half and
+leaves it two or three ``clk`` cycles after it, when the abandoned request is
+already low. The ``cfg_clk`` half answers no access whose ``cfg_req`` fell
+before the access was done. A core reset does not clear the
 core half. It holds off an access that has crossed and has not been performed,
 which is then performed once the core has left reset. An access that was
 performed before the core reset began is answered and is never performed

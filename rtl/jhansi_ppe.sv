@@ -61,7 +61,7 @@ module jhansi_ppe #(
   logic         cfg_rst_core_held;
   logic         cfg_rst_core;
   logic         cfg_rst;
-  logic         tap_rst;
+  logic         cfg_rst_released;
   logic [3:0]   release_delay;
   logic         gate_open;
   logic         epoch_clear;
@@ -134,14 +134,6 @@ module jhansi_ppe #(
     .rst_held    (core_rst_held)
   );
 
-  jp_reset_sync u_port_reset_core (
-    .clk         (clk_steady),
-    .rst_n_async (cfg_rst_n),
-    .test_mode   (test_mode),
-    .rst         (cfg_rst_core),
-    .rst_held    (cfg_rst_core_held)
-  );
-
   jp_reset_sync u_port_reset (
     .clk         (cfg_clk),
     .rst_n_async (cfg_rst_n),
@@ -150,12 +142,17 @@ module jhansi_ppe #(
     .rst_held    ()
   );
 
-  jp_reset_sync u_tap_reset (
-    .clk         (tap_tck),
-    .rst_n_async (tap_trst_n),
+  // Take the core half's register-port reset from the cfg_clk half's, not
+  // from the input. Both halves then see the same pulses, and the core half
+  // leaves reset only after the cfg_clk half has dropped the abandoned request.
+  assign cfg_rst_released = ~cfg_rst;
+
+  jp_reset_sync u_port_reset_core (
+    .clk         (clk_steady),
+    .rst_n_async (cfg_rst_released),
     .test_mode   (test_mode),
-    .rst         (tap_rst),
-    .rst_held    ()
+    .rst         (cfg_rst_core),
+    .rst_held    (cfg_rst_core_held)
   );
 
   // Hold every gate open for four cycles past the core reset
@@ -214,7 +211,7 @@ module jhansi_ppe #(
   // Connect the test access port
   jp_tap u_tap (
     .tap_tck         (tap_tck),
-    .tap_rst         (tap_rst),
+    .tap_trst_n      (tap_trst_n),
     .tap_tms         (tap_tms),
     .tap_tdi         (tap_tdi),
     .tap_tdo         (tap_tdo),

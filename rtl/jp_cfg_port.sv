@@ -39,7 +39,8 @@ module jp_cfg_port #(
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WAIT,
-    PORT_ACK
+    PORT_ACK,
+    PORT_DROP
   } port_state_t;
 
   typedef enum logic [2:0] {
@@ -87,7 +88,9 @@ module jp_cfg_port #(
   // Take a new request once the last one has been returned
   assign port_accept = port_state == PORT_IDLE && cfg_req && !port_done;
 
-  // Run the request handshake
+  // Run the request handshake. A request that falls before its access is
+  // done was abandoned by a register-port reset: finish the access unanswered,
+  // so that its acknowledge is not taken by the next request.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       port_state <= PORT_IDLE;
@@ -102,13 +105,21 @@ module jp_cfg_port #(
           end
         end
         PORT_WAIT: begin
-          if (port_done) begin
+          if (!cfg_req) begin
+            port_state <= PORT_DROP;
+          end else if (port_done) begin
             port_request <= 1'b0;
             cfg_ack <= 1'b1;
             port_state <= PORT_ACK;
           end
         end
-        default: begin
+        PORT_DROP: begin
+          if (port_done) begin
+            port_request <= 1'b0;
+            port_state <= PORT_IDLE;
+          end
+        end
+        PORT_ACK: begin
           if (!cfg_req) begin
             cfg_ack <= 1'b0;
             port_state <= PORT_IDLE;
@@ -132,7 +143,7 @@ module jp_cfg_port #(
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst)
       cfg_rdata <= '0;
-    else if (port_state == PORT_WAIT && port_done)
+    else if (port_state == PORT_WAIT && cfg_req && port_done)
       cfg_rdata <= read_hold;
   end
 

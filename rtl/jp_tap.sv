@@ -2,7 +2,7 @@
 
 module jp_tap (
   input  logic       tap_tck,
-  input  logic       tap_rst,
+  input  logic       tap_trst_n,
   input  logic       tap_tms,
   input  logic       tap_tdi,
   output logic       tap_tdo,
@@ -76,16 +76,16 @@ module jp_tap (
   end
 
   // Register the controller state
-  always_ff @(posedge tap_tck) begin
-    if (tap_rst)
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n)
       state <= TEST_LOGIC_RESET;
     else
       state <= state_next;
   end
 
   // Capture, shift and update the instruction
-  always_ff @(posedge tap_tck) begin
-    if (tap_rst) begin
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
       ir_shift <= IDCODE;
       instruction <= IDCODE;
     end else begin
@@ -120,8 +120,8 @@ module jp_tap (
   end
 
   // Capture and shift the data register
-  always_ff @(posedge tap_tck) begin
-    if (tap_rst)
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n)
       dr_shift <= '0;
     else if (state == CAPTURE_DR)
       dr_shift <= dr_capture;
@@ -129,11 +129,10 @@ module jp_tap (
       dr_shift <= dr_shifted;
   end
 
-  // Drive the output on the falling edge
+  // Drive the output on the falling edge. It has no reset of its own, since
+  // the controller's reset drives it low at the next falling edge.
   always_ff @(negedge tap_tck) begin
-    if (tap_rst)
-      tap_tdo <= 1'b0;
-    else if (state == SHIFT_IR)
+    if (state == SHIFT_IR)
       tap_tdo <= ir_shift[0];
     else if (state == SHIFT_DR)
       tap_tdo <= dr_shift[0];
@@ -145,16 +144,16 @@ module jp_tap (
   assign ctrl_update = state == UPDATE_DR && instruction == MBIST_CTRL;
 
   // Synchronise the BIST done level
-  jp_sync u_done_sync (
-    .clk (tap_tck),
-    .rst (tap_rst),
-    .d   (bist_done),
-    .q   (done_sync)
+  jp_sync_clear u_done_sync (
+    .clk     (tap_tck),
+    .clear_n (tap_trst_n),
+    .d       (bist_done),
+    .q       (done_sync)
   );
 
   // Run the BIST handshake
-  always_ff @(posedge tap_tck) begin
-    if (tap_rst) begin
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
       start_pending <= 1'b0;
       bist_request <= 1'b0;
       bist_inject <= 1'b0;

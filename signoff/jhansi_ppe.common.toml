@@ -48,9 +48,21 @@ reason = "the fault-injection bit and the result stand still while the synchroni
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "cfg_rst_n", "tap_trst_n"]
+from = ["rst_n", "cfg_rst_n"]
 modes = ["func", "mbist"]
-reason = "each reset input enters its domains through a two-flop synchroniser"
+reason = "the core and register-port reset inputs each enter their first domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_reset.held"]
+modes = ["func", "mbist"]
+reason = "the register port's core half takes its reset from the cfg_clk half's synchronised reset, through two flops of clk"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+modes = ["func", "mbist"]
+reason = "the test reset clears the TAP's flops asynchronously, as IEEE 1149.1 has TRST* act without TCK; it is released with TMS high, so the controller stays in Test-Logic-Reset at whichever edge first sees the release, and the BIST request stays low"
 
 [[crossing]]
 scheme = "other"
