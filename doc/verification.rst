@@ -38,9 +38,10 @@ order that the programs end, with a ``Schedule`` of estimated cycles.
 
 The model runs in strict mode. A program that reads R0 or R2 to R9 before
 writing them, a stack byte it has not stored, or a window byte past the packet
-that it has not stored, stops the model with an error. These values are left
-over from the thread's previous program, so the generator must avoid them to
-keep every result independent of which thread took a packet.
+that it has not stored, stops the model with an error. These values hold no
+promise (the specification's section Registers and memory), so the generator
+must avoid them to keep every result independent of which thread took a
+packet.
 
 The issue estimate follows the pipeline distances of the specification: a
 thread issues again one cycle after a bundle, four cycles after a taken
