@@ -365,14 +365,19 @@ Run                Case                Checks
                                        half received and one half sent, the old response
                                        dropped and counted (DR-5, DR-21); register-port
                                        reset with a thread parked on a lookup, the
-                                       response written after it (DR-21)
+                                       response written after it (DR-21);
+                                       register-port resets of one and two
+                                       ``cfg_clk`` cycles in a write, then reads of
+                                       ``ID`` and of the abandoned word
 ``tap_mbist``      ``divide_alone``    IDCODE and BYPASS scans through Pause-DR and
                                        Pause-IR, BIST clean and with the injected fault,
                                        with the probes a stuck bit planted in each
                                        macro in turn and reported with its number,
                                        ``MBIST_STAT`` 0 in
                                        every field during each run, a clean run started
-                                       during a faulty one, TAP reset during a run
+                                       during a faulty one, TAP reset during a run,
+                                       and one with ``tap_tck`` stopped, after which
+                                       a program loads and runs and IDCODE is read
 ``gating``         ``divide_alone``,   A packet and a map response in the first cycle
                    ``traffic``,        after the core gate closes are taken (DR-8),
                    ``stream``          ``CORE_CTRL.ENABLE`` off and on, and with the
@@ -1070,12 +1075,17 @@ five mutants survive under the same numbers: 14, 15, 20, 26 and 106.
 
 The copy mutant is equivalent at the specified clocks. The held access changes
 only when the ``cfg_clk`` side takes a new access, which needs the done level
-of the last access to be low. The core half lowers it only from its done state,
-once the request has fallen, after the copied fields were last used. A
-register-port reset resets both halves, and holds the request low for at least
-one ``cfg_clk`` cycle (5 ns), longer than the two ``clk`` cycles of the core
-half's request synchroniser, so the core half is back in idle, where the copy
-is not used, before a new request reaches it. The copy taken in every open
+of the last access to be low, also after an abandoned access, which the
+``cfg_clk`` half finishes unanswered. The core half lowers the done level only
+from its done state, once the request has fallen, after the copied fields were
+last used. A register-port reset resets the ``cfg_clk`` half first, which
+lowers the request, and the core half takes its reset from that half's through
+two ``clk`` flops. The core half therefore leaves reset two or three ``clk``
+cycles (at most 3.3 ns) after the ``cfg_clk`` half, with its request
+synchroniser cleared and the request low, and the ``cfg_clk`` half takes a new
+access at the earliest one ``cfg_clk`` cycle (5 ns) after its own release. The
+core half is then back in idle, where the copy is not used, before the held
+access changes. The copy taken in every open
 cycle of the gate therefore equals the copy taken at capture whenever it is
 used. The proof needs the clock ratio, which the sign-off's prover does not
 have.
