@@ -58,12 +58,13 @@ export SCAN_ENABLE_LEAF_CELL = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 
 # Bumps and power grid
+# The offset aligns the M8 and M9 straps to a VDD bump centred this far right
+# of and above the die's lower-left corner. The chip's bumps may land at any
+# offset, and sign-off takes its feed points from flow/power_sources.mk.
 export BUMP_PITCH = 50
 export BUMP_OFFSET = 25
 export BUMP_PAD = 16
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/power_sources.tcl
-export POWER_SOURCES_FILE ?= $(PROJECT_DIR)/build/layout/jhansi_ppe.power_sources.toml
 
 # Routing layers
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
