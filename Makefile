@@ -304,6 +304,7 @@ include tools/backend.mk
 include tools/sim.mk
 include sim_wraps.mk
 include tools/checks.mk
+include tools/drop.mk
 include tools/views.mk
 include eco/eco.mk
 

@@ -18,7 +18,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/$(TOP)_placed.v
 PLACED_CHECK := $(LAYOUT_DIR)/$(TOP)_placed_check.txt
 PLACED_PICTURE := $(LAYOUT_DIR)/$(TOP)_placed.png
 CONGESTION_PICTURE := $(LAYOUT_DIR)/$(TOP)_congestion.png
-FLOORPLAN_SETTINGS := $(addprefix flow/,config.mk floorplan_start.tcl outline.tcl floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl power_sources.tcl layer_rc.tcl)
+FLOORPLAN_SETTINGS := $(addprefix flow/,config.mk floorplan_start.tcl outline.tcl floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
 PLACE_SETTINGS := $(addprefix flow/,config.mk spares.tcl scan_stitch.tcl placed_timing.tcl)
 
 # The stock flow reads the netlist as its own synthesis result. make -o keeps
@@ -32,12 +32,11 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LAYOUT_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-	POWER_SOURCES_FILE=$(abspath $(POWER_SOURCES)) \
 	PLACED_TIMING_REPORT=$(abspath $(LAYOUT_DIR))/$(TOP)_placed_timing.txt \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place check-placed equiv-placed check-floorplan power-sources layout-clean
+.PHONY: floorplan place check-placed equiv-placed check-floorplan layout-clean
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -127,12 +126,6 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/render.tcl
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
-
-# Sign-off reads the bump feed points from the committed copy, and its rebuilt
-# check compares that copy with the one that the floorplan writes.
-power-sources:
-	@test -f $(POWER_SOURCES) || { echo "layout: no $(POWER_SOURCES), run make floorplan first"; exit 1; }
-	cp $(POWER_SOURCES) flow/$(TOP).power_sources.toml
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
