@@ -264,3 +264,42 @@ sim-ring-fault:
 	$(call ring_fault_run,tail_early,BENCH FAIL)
 	$(call ring_fault_run,head_skip,BENCH FAIL)
 	$(call ring_fault_run,ring_short,BENCH FAIL)
+
+# Register port after its reset: when a request is taken, in Verilator
+PORT_RELEASE_DIR := $(BUILD)/sim_port_release
+
+.PHONY: sim-port-release
+
+$(PORT_RELEASE_DIR)/obj/bench: $(call sim_design,d["files"]) tb/jp_port_release_tb.sv $(SIM_DESIGN)
+	@mkdir -p $(PORT_RELEASE_DIR)
+	@echo "simulator: building the register port's release bench"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(@D) --top-module jp_port_release_tb -o bench \
+	  $(call sim_design,d["files"]) tb/jp_port_release_tb.sv \
+	  $(addprefix -v ,$(SIM_LIBRARIES)) > $(PORT_RELEASE_DIR)/build.log 2>&1 || (tail -n 20 $(PORT_RELEASE_DIR)/build.log; exit 1)
+
+sim-port-release: $(PORT_RELEASE_DIR)/obj/bench
+	$< +period_ns=$(SIM_PERIOD_NS) | tee $(PORT_RELEASE_DIR)/run.log
+	@grep -q "port release: PASS" $(PORT_RELEASE_DIR)/run.log
+
+# The release bench on a copy of the RTL with a planted fault, where it must fail
+PORT_RELEASE_FAULT_DIR := $(BUILD)/sim_port_release_fault
+PORT_RELEASE_FAULT_PATCH := tests/faults/port_release_late.patch
+
+.PHONY: sim-port-release-fault
+
+sim-port-release-fault:
+	rm -rf $(PORT_RELEASE_FAULT_DIR)
+	@mkdir -p $(PORT_RELEASE_FAULT_DIR)/copy
+	cp -r rtl $(PORT_RELEASE_FAULT_DIR)/copy/
+	patch -d $(PORT_RELEASE_FAULT_DIR)/copy -p1 < $(PORT_RELEASE_FAULT_PATCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(PORT_RELEASE_FAULT_DIR)/obj --top-module jp_port_release_tb -o bench \
+	  $(addprefix $(PORT_RELEASE_FAULT_DIR)/copy/,$(call sim_design,d["files"])) tb/jp_port_release_tb.sv \
+	  $(addprefix -v ,$(SIM_LIBRARIES)) > $(PORT_RELEASE_FAULT_DIR)/build.log 2>&1 || (tail -n 20 $(PORT_RELEASE_FAULT_DIR)/build.log; exit 1)
+	-$(PORT_RELEASE_FAULT_DIR)/obj/bench +period_ns=$(SIM_PERIOD_NS) > $(PORT_RELEASE_FAULT_DIR)/run.log 2>&1
+	@if grep -q "port release: PASS" $(PORT_RELEASE_FAULT_DIR)/run.log; then \
+	  echo "simulator: the release bench passed with $(PORT_RELEASE_FAULT_PATCH)"; exit 1; \
+	elif grep -q "acknowledged at edge" $(PORT_RELEASE_FAULT_DIR)/run.log; then \
+	  echo "simulator: caught, $$(grep -m 1 'acknowledged at edge' $(PORT_RELEASE_FAULT_DIR)/run.log)"; \
+	else echo "simulator: no verdict, see $(PORT_RELEASE_FAULT_DIR)/run.log"; exit 1; fi
