@@ -61,6 +61,7 @@ module jhansi_ppe #(
   logic         cfg_rst_core_held;
   logic         cfg_rst_core;
   logic         cfg_rst;
+  logic         cfg_rst_held;
   logic         cfg_rst_released;
   logic [3:0]   release_delay;
   logic         gate_open;
@@ -129,6 +130,7 @@ module jhansi_ppe #(
   jp_reset_sync u_core_reset (
     .clk         (clk_steady),
     .rst_n_async (rst_n),
+    .rst_n_test  (rst_n),
     .test_mode   (test_mode),
     .rst         (core_rst),
     .rst_held    (core_rst_held)
@@ -137,19 +139,22 @@ module jhansi_ppe #(
   jp_reset_sync u_port_reset (
     .clk         (cfg_clk),
     .rst_n_async (cfg_rst_n),
+    .rst_n_test  (cfg_rst_n),
     .test_mode   (test_mode),
     .rst         (cfg_rst),
-    .rst_held    ()
+    .rst_held    (cfg_rst_held)
   );
 
-  // Take the core half's register-port reset from the cfg_clk half's, not
-  // from the input. Both halves then see the same pulses, and the core half
-  // leaves reset only after the cfg_clk half has dropped the abandoned request.
-  assign cfg_rst_released = ~cfg_rst;
+  // Take the core half's register-port reset from the cfg_clk half's
+  // registered one, not from the input. Both halves then see the same pulses,
+  // and the core half leaves reset only after the cfg_clk half has dropped the
+  // abandoned request. In scan test both follow the input.
+  assign cfg_rst_released = ~cfg_rst_held;
 
   jp_reset_sync u_port_reset_core (
     .clk         (clk_steady),
     .rst_n_async (cfg_rst_released),
+    .rst_n_test  (cfg_rst_n),
     .test_mode   (test_mode),
     .rst         (cfg_rst_core),
     .rst_held    (cfg_rst_core_held)

@@ -3,6 +3,7 @@
 module jp_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
+  input  logic rst_n_test,
   input  logic test_mode,
   output logic rst,
   output logic rst_held
@@ -17,8 +18,8 @@ module jp_reset_sync (
     held <= stage;
   end
 
-  // Follow the input directly in scan test
-  assign rst = test_mode ? ~rst_n_async : held;
+  // Follow the domain's reset input directly in scan test
+  assign rst = test_mode ? ~rst_n_test : held;
 
   // Give outputs the registered reset in every mode, so that no port follows a reset input
   assign rst_held = held;
