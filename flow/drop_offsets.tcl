@@ -71,17 +71,21 @@ if {$::env(DROP_ACTIVITY) ne "none"} {
   puts "drop: no workload, default activity"
 }
 
-# Give each macro its planned power
-# The macro views carry placeholder power tables.
+# Add each macro's planned power to its own
+# The macro views carry placeholder power tables, and sign-off adds the
+# planned figure to what they give, so the drop is solved the same way.
 set macro_power [dict create {*}[string map {= " "} $::env(DROP_MACRO_MW)]]
+set scene [sta::cmd_scene]
 set macros 0
 set macro_mw 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power $master] * 1e-3}]
+    set own [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]
+    set watts [expr {$own + [dict get $macro_power $master] * 1e-3}]
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
     incr macros
-    set macro_mw [expr {$macro_mw + [dict get $macro_power $master]}]
+    set macro_mw [expr {$macro_mw + $watts * 1e3}]
   } elseif {[[$inst getMaster] isBlock]} {
     fail "no planned power for the macro $master"
   }
