@@ -134,6 +134,9 @@ def sweep(args):
         limit = float(limits["limits"]["ir_drop_pct"])
     except KeyError as error:
         raise SweepError(f"{args.limits} has no {error}")
+    if args.window < args.coarse_step / 2:
+        raise SweepError(f"a refined window of +-{args.window:g} um leaves offsets between the {args.coarse_step:g} um "
+                         f"coarse points unsolved")
     started = time.time()
 
     # Coarse grid over one period, with the named origins
