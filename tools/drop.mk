@@ -60,9 +60,12 @@ $(DROP_DIR)/report.txt: $(filter-out none,$(DROP_DEF) $(DROP_SPEF) $(DROP_ACTIVI
 
 drop-offsets: $(DROP_DIR)/report.txt
 
-# The committed feed points must be those of the worst offset
+# The committed feed points must be those of the worst offset, which the
+# sign-off command then judges
 drop-check: $(DROP_DIR)/report.txt
 	python3 scripts/drop_offsets.py check --out $(DROP_DIR) --committed $(DROP_COMMITTED)
+
+signoff-checks: drop-check
 
 # Feed points of the least drop, and a sweep that lost one result, must each
 # make the check fail
