@@ -30,8 +30,9 @@ power-sources: $(POWER_SOURCES)
 place early signoff-command eco-signoff: $(POWER_SOURCES)
 
 # Drop of each rail over the bump array's offsets, on the routed layout with
-# the full-load workload's activity. Name a placed DEF, DROP_SPEF=none and
-# DROP_ACTIVITY=none for an estimate that ranks offsets before routing.
+# the full-load workload's activity. For an estimate before routing, name the
+# placed DEF, DROP_SPEF=none and the activity of the full-load run on the
+# placed netlist; DROP_ACTIVITY=none takes the timer's default activity.
 DROP_DIR ?= $(LAYOUT_DIR)/drop_offsets
 DROP_DEF ?= $(LAYOUT_DIR)/$(TOP)_final.def
 DROP_SPEF ?= $(LAYOUT_DIR)/$(TOP)_final.spef
