@@ -21,15 +21,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # Straps under the bumps
-# M8 and M9 carry 1 um straps that alternate between VDD and VSS at a 2.5 um
-# pitch, so that every 16 um pad lands on three straps of its own net. The
-# grid builder drops straps of the second net at closer pitches or with wider
-# straps. The straps cover the whole core rather than only the bump rows and
-# columns, because with bump-wide groups the first drop analysis left the
-# macros in the corners, which have no VSS bump near them, at 2.8% on VSS.
-# A strap's offset places its centre, and the first VDD strap sits under the
-# first VDD bump's pad.
-set strap_width 1.0
+# M8 and M9 carry 1.5 um straps that alternate between VDD and VSS at a 2.5 um
+# pitch, with the 1 um spacing that the technology asks of straps this wide,
+# so that every 16 um pad lands on three or four straps of its own net. The
+# straps cover the whole core rather than only the bump rows and columns,
+# because the chip's bumps may land at any offset, and at the worst one the
+# bundle-store macros in the south-west corner draw their VSS current from
+# bumps 80 to 90 um away, through these straps. With 1 um straps that drop
+# reached 2.56% at 1 GHz. A strap's offset places its centre, and the first
+# VDD strap sits under the pad of a VDD bump at BUMP_OFFSET.
+set strap_width 1.5
 set strap_pitch 2.5
 set straps [expr {int(($::env(BUMP_PAD) - $strap_width) / $strap_pitch) + 1}]
 set straps [expr {$straps - $straps % 2}]
