@@ -1071,7 +1071,10 @@ Bus pulse raised for a local access   route-6 13,        survives, equivalent (b
 ===================================== ================== ===================================
 
 In the draw on release 1.2's RTL (runs route-10 and route-1g-4) the same
-five mutants survive under the same numbers: 14, 15, 20, 26 and 106.
+five mutants survive under the same numbers: 14, 15, 20, 26 and 106. In the
+draw on the RTL with the repaired register-port and TAP resets (runs route-17,
+route-1g-16, eco-5 and eco-1g-5) the same five survive as 15, 16, 21, 27 and
+106.
 
 The copy mutant is equivalent at the specified clocks. The held access changes
 only when the ``cfg_clk`` side takes a new access, which needs the done level
