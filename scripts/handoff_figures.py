@@ -213,8 +213,9 @@ def pins_report(args):
         bumps = read_bumps(args.config)
         pitch, offset = bumps["BUMP_PITCH"], bumps["BUMP_OFFSET"]
         print()
-        print(f"Bumps: {pitch:g} um pitch, {bumps['BUMP_PAD']:g} um pads, first VDD bump centred "
-              f"{offset:g} um right of and above the lower-left corner, VDD and VSS alternating")
+        print(f"Bumps: {pitch:g} um pitch, {bumps['BUMP_PAD']:g} um pads, VDD and VSS alternating, at any offset; "
+              f"the lattice below, whose first VDD bump is centred {offset:g} um right of and above the "
+              f"lower-left corner, is the one that the straps are aligned to")
         counts = {"VDD": 0, "VSS": 0}
         rows = []
         row = 0
