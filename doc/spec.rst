@@ -575,11 +575,11 @@ Clock            Period      Setup uncertainty  Hold uncertainty
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 Clock insertion delay must stay within 350 ps and skew within 80 ps. Signals
 route on M1 to M7; M8 and M9 carry the chip's power straps. The bump array has
-a 50 um pitch, VDD and VSS alternating, its first VDD bump 25 um in from the
-lower-left corner. Static drop is held to 3% per rail at 1.25 times full-load
-power, which is 2.4% at full-load power, with every macro active at 3 mW
-(single-port) or 2 mW (two-port), and at 3.33 mW and 2.22 mW in the 1 GHz
-grade, the same energy per access.
+a 50 um pitch, VDD and VSS alternating, and may land on the block at any
+offset. Static drop is held to 3% per rail at 1.25 times full-load power,
+which is 2.4% at full-load power, at the worst offset, with every macro
+active at 3 mW (single-port) or 2 mW (two-port), and at 3.33 mW and 2.22 mW
+in the 1 GHz grade, the same energy per access.
 
 The 1 GHz grade differs from the 900 MHz block only in the core clock's
 period. Its ports, pins, outline, bump lattice, port budgets in ns, modes and

@@ -547,7 +547,23 @@ full                        full
 Held access                 ``make probe-faults``: ``+test=resets
                             +bad=held`` on a copy whose held fields follow
                             the inputs
+Short register-port resets, The RTL of release 1.4 (commit 2c70775):
+TAP reset with ``tap_tck``  ``resets`` reads ``BUNDLE_DATA`` back written and
+stopped                     ``ID`` with the last access's data, and
+                            ``tap_mbist``'s program never leaves
+Register port after its     ``make sim-port-release-fault``: two more cycles
+reset                       of reset, so an early read is acknowledged at the
+                            ninth edge in place of the seventh
+Drop at the worst offset    ``make drop-check-fault``: the feed points of the
+                            least drop, and a sweep that lost one result
 =========================== ===============================================
+
+``make sim-port-release`` runs a bench of its own
+(``tb/jp_port_release_tb.sv``), which releases the register-port reset at
+five phases of ``cfg_clk`` and raises a read of ``ID`` zero to five falling
+edges later. Each read must be taken at the third rising edge after the
+release, or at its own first edge if that is later, and acknowledged five or
+six edges after it, both counted, with ``ID``'s value.
 
 The RTL before the fixes is that of the parent of commit 4ccdcc2. To run the
 current testbench on it, make a scratch clone at that commit, copy ``tb/``,
