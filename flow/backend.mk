@@ -11,7 +11,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Super-low-Vt buffers take about 40 ps off the insertion delay at SS.
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# Sinks in a leaf cluster. On the 900 MHz placement with the 1.5 um M8 and
+# M9 straps, clusters of 24 gave a tree of 9 to 11 levels whose mean arrival
+# lay 27 ps past the published one with every root choice, and clusters of 32
+# give it 7 to 9 levels, as before, 1.7 ps off.
+ifeq ($(CLK_PERIOD_PS),1111)
+export CTS_CLUSTER_SIZE = 32
+else
 export CTS_CLUSTER_SIZE = 24
+endif
 export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_RULE_SPACING = *2
