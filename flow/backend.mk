@@ -35,8 +35,15 @@ export CLOCK_ROOT_GATES = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
 export CLOCK_ROOT_PADS = {} {BUFx12f_ASAP7_75t_SL} {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export CLOCK_ARRIVAL_TARGET_SLOW = 271.4
 export CLOCK_ARRIVAL_TARGET_FAST = 161.4
+# The 900 MHz tree of leaf clusters of 32 extracted 4.3 ps later at SS and
+# 3.3 ps later at FF than the offsets of the 1 GHz tree gave (route-20).
+ifeq ($(CLK_PERIOD_PS),1111)
+export CLOCK_ARRIVAL_OFFSET_SLOW = -5.7
+export CLOCK_ARRIVAL_OFFSET_FAST = 5.3
+else
 export CLOCK_ARRIVAL_OFFSET_SLOW = -10.0
 export CLOCK_ARRIVAL_OFFSET_FAST = 2.0
+endif
 
 # The tree is bounded at 60 ps of skew, which leaves 20 ps of the 80 ps
 # target to routing and repair.
