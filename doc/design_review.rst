@@ -414,4 +414,49 @@ on the current design.
        and the pass into E; the swap select register takes bit 3 or 0xd7;
        the same edits pass again on eco-2 and eco-1g-2, and on eco-3 and
        eco-1g-3 in the release run
-
+   * - DR-35
+     - high
+     - A register-port reset of one or two ``cfg_clk`` cycles in the middle
+       of a write to ``BUNDLE_DATA[1]``, followed at once by a read of
+       ``ID`` and of 0x104: the core half, reset from a synchroniser of its
+       own, leaves reset while the ``cfg_clk`` half still holds the abandoned
+       request and performs the write after the reset cleared the register,
+       and the ``cfg_clk`` half answers the abandoned access, whose
+       acknowledge the read of ``ID`` takes.
+     - Only the ``cfg_clk`` half synchronises ``cfg_rst_n``; the core half
+       takes its reset from that half's second flop, and the ``cfg_clk``
+       half finishes an access whose request fell before it was done without
+       answering it.
+     - the bench's ``resets`` run (short register-port resets), the register
+       port's release bench (``make sim-port-release``) and its planted fault
+     - closed on runs route-17 and route-1g-16, and on eco-5 and eco-1g-5,
+       and on route-20 and route-1g-19 of the release run of f53c2b4: the
+       bench passes at three, four and five threads and at both periods; the
+       first layout of the mend, route-16, failed the crossing check and was
+       replaced
+   * - DR-36
+     - high
+     - A TAP reset with ``tap_tck`` stopped during a BIST run, then a program
+       loaded at once: the TAP's flops reset synchronously on ``tap_tck``,
+       so the run goes on, holds the macros and drops every bundle write,
+       and at power-up with ``tap_tck`` stopped a run can start by itself.
+     - The TAP's flops are cleared asynchronously by ``tap_trst_n``, which
+       is released with ``tap_tms`` high.
+     - the bench's ``tap_mbist`` run (TAP reset with ``tap_tck`` stopped,
+       then a program and IDCODE)
+     - closed on runs route-17 and route-1g-16, and on eco-5 and eco-1g-5,
+       and on route-20 and route-1g-19
+   * - DR-37
+     - medium
+     - The static drop was signed off with the chip's bumps at one offset
+       over the block, and the integration guide then required every copy at
+       that offset, 200 um from the next one, which the 32 copies cannot
+       keep.
+     - The drop is swept over every offset of the bump array and signed off
+       at the worst one; the placement rule is dropped.
+     - ``make drop-offsets`` and ``make drop-check`` on each grade's routed
+       layout, and the sign-off command's ir check at the worst offset
+     - closed on runs route-20 and route-1g-19 of the release run of
+       f53c2b4: the sign-off command read 1.68% and 1.83% of VSS drop at the
+       worst offset, a VDD bump at (45, 45) um, with 1.5 um M8 and M9
+       straps; with 1 um straps the worst offset read 2.40% and 2.56%

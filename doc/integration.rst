@@ -11,7 +11,8 @@ core at 900 MHz or 1 GHz, ``cfg_clk`` at 200 MHz for the register port and
 are synchronous to ``clk``, so your clock tree must bring ``clk`` to every copy
 and its neighbours with the insertion delay given below.
 
-This guide describes release 1.3. Each grade's block is its base with the
+This guide describes release 1.3's layouts, the last hand-off whose views
+were signed off; release 1.4 kept them. Each grade's block is its base with the
 byte-swap ECO made in metal on it: run eco-2 on the base route-13 for the
 900 MHz block and run eco-1g-2 on route-1g-12 for the 1 GHz grade, all
 passed by the whole sign-off command with ``--record`` (see the run records
@@ -21,8 +22,14 @@ eco-1, so figures measured on those hold for them. Each figure names its
 run, and a figure that holds for both grades is given once. The release run
 of 1.3 (runs route-14, eco-3, route-1g-13 and eco-1g-3, run record Release
 run of 1.3) built the same four routed DEFs, byte for byte, and passed the
-whole sign-off command with ``--release`` on each, so every figure here
-holds for the release.
+whole sign-off command with ``--release`` on each.
+
+The sources now build release 1.5's layouts, which mend the register-port
+and TAP resets (section `Resets`_) and widen the M8 and M9 straps for the
+drop at the worst bump offset (section `Power`_). Those two sections describe
+release 1.5, with figures of its release run (run record Release 1.5). That
+run has not yet passed in full, so the other figures of this guide are still
+release 1.3's.
 
 Release 1.3 keeps the function but one instruction, the cycle counts, the
 pins, the outline, the port budgets and the modes of release 1.2, so you can
@@ -361,45 +368,37 @@ Power
 -----
 
 The block has no power ring. Its M8 straps run east-west and its M9 straps
-north-south, 1 um wide and alternating between VDD and VSS at a 2.5 um pitch,
-so each net has a strap every 5 um. The first VDD strap is centred 3.75 um and
-the first VSS strap 6.25 um from the lower-left corner, on both layers. M5 to
-M7 carry the block's own mesh and M1 and M2 its rails.
+north-south, 1.5 um wide and alternating between VDD and VSS at a 2.5 um
+pitch, so each net has a strap every 5 um. The first VDD strap is centred
+3.75 um and the first VSS strap 6.25 um from the lower-left corner, on both
+layers. M5 to M7 carry the block's own mesh and M1 and M2 its rails.
 
 The bump lattice has a 50 um pitch with 16 um pads, VDD and VSS alternating
-along rows and columns, and its first VDD bump is centred 25 um right of and
-25 um above the die's lower-left corner. Each copy therefore sits under nine
-bumps, five VDD and four VSS:
-
-====== ============ ============ ============
-y (um) x = 25       x = 75       x = 125
-====== ============ ============ ============
-125    VDD          VSS          VDD
-75     VSS          VDD          VSS
-25     VDD          VSS          VDD
-====== ============ ============ ============
-
-Under each 16 um pad lie three M9 straps of either net, and a bump must
-connect only to those of its own net. The drop analysis assumed this lattice
-over the block, so you must place every copy in orientation R0 with a VDD bump
-25 um right of and above its lower-left corner. Two copies are then apart by
-whole bump pitches whose count, added over x and y, is even, for example
-200 um in each direction. Any other position or orientation changes the drop
-and has not been analysed.
+along rows and columns, and it may land on a copy at any offset, so you may
+place the copies anywhere. Six to eight pads of each net overlap the die,
+depending on the offset. A bump feeds the M9 straps of its own net under the
+part of its pad that lies over the die, three or four under a whole pad, and
+must connect only to those.
 
 Static drop is held to 3% per rail at 1.25 times full-load power, which is
-2.4% at full-load power. The sign-off command fed the straps at the bump pads
-and found these drops at full-load power:
+2.4% at full-load power, at the worst offset. ``make drop-offsets`` swept
+the centre of one VDD bump over x from 0 to 100 um and y from 0 to 50 um,
+which covers every offset with VDD and VSS swapped, and found the worst
+offset in both grades with a VDD bump centred at (45, 45) um from the
+lower-left corner. There the bundle-store macros in the south-west corner
+are farthest from a VSS bump that feeds them. The sign-off command fed the
+straps at the bumps of that offset and found these drops at full-load power
+(run record Release 1.5):
 
 ======================== ================ ==================== ====================
 Grade and run            Drop, full load  At 1.25 x full load  Left of the 3%
 ======================== ================ ==================== ====================
-900 MHz, eco-2           1.58% (11.1 mV)  1.98%                1.02%
-1 GHz, eco-1g-2          1.71% (12.0 mV)  2.14%                0.86%
+900 MHz, route-20        1.68% (11.8 mV)  2.11%                0.89%
+1 GHz, route-1g-19       1.83% (12.8 mV)  2.29%                0.71%
 ======================== ================ ==================== ====================
 
 The drop of the chip's own supply, from the package through the bumps, adds
-to this, and must stay within what is left. Budget 0.86% for a slot that
+to this, and must stay within what is left. Budget 0.71% for a slot that
 may take either grade.
 
 The full-load power of the bench's ``full_load`` run at the typical corner is

@@ -2,7 +2,8 @@ Jhansi-PPE releases
 ===================
 
 Jhansi-PPE has had five releases, each signed off by the sign-off command
-with its release bars in a clean clone. Each release run was built from an
+with its release bars in a clean clone, and a sixth, 1.5, is not yet signed
+off. Each release run was built from an
 earlier commit than the release commit, and each section below says what
 the commits between the two change. The release run of each release gave
 routed DEFs equal byte for byte to those of the runs that its figures come
@@ -11,7 +12,10 @@ from.
 ======= ======= ===================== ========================= ========================= =========
 Release Commit  Release run from      Runs behind the figures   Release run               Elapsed
 ======= ======= ===================== ========================= ========================= =========
-1.4     (below) 7fd9b02               route-14, eco-3,          route-15, eco-4,          103 min
+1.5     not     f53c2b4               route-20, route-1g-19;    route-20, route-1g-19     stopped
+        signed                        eco-5, eco-1g-5
+        off
+1.4     2c70775 7fd9b02               route-14, eco-3,          route-15, eco-4,          103 min
                                       route-1g-13, eco-1g-3     route-1g-14, eco-1g-4
 1.3     97d0241 8ca9c22 (sources of   route-13, eco-2,          route-14, eco-3,          129 min
                 bd9ea77)              route-1g-12, eco-1g-2     route-1g-13, eco-1g-3
@@ -27,6 +31,48 @@ release run has a record of its own (``runs/release_14.rst``,
 ``runs/release_12.rst``, ``runs/release_11.rst`` and
 ``runs/release_signoff.rst``). The design review's findings that each
 release closed are in ``doc/design_review.rst``.
+
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of the resets and signs off the static drop at
+the worst offset of the chip's bump array, with new layouts of both grades
+(``runs/release_15.rst``).
+
+- A register-port reset of one or two ``cfg_clk`` cycles no longer lets the
+  abandoned access be performed after the reset or answered to the next
+  request. Only the ``cfg_clk`` half synchronises ``cfg_rst_n``, the core
+  half takes its reset from that half's second flop, and an access whose
+  request fell before it was done is finished unanswered. The port takes a
+  request from the third rising edge of ``cfg_clk`` after ``cfg_rst_n``
+  rises (``make sim-port-release``).
+- ``tap_trst_n`` clears the TAP's flops asynchronously, so a TAP reset stops
+  a BIST run and returns the TAP to Test-Logic-Reset with ``tap_tck``
+  stopped, also at power-up.
+- The drop is swept over every offset of the bump array (``make
+  drop-offsets``), and the sign-off feed points are those of the worst
+  offset, a VDD bump at (45, 45) um, for both grades (``make drop-check``).
+  The M8 and M9 straps are 1.5 um wide in place of 1 um, since with 1 um
+  straps the worst offset read 2.56% at 1 GHz against 2.4%. The integration
+  guide no longer ties the copies' positions to the bump lattice.
+- The byte-swap ECO is made on each new base with edit lists that
+  ``eco/make_edits.py`` wrote again, 77 edits in each grade.
+
+The recording run built route-17, eco-5, route-1g-16 and eco-1g-5 at commit
+bd03cb0, with 1 um straps and the old feed points, and wrote
+``runs/signoff.csv``; all four gave SIGNOFF PASS. A first release run, of
+af609ad with the wider straps and the feed points of the worst offset, gave
+SIGNOFF PASS on both bases, but the 900 MHz tree had come out two levels
+deeper and its mean arrival 28.8 ps late, which the port clock check
+failed. The 900 MHz grade now builds its tree with leaf clusters of 32
+sinks. The release run built route-20 and route-1g-19 from
+a clean clone of f53c2b4 and held them to the record. Both bases gave
+SIGNOFF PASS and every own check of the 1 GHz grade passed, but the 900 MHz
+grade's mean arrival lay 6.0 ps late at SS, past its 5 ps tolerance, and the
+run stopped before either ECO. Commit 406e6c2 takes the 900 MHz
+grade's clock root offsets from that tree, and its layout route-21 reads
+within 1 ps of the published arrival, but no release run of it has been
+made, so release 1.5 is not signed off.
 
 Release 1.4
 -----------
@@ -298,6 +344,15 @@ One more came for release 1.2's power recovery:
   own write enables, and the multiply/divide unit's operands are zero unless
   a bundle offers it an operation. The power split by unit of release 1.1's
   routed databases called for it (``runs/power_recovery.rst``).
+
+Two more came in release 1.5, each for a failing test of the locked bench
+(design review DR-35 and DR-36):
+
+- Commits 30e0926 and 8936427. The register port's core half takes its
+  reset from the ``cfg_clk`` half's, and an abandoned access is not
+  answered.
+- Commit 30e0926. The TAP's flops are cleared asynchronously by
+  ``tap_trst_n``.
 
 No cycle that the specification counts changed, and one RTL serves both
 grades. It fitted the frozen outline at 55.65% and 55.73% placed

@@ -95,6 +95,26 @@ a figure whose step was not run, *not kept* a figure that was not kept and
    route-1g-14,"42,680",as route-15,+22.3,0,+7.1,0,0,"12,682","``release_14.rst``, same DEF as route-1g-13"
    eco-4,"42,882","as route-15, 77 edits on route-15",+20.3,0,+7.2,0,0,"12,628","``release_14.rst``, same DEF as eco-3"
    eco-1g-4,"42,864","as route-15, 85 edits on route-1g-14",+23.8,0,+7.1,0,0,"12,682","``release_14.rst``, same DEF as eco-1g-3"
+   route-16,"42,745","routed, sign-off stopped at crossings",not read,not read,not read,not read,—,not kept,"``release_15.rst``, reset repairs, crossing check failed"
+   route-1g-15,"43,641","routed, not signed off",—,—,—,not read,—,not kept,"``release_15.rst``, as route-16"
+   drop-3,not read,"routed in a separate clone, power and ir",not read,not read,not read,not read,—,not kept,"``drop_offsets.rst``, RTL of 2c70775, worst offset 2.40%"
+   drop-1g-1,not read,as drop-3,not read,not read,not read,not read,—,not kept,"``drop_offsets.rst``, worst offset 2.56%, over 2.4%"
+   drop-1g-2,not read,"as drop-3, 1.5 um M8 and M9 straps, grid and drc",not read,not read,not read,not read,0,not kept,"``drop_offsets.rst``, worst offset 1.79%"
+   drop-4,not read,"as drop-3, 900 MHz, 1.5 um straps",not read,not read,not read,not read,—,not kept,"``drop_offsets.rst``, worst offset 1.67%"
+   route-17,"42,878",recording run of bd03cb0,+34.7,0,+7.1,0,0,"12,585","``release_15.rst``, 1 um straps"
+   route-1g-16,"42,708",as route-17,+32.2,0,+8.7,0,0,"12,603","``release_15.rst``"
+   eco-5,"43,446","as route-17, 77 edits on route-17",+6.1,0,+7.2,0,0,"12,585","``release_15.rst``"
+   eco-1g-5,"43,381","as route-17, 77 edits on route-1g-16",+12.2,0,+8.7,0,0,"12,603","``release_15.rst``"
+   route-18,"42,878","routed, 1.5 um straps, drop sweep",not read,not read,not read,not read,—,not kept,"``release_15.rst``, worst offset (45, 45)"
+   route-1g-17,"42,708",as route-18,not read,not read,not read,not read,—,not kept,"``release_15.rst``, worst offset (45, 45)"
+   route-19,"42,878","first release run of af609ad, stopped",+27.3,0,+6.6,0,0,"12,585","``release_15.rst``, same DEF as route-18, port clock 28.8 ps late"
+   route-1g-18,"42,708",as route-19,+27.2,0,+4.9,0,0,"12,603","``release_15.rst``, same DEF as route-1g-17"
+   cts-1,"42,878","tree step on route-18's placement, clusters of 24",—,—,—,—,—,not kept,"``release_15.rst``, root 27.3 ps off"
+   cts-2,"42,878","as cts-1, clusters of 32",—,—,—,—,—,not kept,"``release_15.rst``, root 1.7 ps off, taken"
+   cts-3,"42,878","as cts-1, clusters of 45 um",—,—,—,—,—,not kept,"``release_15.rst``, root 0.9 ps off"
+   route-20,"42,878","release run of f53c2b4, stopped at port clock",+22.6,0,+9.2,0,0,"12,585","``release_15.rst``, mean arrival 6.0 ps late at SS"
+   route-1g-19,"42,708",as route-20,+27.2,0,+4.9,0,0,"12,603","``release_15.rst``, same DEF as route-1g-17, every check passed"
+   route-21,"42,878","routed, port clock",not read,not read,not read,not read,—,not kept,"``release_15.rst``, clock root offsets of 406e6c2, arrival +0.5 ps"
 
 .. [#drop] The static drop of place-2 is in ``placement_ir_drop.rst``.
 .. [#cap] The global route of route-2 and route-3 left 3 edges over the
