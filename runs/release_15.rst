@@ -211,5 +211,8 @@ estimated 1.0 ps off the targets, and ``make port-clock`` read:
    port clock: mean arrival PASS, FF clk 162.2 ps against the published 161.4 ps, +0.8 ps, tolerance 5.0 ps
 
 with at least +44.5 ps of port setup at SS and +18.1 ps of port hold at FF,
-and the byte-swap edits of route-20. No release run of 406e6c2 has been made,
+and the byte-swap edits of route-20. The sign-off command's parasitics,
+slack, electrical and corners checks (``--only``) passed on route-21, with
++20.1 ps of setup at SS and +9.5 ps of hold at the worst mode and corner;
+its other checks were not run on it. No release run of 406e6c2 has been made,
 so release 1.5 is not signed off; ``tb/pending`` lists the miss.
