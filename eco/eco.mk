@@ -96,10 +96,13 @@ include tools/eco.mk
 # committed one, so that the edits that were read are the ones made. It is
 # replaced only when it changes, so that the fix is made again only then. The fix
 # runs in a flow variant of its own and ends with the flow's final report,
-# GDS and the views for sign-off. The lane whose opcode registers have less
-# setup slack in the base takes the spare group nearest them.
+# GDS and the views for sign-off. The lane whose legality gate has the
+# earlier required time at its opcode pin in the base takes the one-level
+# test (OAI21 of a NAND) in the spare group nearest its registers; the other
+# lane gets an AO22 and an inverter, about 50 ps slower. On the 900 MHz base
+# lane 0's gate drives a cone about 110 ps deeper than lane 1's at SS.
 BSWAP_EDITS := eco/bswap_$(FLOW_GRADE).edits
-BSWAP_NEAR_LANE_900mhz := 1
+BSWAP_NEAR_LANE_900mhz := 0
 BSWAP_NEAR_LANE_1ghz := 0
 BSWAP_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/bswap
 BSWAP_LAYOUT_DIR := $(ECO_BUILD)/layout
@@ -113,10 +116,16 @@ eco-edits: $(ECO_BUILD)/bswap.edits
 
 eco-layout: $(BSWAP_GDS)
 
-$(ECO_BUILD)/bswap.edits: $(FINAL_DEF) $(ECO_SYNTH_NETLIST) eco/make_edits.py
+BSWAP_NEAR_LANE := $(BSWAP_NEAR_LANE_$(FLOW_GRADE))
+ECO_EDITS_SETTING_NAMES = BSWAP_NEAR_LANE
+
+$(ECO_SETTINGS_DIR)/edits.txt: $(call settings_force,$(ECO_SETTINGS_DIR)/edits.txt,$(ECO_EDITS_SETTING_NAMES))
+	@$(call write_settings,$(ECO_EDITS_SETTING_NAMES))
+
+$(ECO_BUILD)/bswap.edits: $(FINAL_DEF) $(ECO_SYNTH_NETLIST) eco/make_edits.py $(ECO_SETTINGS_DIR)/edits.txt
 	@mkdir -p $(@D)
 	python3 eco/make_edits.py $(LAYOUT_DIR)/$(TOP)_final.def $(ECO_SYNTH_NETLIST) $(FLOW_GRADE) $@.new \
-		--near-lane $(BSWAP_NEAR_LANE_$(FLOW_GRADE))
+		--near-lane $(BSWAP_NEAR_LANE)
 	@diff -u $(BSWAP_EDITS) $@.new || { echo "eco: the base gives other edits than $(BSWAP_EDITS)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo "eco: $(BSWAP_EDITS) holds the edits for this base"

@@ -53,8 +53,9 @@ lane the edits give that gate's opcode pin (bits 2:0 are 4) OR (bit 3
 clear), which lets 0xd7 through with the same imm test while 0xdf and every
 other opcode read as before (the sign-off's ``equiv`` and ``rtl`` checks prove
 the whole change). The new opcode test is built next to the opcode
-registers from their outputs, an OAI21 of a NAND in the lane with less slack
-and an AO22 with an inverter in the other, and takes the place of the
+registers from their outputs, an OAI21 of a NAND in the lane whose legality
+gate has the earlier required time at its opcode pin in the base, and an AO22
+with an inverter, about 50 ps slower, in the other; it takes the place of the
 decoder's own test at that pin. The swap select register's D pin takes bit 3
 set or (bits 2:0 set and the decoder's own END test on bits 7:4), from two
 NORs, an AOI21 and an inverter.
