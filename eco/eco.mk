@@ -100,10 +100,16 @@ include tools/eco.mk
 # earlier required time at its opcode pin in the base takes the one-level
 # test (OAI21 of a NAND) in the spare group nearest its registers; the other
 # lane gets an AO22 and an inverter, about 50 ps slower. On the 900 MHz base
-# lane 0's gate drives a cone about 110 ps deeper than lane 1's at SS.
+# lane 0's gate drives a cone about 110 ps deeper than lane 1's at SS. The
+# swap select of the lane whose opcode registers can least take a long added
+# wire is built next in the nearest group with the cells: on the 900 MHz base
+# lane 1's, whose bit-1 register missed setup by 13.9 ps at SS when its swap
+# select was built 19.6 um away.
 BSWAP_EDITS := eco/bswap_$(FLOW_GRADE).edits
 BSWAP_NEAR_LANE_900mhz := 0
 BSWAP_NEAR_LANE_1ghz := 0
+BSWAP_SWAP_NEAR_LANE_900mhz := 1
+BSWAP_SWAP_NEAR_LANE_1ghz := 0
 BSWAP_RESULTS = $(BACKEND_WORK)/results/asap7/$(TOP)/bswap
 BSWAP_LAYOUT_DIR := $(ECO_BUILD)/layout
 BSWAP_GDS := $(BSWAP_LAYOUT_DIR)/$(TOP)_final.gds
@@ -117,7 +123,8 @@ eco-edits: $(ECO_BUILD)/bswap.edits
 eco-layout: $(BSWAP_GDS)
 
 BSWAP_NEAR_LANE := $(BSWAP_NEAR_LANE_$(FLOW_GRADE))
-ECO_EDITS_SETTING_NAMES = BSWAP_NEAR_LANE
+BSWAP_SWAP_NEAR_LANE := $(BSWAP_SWAP_NEAR_LANE_$(FLOW_GRADE))
+ECO_EDITS_SETTING_NAMES = BSWAP_NEAR_LANE BSWAP_SWAP_NEAR_LANE
 
 $(ECO_SETTINGS_DIR)/edits.txt: $(call settings_force,$(ECO_SETTINGS_DIR)/edits.txt,$(ECO_EDITS_SETTING_NAMES))
 	@$(call write_settings,$(ECO_EDITS_SETTING_NAMES))
@@ -125,7 +132,7 @@ $(ECO_SETTINGS_DIR)/edits.txt: $(call settings_force,$(ECO_SETTINGS_DIR)/edits.t
 $(ECO_BUILD)/bswap.edits: $(FINAL_DEF) $(ECO_SYNTH_NETLIST) eco/make_edits.py $(ECO_SETTINGS_DIR)/edits.txt
 	@mkdir -p $(@D)
 	python3 eco/make_edits.py $(LAYOUT_DIR)/$(TOP)_final.def $(ECO_SYNTH_NETLIST) $(FLOW_GRADE) $@.new \
-		--near-lane $(BSWAP_NEAR_LANE)
+		--near-lane $(BSWAP_NEAR_LANE) --swap-near-lane $(BSWAP_SWAP_NEAR_LANE)
 	@diff -u $(BSWAP_EDITS) $@.new || { echo "eco: the base gives other edits than $(BSWAP_EDITS)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo "eco: $(BSWAP_EDITS) holds the edits for this base"

@@ -173,7 +173,10 @@ def main():
     parser.add_argument("grade", help="the speed grade, for the header")
     parser.add_argument("output", help="the edit list to write")
     parser.add_argument("--near-lane", type=int, choices=(0, 1), default=0,
-                        help="the lane whose swap select takes the group nearest its registers")
+                        help="the lane whose opcode test is the one-level OAI21 of a NAND")
+    parser.add_argument("--swap-near-lane", type=int, choices=(0, 1), default=None,
+                        help="the lane whose swap select takes the group nearest its registers "
+                             "(default: the lane of --near-lane)")
     args = parser.parse_args()
 
     components, nets = read_def(args.base_def)
@@ -331,18 +334,22 @@ def main():
     # Place the new logic
     # Both lanes' legality pins take a new opcode test built next to the
     # opcode registers from the registers' outputs, (opcode bits 2:0 are 4)
-    # or (bit 3 clear), in place of the decoder's own test: the lane named
-    # first gets an OAI21 of a NAND, the other an AO22 and an inverter. The
-    # swap select of the lane named first is built in the same group, the
-    # other lane's in the next one with the cells.
+    # or (bit 3 clear), in place of the decoder's own test: the lane of
+    # --near-lane gets an OAI21 of a NAND, the other an AO22 and an inverter.
+    # The swap select of the lane of --swap-near-lane is built next, in the
+    # nearest group with the cells, and the other lane's after it, so that
+    # the lane whose opcode registers can least take a long added wire
+    # keeps its loads in one group.
     order = sorted(lanes, key=lambda entry: entry[0] != args.near_lane)
+    swap_near = args.near_lane if args.swap_near_lane is None else args.swap_near_lane
+    swap_order = sorted(lanes, key=lambda entry: entry[0] != swap_near)
     free = {group: set(cells) for group, cells in groups.items()}
     legality = {}
     for rank, entry in enumerate(order):
         kinds = ("nand2", "oai21") if rank == 0 else ("nand2", "ao22", "inv")
         legality[entry[0]] = pick(low_flops(entry), kinds, free)
     swap = {}
-    for entry in order:
+    for entry in swap_order:
         inverters = 2 if entry[8] else 1
         choices = [("nor2", "nor2", "aoi21") + ("inv",) * inverters,
                    ("nor2", "nor2", "aoi21", "xor2") + ("inv",) * (inverters - 1)]
