@@ -54,8 +54,17 @@ export CLOCK_INSERTION_TARGET = 350
 # Timing repair after the tree and at global route
 # The margins apply from the tree on and leave the placement steps alone.
 # Hold keeps 5 ps for the fast corner's own reading of the extracted wires.
+# The 1 GHz grade keeps 7 ps. With 5 ps its input pkt_data[32] ended at
+# +5.2 ps of hold at FF (route-1g-21), against the 5 ps that the port clock
+# check requires, and the byte-swap ECO on it moved the constraints' mean
+# clock arrival at FF by 0.7 ps, which left +4.6 ps. The margin acts before
+# routing, so the routed ports keep less than 7 ps.
 export BACKEND_SETUP_MARGIN = 10
+ifeq ($(CLK_PERIOD_PS),1111)
 export BACKEND_HOLD_MARGIN = 5
+else
+export BACKEND_HOLD_MARGIN = 7
+endif
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
 # Extra options of hold repair, which the layout tool's make include sets
 export HOLD_REPAIR_ARGS ?=
