@@ -324,7 +324,9 @@ on the current design.
        and FF, the 900 MHz grade by +4.2 / +4.3 / +4.3 ps and the 1 GHz
        grade by -1.1 / +1.1 / +2.7 ps; the estimate's offsets held within
        0.6 ps on both; port hold at FF is +5.7 and +11.7 ps, so no hold
-       buffers were added
+       buffers were added. In release 1.5 the 1 GHz ECO eco-1g-7 read
+       +4.6 ps of port hold at FF; that grade's hold repair now keeps 7 ps
+       before routing, and eco-1g-9 reads +5.2 ps
    * - DR-29
      - low
      - Opening the map response registers' gate on map_rsp_valid and
@@ -429,11 +431,11 @@ on the current design.
        answering it.
      - the bench's ``resets`` run (short register-port resets), the register
        port's release bench (``make sim-port-release``) and its planted fault
-     - closed on runs route-17 and route-1g-16, and on eco-5 and eco-1g-5,
-       and on route-20 and route-1g-19 of the release run of f53c2b4: the
-       bench passes at three, four and five threads and at both periods; the
-       first layout of the mend, route-16, failed the crossing check and was
-       replaced
+     - closed on runs route-24, route-1g-23, eco-10 and eco-1g-9 of the
+       release run of 0de3976, and before them on route-17, route-1g-16,
+       eco-5 and eco-1g-5: the bench passes at three, four and five threads
+       and at both periods; the first layout of the mend, route-16, failed
+       the crossing check and was replaced
    * - DR-36
      - high
      - A TAP reset with ``tap_tck`` stopped during a BIST run, then a program
@@ -444,8 +446,9 @@ on the current design.
        is released with ``tap_tms`` high.
      - the bench's ``tap_mbist`` run (TAP reset with ``tap_tck`` stopped,
        then a program and IDCODE)
-     - closed on runs route-17 and route-1g-16, and on eco-5 and eco-1g-5,
-       and on route-20 and route-1g-19
+     - closed on runs route-24, route-1g-23, eco-10 and eco-1g-9 of the
+       release run of 0de3976, and before them on route-17, route-1g-16,
+       eco-5 and eco-1g-5
    * - DR-37
      - medium
      - The static drop was signed off with the chip's bumps at one offset
@@ -456,7 +459,7 @@ on the current design.
        at the worst one; the placement rule is dropped.
      - ``make drop-offsets`` and ``make drop-check`` on each grade's routed
        layout, and the sign-off command's ir check at the worst offset
-     - closed on runs route-20 and route-1g-19 of the release run of
-       f53c2b4: the sign-off command read 1.68% and 1.83% of VSS drop at the
+     - closed on runs route-24 and route-1g-23 of the release run of
+       0de3976: the sign-off command read 1.68% and 1.84% of VSS drop at the
        worst offset, a VDD bump at (45, 45) um, with 1.5 um M8 and M9
        straps; with 1 um straps the worst offset read 2.40% and 2.56%

@@ -11,31 +11,20 @@ core at 900 MHz or 1 GHz, ``cfg_clk`` at 200 MHz for the register port and
 are synchronous to ``clk``, so your clock tree must bring ``clk`` to every copy
 and its neighbours with the insertion delay given below.
 
-This guide describes release 1.3's layouts, the last hand-off whose views
-were signed off; release 1.4 kept them. Each grade's block is its base with the
-byte-swap ECO made in metal on it: run eco-2 on the base route-13 for the
-900 MHz block and run eco-1g-2 on route-1g-12 for the 1 GHz grade, all
-passed by the whole sign-off command with ``--record`` (see the run records
-Spare cells in the base and Byte-swap ECO). Route-13 and eco-2 have the
-same routed DEFs, byte for byte, as the earlier 900 MHz runs route-12 and
-eco-1, so figures measured on those hold for them. Each figure names its
-run, and a figure that holds for both grades is given once. The release run
-of 1.3 (runs route-14, eco-3, route-1g-13 and eco-1g-3, run record Release
-run of 1.3) built the same four routed DEFs, byte for byte, and passed the
-whole sign-off command with ``--release`` on each.
+This guide describes release 1.5's layouts. Each grade's block is its base
+with the byte-swap ECO made in metal on it: run eco-9 on the base route-23
+for the 900 MHz block and run eco-1g-7 on route-1g-21 for the 1 GHz grade,
+built by the release run of commit 37e364c from a clean clone and passed by
+the whole sign-off command with its release bars (run record Release 1.5).
+Each figure names its run, and a figure that holds for both grades is given
+once.
 
-The sources now build release 1.5's layouts, which mend the register-port
-and TAP resets (section `Resets`_) and widen the M8 and M9 straps for the
-drop at the worst bump offset (section `Power`_). Those two sections describe
-release 1.5, with figures of its release run (run record Release 1.5). That
-run has not yet passed in full, so the other figures of this guide are still
-release 1.3's.
-
-Release 1.3 keeps the function but one instruction, the cycle counts, the
-pins, the outline, the port budgets and the modes of release 1.2, so you can
-put it in place of a release 1.2 copy. It adds spare cells to the base
-layers, makes version 4's byte swap (0xd7) legal, and comes with new clock
-trees, whose arrivals are given in `Clocks`_. Section Release 1.3 of
+Release 1.5 keeps the function, the cycle counts, the pins, the outline, the
+port budgets and the modes of release 1.3, so you can put it in place of a
+release 1.3 or 1.4 copy. It mends the register-port and TAP resets (section
+`Resets`_), widens the M8 and M9 straps for the static drop at the worst
+offset of the bump array (section `Power`_), and comes with new layouts and
+clock trees, whose arrivals are given in `Clocks`_. Section Release 1.5 of
 ``doc/releases.rst`` lists the release's changes, commits and runs.
 
 Speed grades
@@ -47,7 +36,7 @@ modes and the clock names. Only the core clock's period differs, and with it
 the figures below.
 
 ============================================ ====================== ======================
-Item                                         900 MHz (eco-2)        1 GHz (eco-1g-2)  
+Item                                         900 MHz (eco-10)       1 GHz (eco-1g-9)  
 ============================================ ====================== ======================
 ``clk`` period, functional and BIST modes    1.111 ns               1.0 ns
 Setup uncertainty of ``clk``, 3%             33.3 ps                30 ps
@@ -62,8 +51,9 @@ the specification's, scaled with the clock at the same energy per access.
 
 You can place either grade in any of the 32 slots without changing the
 floorplan or your neighbours' clock trees. The 1 GHz grade's sign-off compares
-its ports, pins, pin order and outline with the routed layout of route-13 and
-found no change, and each ECO's sign-off found its own equal to its base's. The outside budgets of the ports are the same in ns, and the
+its ports, pins, pin order and outline with the routed layout of route-24 and
+found no change, and each ECO's sign-off found its own equal to its base's.
+The outside budgets of the ports are the same in ns, and the
 mean arrival of ``clk`` at the registers of either grade lies within 5 ps of
 release 1.0's published figures at SS, TT and FF (see `Clocks`_). The 1 GHz
 grade keeps about 108 ps less inside the block at each ``clk`` port, which its
@@ -157,15 +147,11 @@ Pins
 
 The pins stand in groups centred on the edge of their interface, 0.384 um
 apart, and alternate between two layers. The table is printed from the
-abstract by ``scripts/handoff_figures.py pins``. For release 1.2's guide the
-routed DEFs of runs route-10 and route-1g-4 were compared pin by pin with the
-DEF of release 1.1 that this abstract was written from, and both place each
-of the 493 signal pins on the layer and at the position that it gives. For
-release 1.3 the sign-off command's frozen check found the 1 GHz base's
-ports, pins and pin order equal to those of the 900 MHz base route-13, and
-each ECO's equal to its base's. Route-13's pins were not compared with
-route-10's for this guide, since route-10's DEF was not kept.
-Positions are the pin centres along the edge, from the die's lower-left
+abstract by ``scripts/handoff_figures.py pins``; the abstracts of eco-10 and
+eco-1g-9 give it alike, and it is the table of releases 1.2 and 1.3. The
+sign-off command's frozen check found the 1 GHz base's ports, pins and pin
+order equal to those of the 900 MHz base route-24, and each ECO's equal to its
+base's. Positions are the pin centres along the edge, from the die's lower-left
 corner.
 
 ===================== ====== ===== ======= ================= =================================================
@@ -203,7 +189,7 @@ Clocks
 
 ``clk`` enters at the centre of the south edge and is balanced by the block's
 own tree to all its register and macro clock pins (6,775 sinks in the tree
-builder's log of release 1.3, the 32 spare flops among them, in both grades).
+builder's log of route-24 and of route-1g-23, the 32 spare flops among them).
 The packet, egress and map interfaces are synchronous, so your tree must
 deliver ``clk`` at each neighbour's port registers at the same time as at
 this block's.
@@ -213,12 +199,10 @@ Your neighbours balance their trees to release 1.0's published mean arrival,
 5 ps of it. The flow holds the arrival by choosing the core clock gate's cell
 and the number of buffers at the clock root after the tree is built, from
 their estimated mean arrival, among 24 choices (the run record Spare cells in
-the base, section The clock root). Both grades of release 1.3 use a
-super-low-Vt ``ICGx2`` core gate; the 900 MHz grade places one ``BUFx12f``
-buffer at the clock root and the 1 GHz grade none. The ECO leaves the tree as
-its base has it, so the figures below hold for the bases route-13 and
-route-1g-12 as well. Eco-2's figures are eco-1's, whose routed DEF it
-repeats.
+the base, section The clock root). The 900 MHz grade of release 1.5 uses a
+low-Vt ``ICGx1`` core gate with one ``BUFx12f`` buffer at the clock root, and
+the 1 GHz grade a regular-Vt ``ICGx2`` core gate with one ``BUFx12f`` buffer. The ECO leaves the tree as its base has it, so
+the figures below hold for the bases route-24 and route-1g-23 as well.
 
 The arrivals below are at the port registers, the registers that a ``clk``
 port of those three interfaces reaches or is reached from, and are nominal:
@@ -230,32 +214,32 @@ port driver. ``make port-clock`` prints them for each corner. Each grade has
 Corner Published Grade and run      Range at port  Mean at port   Mean of all    Against
        mean (ps)                    registers (ps) registers (ps) registers (ps) published
 ====== ========= ================== ============== ============== ============== =========
-SS     271.4     900 MHz, eco-2     270.1 to 292.5  280.8          274.8          +3.4 ps
-SS     271.4     1 GHz, eco-1g-2    268.3 to 289.7  276.6          269.8          -1.6 ps
-TT     200.0     900 MHz, eco-2     197.3 to 213.9  206.1          202.1          +2.1 ps
-TT     200.0     1 GHz, eco-1g-2    198.6 to 211.5  206.3          201.0          +1.0 ps
-FF     161.4     900 MHz, eco-2     157.4 to 173.6  165.4          162.4          +1.0 ps
-FF     161.4     1 GHz, eco-1g-2    161.3 to 174.2  168.9          164.1          +2.7 ps
+SS     271.4     900 MHz, eco-10    269.2 to 288.3 277.6          271.9          +0.5 ps
+SS     271.4     1 GHz, eco-1g-9    268.8 to 288.3 275.8          272.5          +1.1 ps
+TT     200.0     900 MHz, eco-10    200.6 to 211.9 205.5          200.7          +0.7 ps
+TT     200.0     1 GHz, eco-1g-9    199.0 to 210.9 203.5          201.6          +1.6 ps
+FF     161.4     900 MHz, eco-10    162.5 to 172.5 166.7          162.2          +0.8 ps
+FF     161.4     1 GHz, eco-1g-9    158.3 to 169.3 164.3          163.0          +1.6 ps
 ====== ========= ================== ============== ============== ============== =========
 
 The port budgets count from the grade's own mean arrival over every register
 of ``clk`` (the macros left out), the second-last column, which the layout's
 constraints take afresh at each corner. The sign-off command measures the
-arrivals in its own way and found the port registers within 11.6 ps of that
-mean on eco-2, against a limit of 5% of the period (55.6 ps), and within
-12.5 ps on eco-1g-2, against 50 ps.
+arrivals in its own way and found the port registers within 9.0 ps of that
+mean on eco-10, against a limit of 5% of the period (55.6 ps), and within
+12.5 ps on eco-1g-9, against 50 ps.
 
 The latest arrival at any clock pin, with the sign-off derates, and the skew
 are these (the project's clock-tree check). The limits are 350 ps of insertion
 delay and 80 ps of skew.
 
 ====== ================== ================== ============== ==============
-Corner Latest arrival,    Latest arrival,    Skew, eco-2    Skew,
-       eco-2 (ps)         eco-1g-2 (ps)      (ps)           eco-1g-2 (ps)
+Corner Latest arrival,    Latest arrival,    Skew, eco-10   Skew,
+       eco-10 (ps)        eco-1g-9 (ps)      (ps)           eco-1g-9 (ps)
 ====== ================== ================== ============== ==============
-SS     311.0              305.2              31.2           24.9
-TT     229.4              225.8              23.4           18.1
-FF     184.8              187.9              19.7           21.0
+SS     309.9              315.6              36.5           38.9
+TT     227.1              232.5              23.7           25.4
+FF     183.8              187.0              19.9           20.8
 ====== ================== ================== ============== ==============
 
 ``cfg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and to each other.
@@ -266,11 +250,11 @@ registers see them this long after the pin (mean at the port registers, from
 
 ====== ================= ================= ================= =================
 Corner ``cfg_clk``,      ``cfg_clk``,      ``tap_tck``,      ``tap_tck``,
-       eco-2 (ps)        eco-1g-2 (ps)     eco-2 (ps)        eco-1g-2 (ps)
+       eco-10 (ps)       eco-1g-9 (ps)     eco-10 (ps)       eco-1g-9 (ps)
 ====== ================= ================= ================= =================
-SS     76.4              56.5              66.0              77.0
-TT     55.1              39.1              47.3              55.2
-FF     43.8              29.9              37.6              43.7
+SS     66.3              65.5              68.1              66.8
+TT     46.6              45.4              48.6              47.7
+FF     36.8              35.2              38.3              37.9
 ====== ================= ================= ================= =================
 
 ``tap_tdo`` changes on the falling edge of ``tap_tck``. In scan shift,
@@ -325,20 +309,19 @@ were these:
 
 ===================== ============== ============== ============== ==============
 Interface             Setup at SS,   Setup at SS,   Hold at FF,    Hold at FF,
-                      eco-2 (ps)     eco-1g-2 (ps)  eco-2 (ps)     eco-1g-2 (ps)
+                      eco-10 (ps)    eco-1g-9 (ps)  eco-10 (ps)    eco-1g-9 (ps)
 ===================== ============== ============== ============== ==============
-Packet input, west    +54.1          +64.6          +7.6           +20.5
-Egress, east          +29.7          +33.3          +14.9          +39.1
-Map interface, north  +43.4          +21.7          +14.1          +15.0
-Register port, south  +1,780.8       +1,806.7       +21.5          +13.5
+Packet input, west    +66.0          +52.6          +17.7          +5.2
+Egress, east          +44.7          +22.8          +24.0          +24.4
+Map interface, north  +50.6          +25.9          +24.9          +12.6
+Register port, south  +1,849.1       +1,857.2       +18.1          +19.1
 ===================== ============== ============== ============== ==============
 
-On eco-2 the worst setup path is the ``egr_ready`` input into the
-scheduler's wait marks, and on eco-1g-2 the ``map_req_ready`` input into
-the map interface's head entry. The worst hold path is ``pkt_data[6]`` into
-the first ingress entry on eco-2 and ``cfg_wdata[26]`` into the register
-port's held write data on eco-1g-2. Hold at SS is at least +30.9 ps on
-eco-2 and +43.0 ps on eco-1g-2. ``map_req_data[127:109]`` are tied to zero
+On both ECOs the worst setup path is the ``egr_ready`` input into the
+scheduler's wait marks. The worst hold path at FF is ``pkt_first`` into the
+second ingress entry on eco-10 and ``pkt_data[12]`` into the first ingress
+entry on eco-1g-9. Hold at SS is at least +44.8 ps on eco-10 and +17.5 ps on
+eco-1g-9. ``map_req_data[127:109]`` are tied to zero
 and have no path to time. The tables of every port are
 ``SS.endpoints.txt``, ``TT.endpoints.txt`` and ``FF.endpoints.txt`` in
 ``build/eco/layout/port_clock`` and ``build/1ghz/eco/layout/port_clock``
@@ -356,13 +339,13 @@ sign-off command (``at_mean_arrival`` in ``interfaces.sdc``). The per-mode
 files replace it with ``-reference_pin`` on a register at that mean. If your
 timer supports neither, count each budget from the ideal clock edge and add
 the grade's mean arrival at the corner from the table in `Clocks`_, for
-example an input delay of 450 + 274.8 ps on the packet input of eco-2 at
+example an input delay of 450 + 271.9 ps on the packet input of eco-10 at
 SS.
 
 No output depends combinationally on an input, in any mode, because every
 ready output is computed from registers alone. ``make port-paths`` found no
 path from an input to an output in the functional, shift and BIST modes on
-the routed DEFs of route-13, route-1g-12, eco-2 and eco-1g-2.
+the routed DEFs of route-24, route-1g-23, eco-10 and eco-1g-9.
 
 Power
 -----
@@ -393,55 +376,56 @@ straps at the bumps of that offset and found these drops at full-load power
 ======================== ================ ==================== ====================
 Grade and run            Drop, full load  At 1.25 x full load  Left of the 3%
 ======================== ================ ==================== ====================
-900 MHz, route-20        1.68% (11.8 mV)  2.11%                0.89%
-1 GHz, route-1g-19       1.83% (12.8 mV)  2.29%                0.71%
+900 MHz, route-24        1.68% (11.8 mV)  2.10%                0.90%
+1 GHz, route-1g-23       1.84% (12.9 mV)  2.30%                0.70%
 ======================== ================ ==================== ====================
 
 The drop of the chip's own supply, from the package through the bumps, adds
-to this, and must stay within what is left. Budget 0.71% for a slot that
+to this, and must stay within what is left. Budget 0.70% for a slot that
 may take either grade.
 
 The full-load power of the bench's ``full_load`` run at the typical corner is
-given below (``make power-reports`` on eco-2 and eco-1g-2). The macros'
+given below (``make power-reports`` on eco-10 and eco-1g-9). The macros'
 views carry no usable power data, so they count at the specification's
 figures, all active: four single-port macros at 3 or 3.33 mW and six two-port
 macros at 2 or 2.22 mW.
 
 ================================= ========== ========== ============= ==========
-Part, full load at TT             eco-2      Cells      eco-1g-2      Cells
+Part, full load at TT             eco-10     Cells      eco-1g-9      Cells
                                   (mW)                  (mW)
 ================================= ========== ========== ============= ==========
-Clock-tree buffers and inverters  1.89       1,060      2.20          1,167
+Clock-tree buffers and inverters  2.02       1,038      2.18          1,047
 Clock gates (ICG cells)           0.08       128        0.09          128
-Registers                         2.67       6,894      3.05          6,894
-Combinational logic               5.96       41,906     7.00          41,362
-Standard cells                    10.61      49,988     12.35         49,551
+Registers                         2.77       6,892      3.07          6,892
+Combinational logic               6.18       41,577     6.91          41,290
+Standard cells                    11.05      49,635     12.25         49,357
 Macros, each active               24.00      10         26.64         10
-Block, standard cells and macros  34.61                 38.99
+Block, standard cells and macros  35.05                 38.89
 ================================= ========== ========== ============= ==========
 
 The window is the bench's steady full load, in which all four threads issue a
-full bundle every cycle (10,396 cycles on eco-2 and 10,410 on eco-1g-2).
+full bundle every cycle (10,396 cycles on eco-10 and 10,410 on eco-1g-9).
 In it the bundle store's bank 1 is never clocked and the stacks only in 9% of
-the cycles, so the macros' clock edges would give them 8.00 mW (eco-2) and
-8.88 mW (eco-1g-2) rather than the full figure, an estimate. The one-thread
+the cycles, so the macros' clock edges would give them 8.00 mW (eco-10) and
+8.88 mW (eco-1g-9)
+rather than the full figure, an estimate. The one-thread
 and idle runs are given as a share of the standard cells' full-load power:
 
 ====================================== ==================== ====================
-Figure at TT                           eco-2                eco-1g-2
+Figure at TT                           eco-10               eco-1g-9
 ====================================== ==================== ====================
-Standard cells, one thread             3.22 mW, 30.36%      3.75 mW, 30.41%
-Standard cells, idle                   0.21 mW, 1.98%       0.24 mW, 1.97%
-32 copies at full load, macros active  1.11 W               1.25 W
+Standard cells, one thread             3.34 mW, 30.27%      3.73 mW, 30.46%
+Standard cells, idle                   0.22 mW, 2.03%       0.24 mW, 1.96%
+32 copies at full load, macros active  1.12 W               1.24 W
 ====================================== ==================== ====================
 
-The sign-off command reported 42.05 mW for eco-2 and 46.62 mW for
-eco-1g-2, from its own simulation of the same workload, with the
+The sign-off command reported 42.41 mW for eco-10 and 46.57 mW for
+eco-1g-9, from its own simulation of the same workload, with the
 specification's macro figures added to whatever the macro views give. Its drop
 analysis ran at that power, which lies above the figures of the first table.
-Its standard cells alone (clock, registers and logic) take 8.57 mW on
-eco-2 and 9.79 mW on eco-1g-2, against the grades' 9.19 and 9.93 mW
-targets; the own report's 10.61 and 12.35 mW lie under its 11.38 and
+Its standard cells alone (clock, registers and logic) take 8.94 mW on
+eco-10 and 9.73 mW on eco-1g-9, against the grades' 9.19 and 9.93 mW
+targets; the own report's 11.05 and 12.25 mW lie under its 11.38 and
 12.50 mW. Section Release 1.2 of ``doc/releases.rst`` gives the
 standard cells' figures of releases 1.1 and 1.2.
 
@@ -490,9 +474,8 @@ Scan uses 16 chains, each in one clock domain. Chains 0 to 14 hold the
 ``clk`` flops and chain 15 the ``cfg_clk`` flops. The TAP, the synchroniser
 flops and the reset synchronisers are left out. ASAP7 scan flops have only an
 inverted output, so a chain with an odd number of flops inverts. The lengths
-were traced from the routed netlists of eco-2 and eco-1g-2 by
-``scripts/handoff_figures.py chains`` and are the same in both grades, and
-as in release 1.2.
+were traced from the routed netlists of eco-10 and eco-1g-9 by
+``scripts/handoff_figures.py chains`` and are the same in both grades.
 
 =============================== ============= =========== =======
 Chains                          Flops a chain Clock       Inverts
@@ -543,8 +526,8 @@ write the bundle store while a run is in progress. Load it after the run ends
 Bits 5:2 number the failing macro: 0 and 1 are bank 0's wide and narrow
 bundle-store macros, 2 and 3 bank 1's, 4 to 7 the stacks of threads 0 to 3,
 and 8 and 9 the even and odd packet windows. The project's BIST check ran
-these steps on the routed netlists of route-13, route-1g-12, eco-2 and
-eco-1g-2, with a clean run, the inject bit and a fault planted in a stack,
+these steps on the routed netlists of route-24, route-1g-23, eco-10 and
+eco-1g-9, with a clean run, the inject bit and a fault planted in a stack,
 and each gave its expected result in both grades. Its simulation has no delays and runs ``clk`` at
 1.111 ns for both.
 
@@ -578,8 +561,8 @@ inverters), an XOR2, a BUFx2 and a DFFHQNx1, all x1 or smaller and of low
 Vt, with a tie-low cell that holds every input and a free tie-high cell.
 The spare flop is clocked from ``clk`` below the core gate, as an ordinary
 sink of the tree, and is outside the scan chains. ``doc/spare_groups.svg``
-shows where the groups stand in the 900 MHz grade's run route-12 (route-13
-repeats its DEF). The 1 GHz grade uses
+shows where the groups stand in the 900 MHz grade's run route-24, whose
+placed DEF gives the same picture as route-12's. The 1 GHz grade uses
 the same lattice, since the groups are placed before the cells. The groups
 are named ``spare_g00`` to ``spare_g31``, from the south-west corner row by
 row, and every cell of group NN is named ``spare_gNN_KIND_I``.
@@ -590,9 +573,9 @@ outputs drive new nets, and the pins that the fix takes over move to those
 nets. No cell is added, moved or resized, and the tree and the fill stay.
 ``eco/make_edits.py`` writes such a list from the base's routed DEF, and
 ``flow/eco_bswap.tcl`` makes the edits and routes the touched nets again.
-The fix of release 1.3 takes 13 spare cells of two groups in the 900 MHz
-grade and 15 of two groups in the 1 GHz grade (see the run record Byte-swap
-ECO), and leaves the other 30 groups whole.
+The fix of release 1.5 takes 13 spare cells of groups 6 and 11 in each
+grade (see the run record Byte-swap ECO), and leaves the other 30 groups
+whole.
 
 The core runs version 3 of the eBPF instruction set, and release 1.3 adds
 version 4's unconditional byte swap (opcode 0xd7 with ``imm`` 16, 32 or 64,
@@ -617,25 +600,30 @@ Known limits and estimates
   were chosen at SS, and their arrival at TT and FF was not compared with
   the mean.
 - The mean arrival of ``clk`` is held to release 1.0's by the choice of core
-  gate cell and root buffers, made on an estimate whose offsets (-10 ps at
-  the slow and +2 ps at the fast corner) were measured on one tree. On
-  release 1.3's trees the estimate came within 1.1 ps of the measured mean
-  at SS and FF. ``make port-clock`` fails when the mean is more than 5 ps
-  off. Eco-2's mean lies 3.4 ps late at SS.
-- Port hold at FF keeps +7.6 ps on eco-2 and +13.5 ps on eco-1g-2, above
-  the 5 ps that a drop-in needs. The sign-off command read hold at FF of
-  +5.8 ps (eco-2, scan shift) and +7.1 ps (eco-1g-2) over the whole block.
+  gate cell and root buffers, made on an estimate whose offsets were each
+  measured on one tree: -5.7 ps at the slow and +5.3 ps at the fast corner
+  for the 900 MHz grade, -10 ps and +2 ps for the 1 GHz grade. On release
+  1.5's trees the kept choice was estimated 1.0 ps (900 MHz) and 1.0 ps
+  (1 GHz) off the targets, and the measured means lie +0.5 / +0.7 / +0.8 ps (900 MHz) and +1.1 / +1.6 / +1.6 ps (1 GHz)
+  from the published figures at SS, TT and FF.
+  ``make port-clock`` fails when the mean is more than 5 ps off.
+- Port hold at FF keeps +17.7 ps on eco-10 and +5.2 ps on eco-1g-9, above
+  the 5 ps that a drop-in needs; the 1 GHz grade's margin is thin. The
+  sign-off command read hold at FF of +9.5 ps (eco-10, scan shift) and
+  +4.7 ps (eco-1g-9) over the whole block.
 - The timing models are written without the port drivers of
   ``interfaces.sdc`` (a BUFx4 at every input), so the sessions that write
-  them see an ideal, zero-slew edge at each input. A fast edge reaches the
-  first register earlier, and those sessions read worst hold at FF of
-  -6.19 ps (route-14) and -5.53 ps (eco-3) in release 1.3's release run,
-  where the sign-off, with the drivers, reads +5.8 ps or more; the 1 GHz
-  grade's sessions read +4.85 ps (route-1g-13) and +4.71 ps (eco-1g-3). The models' hold arcs are tables over the input
-  transition, so a top that gives each input its real driver or transition
-  reads the sign-off's figures. Never time the models with ideal input
-  transitions. The drivers stay out because the model writer would count the
-  clock port's driver into every arc.
+  them see an ideal, zero-slew edge at each input and at the clock pins. On
+  the layouts of release 1.5 those sessions read worst setup of -5.91 ps at
+  SS on eco-10 and worst hold of -14.48 ps at SS, -10.30 ps at TT and
+  -9.06 ps at FF on eco-1g-9 (hold +2.31 / +6.05 / +3.05 ps on eco-10, setup
+  +8.06 ps on eco-1g-9), where the sign-off, with the drivers, reads setup of
+  +14.9 and +18.1 ps and hold of +9.5 and +4.7 ps or more. The paths behind
+  the sessions' figures were not read. The models' arcs are tables over the
+  input transition, so a top that gives each input its real driver or
+  transition reads other figures than these sessions; never time the models
+  with ideal input transitions. The drivers stay out because the model
+  writer would count the clock port's driver into every arc.
 - Scan capture is not timed, and no test patterns exist.
 
 Regenerating the tables

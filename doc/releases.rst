@@ -1,9 +1,8 @@
 Jhansi-PPE releases
 ===================
 
-Jhansi-PPE has had five releases, each signed off by the sign-off command
-with its release bars in a clean clone, and a sixth, 1.5, is not yet signed
-off. Each release run was built from an
+Jhansi-PPE has had six releases, each signed off by the sign-off command
+with its release bars in a clean clone. Each release run was built from an
 earlier commit than the release commit, and each section below says what
 the commits between the two change. The release run of each release gave
 routed DEFs equal byte for byte to those of the runs that its figures come
@@ -12,9 +11,8 @@ from.
 ======= ======= ===================== ========================= ========================= =========
 Release Commit  Release run from      Runs behind the figures   Release run               Elapsed
 ======= ======= ===================== ========================= ========================= =========
-1.5     not     f53c2b4               route-20, route-1g-19;    route-20, route-1g-19     stopped
-        signed                        eco-5, eco-1g-5
-        off
+1.5     —       0de3976               route-24, route-1g-23,    route-24, route-1g-23,    90 min
+                                      eco-10, eco-1g-9          eco-10, eco-1g-9
 1.4     2c70775 7fd9b02               route-14, eco-3,          route-15, eco-4,          103 min
                                       route-1g-13, eco-1g-3     route-1g-14, eco-1g-4
 1.3     97d0241 8ca9c22 (sources of   route-13, eco-2,          route-14, eco-3,          129 min
@@ -60,19 +58,24 @@ the worst offset of the chip's bump array, with new layouts of both grades
 
 The recording run built route-17, eco-5, route-1g-16 and eco-1g-5 at commit
 bd03cb0, with 1 um straps and the old feed points, and wrote
-``runs/signoff.csv``; all four gave SIGNOFF PASS. A first release run, of
-af609ad with the wider straps and the feed points of the worst offset, gave
-SIGNOFF PASS on both bases, but the 900 MHz tree had come out two levels
-deeper and its mean arrival 28.8 ps late, which the port clock check
-failed. The 900 MHz grade now builds its tree with leaf clusters of 32
-sinks. The release run built route-20 and route-1g-19 from
-a clean clone of f53c2b4 and held them to the record. Both bases gave
-SIGNOFF PASS and every own check of the 1 GHz grade passed, but the 900 MHz
-grade's mean arrival lay 6.0 ps late at SS, past its 5 ps tolerance, and the
-run stopped before either ECO. Commit 406e6c2 takes the 900 MHz
-grade's clock root offsets from that tree, and its layout route-21 reads
-within 1 ps of the published arrival, but no release run of it has been
-made, so release 1.5 is not signed off.
+``runs/signoff.csv``; all four gave SIGNOFF PASS. Four release runs came
+before the one that signed the release off, and the run record Release 1.5
+gives each of them. The runs
+of af609ad and f53c2b4 stopped at the 900 MHz grade's port clock check, its
+tree first two levels too deep and then its mean arrival 6.0 ps late at SS;
+the grade now builds its tree from leaf clusters of 32 sinks and takes its
+clock root offsets from its own tree. The run of 9b4b29d failed the 900 MHz
+ECO's setup by 14.4 ps, and the edit list now gives lane 0 the faster opcode
+test and builds lane 1's swap select beside its registers. The run of
+37e364c passed the sign-off command in all four configurations, but the
+1 GHz ECO's worst port kept 4.6 ps of hold at FF against the port clock
+check's 5 ps, and the 1 GHz grade's hold repair now keeps 7 ps before
+routing.
+
+The release run of 0de3976 built route-24, route-1g-23, eco-10 and eco-1g-9
+from a clean clone in 90 min. All four gave SIGNOFF PASS with the release
+bars, every own check passed, and ``make views`` wrote the hand-off views of
+both grades.
 
 Release 1.4
 -----------

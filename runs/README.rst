@@ -114,7 +114,23 @@ a figure whose step was not run, *not kept* a figure that was not kept and
    cts-3,"42,878","as cts-1, clusters of 45 um",—,—,—,—,—,not kept,"``release_15.rst``, root 0.9 ps off"
    route-20,"42,878","release run of f53c2b4, stopped at port clock",+22.6,0,+9.2,0,0,"12,585","``release_15.rst``, mean arrival 6.0 ps late at SS"
    route-1g-19,"42,708",as route-20,+27.2,0,+4.9,0,0,"12,603","``release_15.rst``, same DEF as route-1g-17, every check passed"
-   route-21,"42,878","routed, port clock",not read,not read,not read,not read,—,not kept,"``release_15.rst``, clock root offsets of 406e6c2, arrival +0.5 ps"
+   route-21,"42,878","routed, port clock, four checks [#four15]_",+20.1,0,not read,0,—,"12,585","``release_15.rst``, clock root offsets of 406e6c2, arrival +0.5 ps"
+   route-22,"42,878",release run of 9b4b29d,+20.1,0,+10.7,0,0,"12,585","``release_15.rst``, every check passed"
+   route-1g-20,"42,708",as route-22,+27.2,0,+4.9,0,0,"12,603","``release_15.rst``, every check passed"
+   eco-6,"43,446","as route-22, 77 edits on route-22",-14.4,not read,not read,0,0,"12,585","``release_15.rst``, lane 0's AO22 test, slack check failed"
+   eco-1g-6,"43,381","as route-22, 77 edits on route-1g-20",+11.9,0,not read,0,0,"12,603","``release_15.rst``, SIGNOFF PASS, own checks not run"
+   eco-7,"43,446","edits on route-22, five checks [#five15]_",-13.9,not read,not read,0,—,"12,585","``release_15.rst``, lane 1's swap select 19.6 um away, dropped"
+   eco-8,"43,446","as eco-7, lane 1's swap select first",+14.9,0,not read,0,—,"12,585","``release_15.rst``, taken in 37e364c"
+   route-23,"42,878",release run of 37e364c,+20.1,0,+10.7,0,0,"12,585","``release_15.rst``, every check passed"
+   route-1g-21,"42,708",as route-23,+27.2,0,+4.9,0,0,"12,603","``release_15.rst``, every check passed, worst port hold +5.2 ps"
+   eco-9,"43,446","as route-23, 77 edits on route-23",+14.9,0,+10.7,0,0,"12,585","``release_15.rst``, every check passed"
+   eco-1g-7,"43,381","as route-23, 77 edits on route-1g-21",+11.9,0,+5.1,0,0,"12,603","``release_15.rst``, port hold at FF +4.6 ps, port clock check failed"
+   route-1g-22,"42,708","routed, 7 ps hold margin, five checks [#five15]_",+18.1,0,+4.9,0,—,"12,603","``release_15.rst``, worst port hold +5.4 ps"
+   eco-1g-8,"43,381","77 edits on route-1g-22, five checks [#five15]_",+18.1,0,+4.9,0,—,"12,603","``release_15.rst``, worst port hold +5.2 ps"
+   route-24,"42,878",release run of 0de3976,+20.1,0,+10.7,0,0,"12,585","``release_15.rst``, release 1.5, same DEF as route-23"
+   route-1g-23,"42,708",as route-24,+18.1,0,+4.9,0,0,"12,603","``release_15.rst``, release 1.5, same DEF as route-1g-22"
+   eco-10,"43,446","as route-24, 77 edits on route-24",+14.9,0,+10.7,0,0,"12,585","``release_15.rst``, release 1.5, same DEF as eco-9"
+   eco-1g-9,"43,381","as route-24, 77 edits on route-1g-23",+18.1,0,+4.9,0,0,"12,603","``release_15.rst``, release 1.5, same DEF as eco-1g-8"
 
 .. [#drop] The static drop of place-2 is in ``placement_ir_drop.rst``.
 .. [#cap] The global route of route-2 and route-3 left 3 edges over the
@@ -160,3 +176,10 @@ a figure whose step was not run, *not kept* a figure that was not kept and
    route-13 and the 1 GHz base as route-1g-12, whose threshold swaps keep
    50 ps on their paths (``spare_cells.rst``). It made eco-2 and eco-1g-2 on
    them, and these four runs are the bases and ECOs of release 1.3.
+.. [#four15] Only the parasitics, slack, electrical and corners checks of the
+   sign-off command ran, with ``--only``, besides ``make port-clock``.
+.. [#five15] Only the parasitics, slack, electrical and corners checks of the
+   sign-off command ran, with ``--only``, and with them the equiv check on
+   eco-7 and eco-8 and the power check on route-1g-22 and eco-1g-8; the
+   figures of eco-7 and eco-8 were read in the folder of the release run of
+   9b4b29d, those of route-1g-22 and eco-1g-8 in the working build.

@@ -53,21 +53,34 @@ lane the edits give that gate's opcode pin (bits 2:0 are 4) OR (bit 3
 clear), which lets 0xd7 through with the same imm test while 0xdf and every
 other opcode read as before (the sign-off's ``equiv`` and ``rtl`` checks prove
 the whole change). The new opcode test is built next to the opcode
-registers from their outputs, an OAI21 of a NAND in the lane whose legality
-gate has the earlier required time at its opcode pin in the base, and an AO22
+registers from their outputs, an OAI21 of a NAND in one lane and an AO22
 with an inverter, about 50 ps slower, in the other; it takes the place of the
-decoder's own test at that pin. The swap select register's D pin takes bit 3
+decoder's own test at that pin. Each grade names the lane that takes the
+OAI21, and the lane whose swap select is built first in the nearest group, as
+settings in ``eco/eco.mk``: lane 0 for both in the 1 GHz grade, and in the
+900 MHz grade lane 0 for the OAI21, since its legality gate drives the
+deeper cone, and lane 1 for the swap select. The swap select register's D pin takes bit 3
 set or (bits 2:0 set and the decoder's own END test on bits 7:4), from two
 NORs, an AOI21 and an inverter.
 
 ================================ ============================ ============================
-Edit list                        900 MHz (eco-1, eco-2)       1 GHz (eco-1g-1, eco-1g-2)
+Edit list                        900 MHz, release 1.3         1 GHz, release 1.3
+                                 (eco-1, eco-2)               (eco-1g-1, eco-1g-2)
 ================================ ============================ ============================
 Edits                            77                           85
 Spare cells used                 13, of groups 11 and 6       15, of groups 6 and 10
 Nets touched, of them new        27, 13 new                   30, 15 new
 Groups left whole                30 of 32                     30 of 32
 ================================ ============================ ============================
+
+The edit lists of release 1.5 (``eco/bswap_900mhz.edits`` and
+``eco/bswap_1ghz.edits``) each hold 77 edits on 13 spare cells of groups 11
+and 6, touch 27 nets, 13 of them new, and leave 30 of the 32 groups whole.
+In the 900 MHz list lane 0 takes the OAI21 test and lane 1 the AO22, both in
+group 11, and lane 1's swap select is built in group 11 and lane 0's in
+group 6; in the 1 GHz list lane 0 takes the OAI21 test and its swap select
+in group 11, and lane 1 the AO22 in group 11 and its swap select in group 6.
+Run record Release 1.5 gives the runs that chose the 900 MHz list.
 
 ``flow/eco_bswap.tcl`` reads the base's final database, makes the edits,
 removes the wires of every touched net and routes them again (incremental

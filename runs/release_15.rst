@@ -214,5 +214,174 @@ with at least +44.5 ps of port setup at SS and +18.1 ps of port hold at FF,
 and the byte-swap edits of route-20. The sign-off command's parasitics,
 slack, electrical and corners checks (``--only``) passed on route-21, with
 +20.1 ps of setup at SS and +9.5 ps of hold at the worst mode and corner;
-its other checks were not run on it. No release run of 406e6c2 has been made,
-so release 1.5 is not signed off; ``tb/pending`` lists the miss.
+its other checks were not run on it.
+
+Release run of 9b4b29d
+----------------------
+
+The release run of 9b4b29d, whose sources are those of 406e6c2, ran the
+same command from a clean clone with an empty home folder from 04:14:17 to
+05:41:37 UTC. It built route-22, whose routed DEF equals route-21's, and
+route-1g-20, whose routed DEF equals route-1g-17's, and the ECOs eco-6 and
+eco-1g-6 on them. Both bases gave SIGNOFF PASS with the release bars,
+route-22 with 31 checks and route-1g-20 with 32, and every own check of both
+passed:
+
+===================================== ============================== ==============================
+Figure, release run of 9b4b29d        route-22 (900 MHz)             route-1g-20 (1 GHz)
+===================================== ============================== ==============================
+Setup at SS                           +20.1 ps                       +27.2 ps
+Hold, worst mode and corner           +9.5 ps                        +4.2 ps
+Static drop at (45, 45), worst rail   1.68% (VSS)                    1.83% (VSS)
+Standard cells, sign-off command      8.93 mW                        9.57 mW
+Worst port hold at FF                 +18.1 ps                       +5.2 ps
+===================================== ============================== ==============================
+
+On route-22 the own checks read a mean ``clk`` arrival of 271.9 / 200.7 /
+162.2 ps at SS, TT and FF, insertion delay of 309.9 / 227.1 / 183.8 ps with
+skew of 36.5 / 23.7 / 19.9 ps, 11.04 mW of standard cells in the own report,
+2.03% idle and 30.25% one thread, 96.46% of flops behind clock gates and
+2.70% SLVT.
+
+Eco-1g-6 gave SIGNOFF PASS (32 checks) with +11.9 ps of setup at SS and +4.4 ps of hold. Eco-6 failed the
+sign-off command's slack check alone, and the run ended with an error:
+
+.. code-block:: text
+
+   setup at SS -14.4 ps, 34 endpoints
+
+Every failing path ran through lane 0's new opcode test, the AO22 and
+inverter of ``spare_g11``, into lane 0's legality gate ``_45648_``; lane 1,
+with the OAI21 of a NAND, kept +98.7 ps. On route-22 the worst paths through
+the two legality gates kept +93.6 ps (lane 0, ``_45648_``) and +90.8 ps
+(lane 1, ``_45593_``), so the worst slack of the base did not tell which
+lane could take the slower test, but lane 0's gate drives a cone about
+110 ps deeper at SS and so has the earlier required time at its opcode pin.
+Two edit
+lists were then made and checked in the release run's folder on route-22,
+with the sign-off command's parasitics, slack, electrical, corners and
+equiv checks (``--only``):
+
+.. csv-table::
+   :header: Run,Edits,Setup at SS,Hold
+
+   eco-7,"lane 0 takes the OAI21; swap selects in lane 0's order, lane 1's 19.6 um away in group 10",-13.9 ps,+9.7 ps
+   eco-8,"lane 0 takes the OAI21; lane 1's swap select first, beside its registers in group 11, lane 0's 19.1 um away in group 6",+14.9 ps,+9.5 ps
+
+On eco-7 the 8 failing paths started at lane 1's bit-1 opcode register,
+whose inverted output, now wired to group 10 as well, carried 11.2 fF and
+switched in 161 ps. Commits e9ace09 and 37e364c make eco-8's choice:
+``eco/make_edits.py`` takes the lane of the one-level test and the lane
+whose swap select is built first as two settings of each grade, which the
+edit list depends on. The 1 GHz edit list is unchanged.
+
+Release run of 37e364c
+----------------------
+
+The release run of 37e364c, the same command from a clean clone with an
+empty home folder, ran from 06:23 to 08:08 UTC and built route-23,
+route-1g-21, eco-9 and eco-1g-7. All four gave SIGNOFF PASS with the release
+bars (31, 32, 32 and 32 checks), and the edit lists that
+``eco/make_edits.py`` wrote from the two bases equal the committed ones.
+
+========================================== ============ ============ ============ ============
+Figure, release run of 37e364c             route-23     eco-9        route-1g-21  eco-1g-7
+========================================== ============ ============ ============ ============
+Setup at SS (ps)                           +20.1        +14.9        +27.2        +11.9
+Hold, worst mode and corner (ps)           +9.5         +9.5         +4.2         +4.4
+Standard cells, sign-off command (mW)      8.93         8.94         9.57         9.57
+Drop at (45, 45), VSS                      1.68%        1.68%        1.83%        1.83%
+Worst port hold at FF (ps)                 +18.1        +17.7        +5.2         **+4.6**
+========================================== ============ ============ ============ ============
+
+Every own check passed on route-23, eco-9 and route-1g-21. On eco-1g-7 the
+checks up to the port clock check passed, and that check failed at FF; make
+stopped the 1 GHz grade there, so its ``make port-paths`` did not run (exit
+status 2, 08:08 UTC):
+
+.. code-block:: text
+
+   port clock: FF worst hold slack +4.6 ps at pkt_data[32] (input, to u_core.u_ingress.g_entry[0].data[32]$_DFF_P_/D), FAIL, below 5 ps at 1 of 434 ports
+
+The same port read +5.2 ps on route-1g-21. Its path, the input buffer and
+the wire to the ingress register, has the same delays in both layouts, and
+the register's clock arrives at the same time; the input's budget counts
+from the mean clock arrival that the constraints take from the netlist, and
+that mean, with the derates, lay 0.7 ps earlier at FF on the ECO (149.5
+against 150.2 ps). The port sat at the 5 ps that hold repair had kept
+before routing, so any such shift could take it below the check's 5 ps.
+
+Commit 0de3976 makes the 1 GHz grade's hold repairs at the tree and global
+route keep 7 ps. In the working build, rebuilt from the tree step, route-1g-22
+and its ECO eco-1g-8 (the committed edit list, unchanged) read:
+
+.. code-block:: text
+
+   port clock: FF worst hold slack +5.4 ps at pkt_data[12] (route-1g-22)
+   port clock: FF worst hold slack +5.2 ps at pkt_data[12] (eco-1g-8)
+
+The margin acts before routing, so the routed ports keep less than the
+7 ps. With the larger margin the power recovery kept its first try, every
+move at a margin of 10 ps, where route-1g-21 had fallen back to sizing and
+threshold swaps. The sign-off command's parasitics, slack, electrical,
+corners and power checks (``--only``) passed on both, with +18.1 ps of setup
+at SS, +4.7 ps of hold in the worst mode and corner, and 9.72 and 9.73 mW of
+standard cells against 9.93 mW.
+
+Release run
+-----------
+
+The release run of 0de3976, ``make -j2 signoff SIGNOFF_ARGS=--release
+SIGNOFF_CORES=7`` from a clean clone with the locked limits beside it and an
+empty home folder, ran from 08:47 to 10:17 UTC and built route-24, route-1g-23,
+eco-10 and eco-1g-9. Route-24 and eco-10 have the routed DEFs of route-23 and eco-9 byte for
+byte, and route-1g-23 and eco-1g-9 those of route-1g-22 and eco-1g-8 in the
+working build. The edit lists that ``eco/make_edits.py``
+wrote from the two bases equal the committed ones. All four gave SIGNOFF
+PASS with the release bars, and every own check passed.
+
+===================================== ============ ============ ============ ============
+Figure, release run of 0de3976        route-24     eco-10       route-1g-23  eco-1g-9
+===================================== ============ ============ ============ ============
+Sign-off command, checks passed       31           32           32           32
+Setup at SS (ps)                      +20.1        +14.9        +18.1        +18.1
+Hold, SS / FF, worst mode (ps)        +28.7 / +9.5 +27.7 / +9.5 +19.1 / +4.7 +17.4 / +4.7
+Drop at (45, 45), VSS                 1.68%        1.68%        1.84%        1.84%
+Standard cells, command (mW)          8.93         8.94         9.72         9.73
+Standard cells, own report (mW)       11.04        11.05        12.24        12.25
+Mean clk arrival at SS (ps)           271.9        271.9        272.5        272.5
+Worst port setup at SS (ps)           +44.5        +44.7        +23.1        +22.8
+Worst port hold at FF (ps)            +18.1        +17.7        +5.4         +5.2
+SLVT share                            2.70%        2.70%        5.27%        5.27%
+DRC stock markers                     58,610       58,629       55,954       55,960
+===================================== ============ ============ ============ ============
+
+Every own check passed on all four: gating 96.46%, the SRAM enables at idle,
+16 of 16 scan chains, 8 of 8 control outputs known after reset, memory BIST
+with its fault caught, the port clock check at SS, TT and FF, and no
+input-to-output path in any mode; on the bases also the spare groups,
+utilization (55.82% and 55.90%), the drop check at its worst origin (45, 45)
+and the repeatable GDS. The 1 GHz grade's mean ``clk`` arrival reads 272.5 /
+201.6 / 163.0 ps at SS, TT and FF, 1.1 to 1.6 ps late, and its tree's
+insertion delay 315.6 / 232.5 / 187.0 ps with skew of 38.9 / 25.4 / 20.8 ps;
+the 7 ps hold margin changed its tree step's repairs, and the root choice
+kept ``ICGx2_ASAP7_75t_R`` with one root buffer, 1.0 ps off the targets.
+
+``make views`` and ``make GRADE=1ghz views`` then wrote every hand-off view
+of the four layouts in the release run's clone and read the timing models and
+the abstracts back. The ECOs' pin tables and scan chains, printed from their
+views by ``scripts/handoff_figures.py``, are the same in both grades and
+equal to the integration guide's. The sessions that wrote the ECOs' timing
+models, without the port drivers, read:
+
+=========== ================ ================ ================ ================
+Run         Setup at SS (ps) Hold at SS (ps)  Hold at TT (ps)  Hold at FF (ps)
+=========== ================ ================ ================ ================
+eco-10      -5.91            +2.31            +6.05            +3.05
+eco-1g-9    +8.06            -14.48           -10.30           -9.06
+=========== ================ ================ ================ ================
+
+The paths behind these figures were not read; the sign-off command, with the
+drivers, passed both layouts. ``make power-reports`` wrote the ECOs' power
+reports, and ``make port-clock-record`` the port tables in
+``runs/port_endpoints_*.txt``.
