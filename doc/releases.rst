@@ -11,7 +11,7 @@ from.
 ======= ======= ===================== ========================= ========================= =========
 Release Commit  Release run from      Runs behind the figures   Release run               Elapsed
 ======= ======= ===================== ========================= ========================= =========
-1.5     —       0de3976               route-24, route-1g-23,    route-24, route-1g-23,    90 min
+1.5     6fc9a5f 0de3976               route-24, route-1g-23,    route-24, route-1g-23,    90 min
                                       eco-10, eco-1g-9          eco-10, eco-1g-9
 1.4     2c70775 7fd9b02               route-14, eco-3,          route-15, eco-4,          103 min
                                       route-1g-13, eco-1g-3     route-1g-14, eco-1g-4
