@@ -303,3 +303,41 @@ sim-port-release-fault:
 	elif grep -q "acknowledged at edge" $(PORT_RELEASE_FAULT_DIR)/run.log; then \
 	  echo "simulator: caught, $$(grep -m 1 'acknowledged at edge' $(PORT_RELEASE_FAULT_DIR)/run.log)"; \
 	else echo "simulator: no verdict, see $(PORT_RELEASE_FAULT_DIR)/run.log"; exit 1; fi
+
+# TAP reset with a second BIST start waiting, in Verilator: no run may end
+# after the reset, and a new start must still give a clean run
+TAP_RESET_DIR = $(BUILD)/sim_tap_reset/$(subst /,_,$(basename $(SIM_DESIGN)))
+
+.PHONY: sim-tap-reset sim-tap-reset-fault
+
+$(TAP_RESET_DIR)/obj/bench: $(call sim_design,d["files"]) tb/jp_tap_reset_tb.sv $(SIM_DESIGN)
+	@mkdir -p $(TAP_RESET_DIR)
+	@echo "simulator: building the TAP reset bench"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(@D) --top-module jp_tap_reset_tb -o bench \
+	  $(call sim_design,d["files"]) tb/jp_tap_reset_tb.sv \
+	  $(addprefix -v ,$(SIM_LIBRARIES)) > $(TAP_RESET_DIR)/build.log 2>&1 || (tail -n 20 $(TAP_RESET_DIR)/build.log; exit 1)
+
+sim-tap-reset: $(TAP_RESET_DIR)/obj/bench
+	$< +period_ns=$(SIM_PERIOD_NS) | tee $(TAP_RESET_DIR)/run.log
+	@grep -q "^tap reset: PASS" $(TAP_RESET_DIR)/run.log
+
+# The TAP reset bench on a copy of the RTL with a planted fault, where it must fail
+TAP_RESET_FAULT_DIR := $(BUILD)/sim_tap_reset_fault
+TAP_RESET_FAULT_PATCH := tests/faults/tap_pending_reset.patch
+
+sim-tap-reset-fault:
+	rm -rf $(TAP_RESET_FAULT_DIR)
+	@mkdir -p $(TAP_RESET_FAULT_DIR)/copy
+	cp -r rtl $(TAP_RESET_FAULT_DIR)/copy/
+	patch -d $(TAP_RESET_FAULT_DIR)/copy -p1 < $(TAP_RESET_FAULT_PATCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(TAP_RESET_FAULT_DIR)/obj --top-module jp_tap_reset_tb -o bench \
+	  $(addprefix $(TAP_RESET_FAULT_DIR)/copy/,$(call sim_design,d["files"])) tb/jp_tap_reset_tb.sv \
+	  $(addprefix -v ,$(SIM_LIBRARIES)) > $(TAP_RESET_FAULT_DIR)/build.log 2>&1 || (tail -n 20 $(TAP_RESET_FAULT_DIR)/build.log; exit 1)
+	-$(TAP_RESET_FAULT_DIR)/obj/bench +period_ns=$(SIM_PERIOD_NS) > $(TAP_RESET_FAULT_DIR)/run.log 2>&1
+	@if grep -q "^tap reset: PASS" $(TAP_RESET_FAULT_DIR)/run.log; then \
+	  echo "simulator: the TAP reset bench passed with $(TAP_RESET_FAULT_PATCH)"; exit 1; \
+	elif grep -q "a run began without a start" $(TAP_RESET_FAULT_DIR)/run.log; then \
+	  echo "simulator: caught, $$(grep -m 1 'a run began without a start' $(TAP_RESET_FAULT_DIR)/run.log)"; \
+	else echo "simulator: no verdict, see $(TAP_RESET_FAULT_DIR)/run.log"; exit 1; fi
