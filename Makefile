@@ -75,7 +75,7 @@ settings_force = $(if $(call settings_same,$(1),$(2)),,FORCE)
 write_settings = mkdir -p $(@D) && printf '%s\n' $(foreach name,$(1),'$(name)=$(subst ','\'',$($(name)))') > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings: wrote $@"; fi
 
-.PHONY: all ci model-test function function-1ghz early signoff signoff-grade signoff-command signoff-checks probe-faults grade \
+.PHONY: all ci tap-reset model-test function function-1ghz early signoff signoff-grade signoff-command signoff-checks probe-faults grade \
 	grade-check grade-fault
 
 ifeq ($(GRADE),)
@@ -152,8 +152,16 @@ early: place
 # Continuous integration: sources, then the flow through placement, on the
 # 900 MHz grade, the 1 GHz grade's lock, design and bench (its full-load run
 # at 1.0 ns), and the byte-swap ECO's patched copy with its model tests,
-# lock, design and bench
-ci: model-test function place check-floorplan equiv-placed early function-1ghz eco-model-test eco-function
+# lock, design and bench, and the TAP reset bench at both grades' clocks and
+# on its planted fault
+ci: model-test function place check-floorplan equiv-placed early function-1ghz eco-model-test eco-function tap-reset
+
+# The TAP reset bench, which the twelve runs of the locked bench leave out,
+# at both grades' clocks, then on its planted fault, where it must fail
+tap-reset:
+	$(MAKE) --no-print-directory sim-tap-reset
+	$(MAKE) --no-print-directory GRADE=1ghz sim-tap-reset
+	$(MAKE) --no-print-directory sim-tap-reset-fault
 
 function-1ghz:
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff_function_1ghz

@@ -556,6 +556,11 @@ reset                       of reset, so an early read is acknowledged at the
                             ninth edge in place of the seventh
 Drop at the worst offset    ``make drop-check-fault``: the feed points of the
                             least drop, and a sweep that lost one result
+No run after a TAP reset    ``make sim-tap-reset-fault``:
+with a start waiting        ``tests/faults/tap_pending_reset.patch``, whose
+                            TAP reset leaves the waiting start pending;
+                            ``MBIST_STAT`` reads 0x0001 4,000 cycles after
+                            each of the two resets
 =========================== ===============================================
 
 ``make sim-port-release`` runs a bench of its own
@@ -564,6 +569,22 @@ five phases of ``cfg_clk`` and raises a read of ``ID`` zero to five falling
 edges later. Each read must be taken at the third rising edge after the
 release, or at its own first edge if that is later, and acknowledged five or
 six edges after it, both counted, with ``ID``'s value.
+
+``make sim-tap-reset`` runs the TAP reset bench (``tb/jp_tap_reset_tb.sv``),
+which drives only the ports of ``jhansi_ppe``. The interface specification
+has a start during a run begin a new run, and has the TAP reset stop a BIST
+run at once, so a TAP reset while a second start waits behind a run must
+leave no run. The bench first runs the BIST to done, which shows that a run
+that ends can be read. It then starts a run, writes MBIST_CTRL's start again
+300 or 500 cycles later, and resets the TAP 100 or 1,800 cycles after that,
+early and late in the first run, with the second start waiting. Four
+``tap_tck`` cycles after the release it returns to Run-Test/Idle, and
+``MBIST_STAT`` must read 0x0000 4,000 ``clk`` cycles after the reset, more
+than the 2,790 cycles from a start to a read of done. After each reset a new
+start must still give a run that ends with 0x0001. The locked sign-off bench
+has no run that resets the TAP with a start waiting; ``make tap-reset`` runs
+this bench at both grades' clocks and on its planted fault, in continuous
+integration.
 
 The RTL before the fixes is that of the parent of commit 4ccdcc2. To run the
 current testbench on it, make a scratch clone at that commit, copy ``tb/``,
@@ -793,6 +814,13 @@ The tail patch is also a planted fault of every sign-off configuration. For
 the bases, ``make sim-ring`` must fail on it, and for the ECOs the patched
 random run of the sign-off bench must fail on it (``signoff run --only
 faults`` passed on ``jhansi_ppe`` and ``jhansi_ppe_bswap``).
+
+The TAP reset patch ``tests/faults/tap_pending_reset.patch`` is a planted
+fault of every sign-off configuration too, where ``make sim-tap-reset`` must
+fail with ``a run began without a start``: on the grade's RTL for the bases,
+and on the patched copy of ``make eco-src`` for the ECOs. On the sources of
+the commit that added it, ``signoff run --only faults`` passed both planted
+faults in all four configurations.
 
 Wrap and saturation census
 --------------------------
@@ -1080,6 +1108,14 @@ Ingress queue never full              route-6 108        ``gating`` in the sign-
                                                          fills the queue with no thread
                                                          enabled and expects the core gate to
                                                          close; fails
+TAP reset leaves a start that waits   none, a one-line   ``make sim-tap-reset``, the own TAP
+behind a run pending                  fault of the TAP's reset bench: ``MBIST_STAT`` reads
+                                      reset              0x0001 4,000 cycles after a TAP
+                                                         reset with a start waiting, where it
+                                                         must read 0; caught. The sign-off
+                                                         bench has no such run, so the
+                                                         sign-off's mutant check would count
+                                                         it a survivor
 Register port's core copy taken in    frozen 22          survives, equivalent at the
 every cycle (``capture`` stuck at 1)                     specified clocks (below)
 Bus pulse raised for a local access   route-6 13,        survives, equivalent (below)

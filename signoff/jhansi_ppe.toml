@@ -41,3 +41,10 @@ vars = { CLK_PERIOD_PS = "1111" }
 patch = "tests/faults/ring_tail_early.patch"
 command = "make sim-ring"
 says = "failed in"
+
+# The TAP reset leaves a start that waits behind a BIST run pending: the
+# TAP reset bench reads MBIST_STAT done after a reset with a start waiting.
+[[fault]]
+patch = "tests/faults/tap_pending_reset.patch"
+command = "make sim-tap-reset"
+says = "a run began without a start"

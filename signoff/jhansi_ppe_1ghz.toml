@@ -52,3 +52,10 @@ reason = "the 1 GHz grade is a drop-in for the 900 MHz block: same ports, pins, 
 patch = "tests/faults/ring_tail_early.patch"
 command = "make GRADE=1ghz sim-ring"
 says = "failed in"
+
+# The TAP reset leaves a start that waits behind a BIST run pending: the
+# TAP reset bench reads MBIST_STAT done after a reset with a start waiting.
+[[fault]]
+patch = "tests/faults/tap_pending_reset.patch"
+command = "make GRADE=1ghz sim-tap-reset"
+says = "a run began without a start"

@@ -50,3 +50,11 @@ reason = "the byte swap is a metal-only ECO on the 1 GHz base, wired from the sp
 patch = "tests/faults/ring_tail_early.patch"
 build = "make GRADE=1ghz eco-src"
 fails = "bench:run/test=random"
+
+# The TAP reset leaves a start that waits behind a BIST run pending: the
+# TAP reset bench reads MBIST_STAT done after a reset with a start waiting.
+[[fault]]
+patch = "tests/faults/tap_pending_reset.patch"
+build = "make GRADE=1ghz eco-src"
+command = "make GRADE=1ghz sim-tap-reset SIM_DESIGN=build/1ghz/eco/src/design_1ghz.json"
+says = "a run began without a start"

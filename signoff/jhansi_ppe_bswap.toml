@@ -50,3 +50,11 @@ reason = "the byte swap is a metal-only ECO on the 900 MHz base, wired from the 
 patch = "tests/faults/ring_tail_early.patch"
 build = "make eco-src"
 fails = "bench:run/test=random"
+
+# The TAP reset leaves a start that waits behind a BIST run pending: the
+# TAP reset bench reads MBIST_STAT done after a reset with a start waiting.
+[[fault]]
+patch = "tests/faults/tap_pending_reset.patch"
+build = "make eco-src"
+command = "make sim-tap-reset SIM_DESIGN=build/eco/src/design.json"
+says = "a run began without a start"
