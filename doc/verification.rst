@@ -584,7 +584,8 @@ than the 2,790 cycles from a start to a read of done. After each reset a new
 start must still give a run that ends with 0x0001. The locked sign-off bench
 has no run that resets the TAP with a start waiting; ``make tap-reset`` runs
 this bench at both grades' clocks and on its planted fault, in continuous
-integration.
+integration. It runs on the RTL alone: no run of it on a synthesized or
+routed netlist was made.
 
 The RTL before the fixes is that of the parent of commit 4ccdcc2. To run the
 current testbench on it, make a scratch clone at that commit, copy ``tb/``,
